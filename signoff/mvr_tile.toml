@@ -1,0 +1,2 @@
+include = "signoff/mvr_tile.limits.toml"
+design = "designs/mvr_tile.json"
