@@ -1,0 +1,145 @@
+Tile
+----
+
+The tile ``mvr_tile`` holds one vertex lane, one triangle lane, the view's outcode table and two constant
+sets. Both lanes are pipelines of the same length. Every input is captured in a stage 0 register, and every
+output is driven by a stage 8 register, so an item on the inputs in cycle t appears on the outputs in cycle
+t + 9 (``TILE_LATENCY`` + 1). Neither lane stalls, and the latency does not depend on the data. Pipeline
+registers of stage n are named ``s<n>_*``.
+
+Vertex lane
+~~~~~~~~~~~
+
+The lane has one fused multiply-add unit with two multipliers. Word 0 of a vertex computes
+x' = sx * x + ox * w, and word 1 computes y' = sy * y + oy * w in the next cycle, so the unit takes one word
+every cycle. Word 1 carries no w. Its w is read from ``s1_passed``, which holds the flushed w of word 0 in
+that cycle. The coordinate that bypasses the transform (w for word 0, z for word 1) is flushed in stage 1 and
+travels with the word as ``s<n>_passed``.
+
+================  ===================================================================  ==================================
+stage             logic before the stage's registers                                   main registers
+================  ===================================================================  ==================================
+0                 none                                                                 ``s0_data``, ``s0_word``, ``s0_index``
+1                 constant select, flush and classify, exponent sums, trailing zero      ``s1_one*``, ``s1_two*``,
+                  counts, radix-4 Booth recoding of x or y and of w                      ``s1_negative*``, ``s1_multiplicand*``
+2                 13 partial product rows per product, three carry-save levels,        ``s2_rows``, ``s2_swap``, ``s2_shift``,
+                  exponent compare, alignment distance and sticky bit                  ``s2_sticky``
+3                 two carry-save levels, 48-bit product adders                          ``s3_product``
+4                 order the products by exponent, align the smaller one, invert it      ``s4_larger``, ``s4_addend``
+                  for a subtraction
+5                 54-bit compound adder, magnitude and sign                             ``s5_magnitude``, ``s5_sign``
+6                 leading zero count, normalize, round and sticky bits, exponent       ``s6_mantissa``, ``s6_round``,
+                                                                                       ``s6_sticky``, ``s6_exponent``
+7                 round to nearest even, overflow and underflow, special values, pack   ``s7_result``, ``s7_poison``
+8                 plane tests, outcode assembly                                        ``s8_result``, ``s8_passed``,
+                                                                                       ``s8_code``
+================  ===================================================================  ==================================
+
+Products. The constant is the multiplicand, and the coordinate is recoded into 13 radix-4 digits (one, two,
+negative). A negative row is stored inverted, its sign extension is replaced by constant ones, and the +1 of
+the negation is placed in the next row two places below that row's first bit. The 13 rows of each product
+are reduced by five levels of 3:2 carry-save adders and summed modulo 2^48 by a Kogge-Stone adder, which
+gives the exact 48-bit product. A product with a zero operand gets the exponent sum 0, so it is always the
+smaller one.
+
+Alignment. The product with the larger exponent sum Ep (biased exponents added) is placed in bits 51:4 of a
+54-bit field, with bits 53:52 for the carry and the sign. The other product is shifted right by the exponent
+difference, clamped to 63. Bits 3:1 hold the first three bits shifted below the larger product, so every
+result with a difference up to 3 is exact, and the smaller product's other bits are ORed into bit 0. That
+sticky bit is 1 when the difference exceeds the sum of the trailing zero counts of the smaller product's
+significands plus 3, so no wide shifter is needed for it. With a difference of 4 or more the smaller product
+is below a quarter of the larger one, so the result loses at most one leading bit and bit 0 only feeds the
+sticky.
+
+Addition. For a subtraction the aligned operand is inverted in stage 4. The compound adder gives both
+A + B and A + B + 1 from one carry tree. A sum gives A + B. A difference gives A + B + 1 when that is not
+negative, and the complement of A + B when it is, in which case the sign of the larger product is inverted.
+Only differences up to 1 can be negative, and for those the sticky bit is 0.
+
+Normalization and rounding. The leading zero count z of the 53-bit magnitude gives the biased exponent
+Ep - 125 - z before rounding. The top 24 bits are the significand, the next bit is the round bit, and the
+rest form the sticky bit. Rounding is to nearest, ties to even, and a carry out of the significand adds 1 to
+the exponent. The range is judged after rounding: 255 or more gives the infinity of the result's sign, 0 or
+less gives its zero. A NaN, an infinite product and an exact zero are decided in stage 1 and override the
+result in stage 7 (Arithmetic, Transform).
+
+Outcode. Stage 8 compares the result and the passed coordinate with w and -w by value. Word 0 sets bits 1:0
+from x' and the poison bit from x, w and x'. Word 1 reads w from ``s8_passed``, where word 0 is at that
+moment, adds bits 5:2 from y' and z and ORs y, z and y' into the poison bit. ``oc_out_valid`` is raised with
+word 1.
+
+Triangle lane
+~~~~~~~~~~~~~
+
+=====  ================================================================  ==============================
+stage  logic before the stage's registers                                registers
+=====  ================================================================  ==============================
+0      none                                                              ``s0_tri_*``
+1      three table reads from bank ``tri_in_bank``, index range check    ``s1_tri_code``,
+                                                                         ``s1_tri_outside_count``
+2      cull decision and record                                          ``s2_tri_keep``, ``s2_tri_record``
+3-8    none                                                              ``s<n>_tri_keep``, ``s<n>_tri_record``
+=====  ================================================================  ==============================
+
+Outcode table
+~~~~~~~~~~~~~
+
+The table holds 128 entries of 7 bits, bank b at entries 64b to 64b + 63, each entry behind its own clock
+gate. The outcode inputs of the four slots are captured in ``s0_oc_*``, and an entry is written at the next
+edge by the slot whose index and bank select it. A triangle reads the table from its stage 0 register, so an
+outcode on the inputs in cycle u is seen by a triangle on the inputs in cycle u + 1 and by none before. The
+table is read through a one-hot decode of the index and an OR of the selected entries, and it has no reset.
+Two writes to one entry in one cycle are not supported.
+
+Constant sets
+~~~~~~~~~~~~~
+
+A load on ``k_*`` is captured in ``s0_k_*`` and written into constant ``4 * k_set + k_select`` at the next
+edge. Stage 1 selects sx and ox (word 0) or sy and oy (word 1) of the set ``in_set`` from these registers, so
+a load in cycle t is used by operand words from cycle t + 1 on. Reset writes sx = sy = 1.0 and ox = oy = 0.0
+into both sets.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is a ``mvr_clock_gate`` with ``scan_en | test_mode`` on its test enable.
+
+====================================  ==================================  ==============================
+registers                             gate enable                         reset
+====================================  ==================================  ==============================
+constant 4s + k                       load of that constant, or reset     identity transform
+outcode table entry                   a write to that entry               none
+stage n data of each lane             stage n - 1 valid                   none
+``s<n>_valid``, ``s0_*_valid``        not gated                           0
+stage 0 data                          not gated                           none
+====================================  ==================================  ==============================
+
+``rst_n`` is synchronous and acts at the edge at which it is low. It clears every valid register of both lanes
+and of the inputs, so every ``*_valid`` output is low after that edge. ``rst_n``, ``scan_en`` and
+``test_mode`` are the only inputs that do not land on a register. ``scan_out`` is tied low in the RTL, and the
+four chains are stitched after synthesis.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+Registers that select across a wide datapath are replicated so that no copy drives more than 32 loads. The
+copies carry the ``keep`` attribute because synthesis would merge them otherwise.
+
+===============================  ======  ===================================================
+register                         copies  loads of each copy
+===============================  ======  ===================================================
+``s0_word_copy``, ``s0_set_copy``  4     16 bits of the sx, sy or ox, oy select
+``s1_multiplicand1``, ``2``      2       partial product rows 0 to 6, or 7 to 12
+``s2_swap``, ``s3_swap``         4       24 bits of the product order select
+``s2_shift``, ``s3_shift``       2       26 bits of each alignment level
+``s3_subtract``, ``s4_subtract`` 2       27 bits of the operand inversion and the result select
+``s0_oc_code``                   4       the 32 entries of one half bank
+===============================  ======  ===================================================
+
+Operand order
+~~~~~~~~~~~~~
+
+The vertex lane asserts the operand word rule of the interface (Paua-MVR interface, Tile ports): a word 1 in
+stage 0 must have its word 0, with the same index and bank, in stage 1, and a word 0 in stage 1 must be
+followed by a word 1 in stage 0. They are immediate assertions on the ``s0_*`` and ``s1_*`` registers, for
+simulation only, and synthesis reads the RTL with assertions ignored.

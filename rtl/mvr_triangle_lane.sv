@@ -1,0 +1,230 @@
+module mvr_triangle_lane (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_enable,
+
+  input  logic            tri_in_valid,
+  input  logic [17:0]     tri_in_index,
+  input  logic [6:0]      tri_in_number,
+  input  logic [6:0]      tri_in_count,
+  input  logic            tri_in_bank,
+
+  output logic            read_bank,
+  output logic [2:0][5:0] read_index,
+  input  logic [2:0][6:0] read_code,
+
+  output logic            tri_valid,
+  output logic            tri_keep,
+  output logic [31:0]     tri_record
+);
+
+  // stage 0, input registers
+  logic            s0_tri_valid;
+  logic [2:0][5:0] s0_tri_index;
+  logic [6:0]      s0_tri_number;
+  logic [6:0]      s0_tri_count;
+  logic            s0_tri_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_tri_valid <= 1'b0;
+    end else begin
+      s0_tri_valid <= tri_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_tri_index <= tri_in_index;
+    s0_tri_number <= tri_in_number;
+    s0_tri_count <= tri_in_count;
+    s0_tri_bank <= tri_in_bank;
+  end
+
+  assign read_bank = s0_tri_bank;
+  assign read_index = s0_tri_index;
+
+  // stage 1, table lookup and index range check
+  logic            s1_tri_valid;
+  logic [2:0][5:0] s1_tri_index;
+  logic [6:0]      s1_tri_number;
+  logic [2:0][6:0] s1_tri_code;
+  logic            s1_tri_outside_count;
+  logic            clk_s1;
+
+  mvr_clock_gate u_gate_s1 (
+    .clk        (clk),
+    .enable     (s0_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_tri_valid <= 1'b0;
+    end else begin
+      s1_tri_valid <= s0_tri_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s1) begin
+    s1_tri_index <= s0_tri_index;
+    s1_tri_number <= s0_tri_number;
+    s1_tri_code <= read_code;
+    s1_tri_outside_count <= (7'(s0_tri_index[0]) >= s0_tri_count) | (7'(s0_tri_index[1]) >= s0_tri_count) | (7'(s0_tri_index[2]) >= s0_tri_count);
+  end
+
+  // stage 2, cull decision and record
+  logic [5:0] clip;
+  logic [5:0] shared;
+  logic       poison;
+
+  assign clip = s1_tri_code[0][5:0] | s1_tri_code[1][5:0] | s1_tri_code[2][5:0];
+  assign shared = s1_tri_code[0][5:0] & s1_tri_code[1][5:0] & s1_tri_code[2][5:0];
+  assign poison = s1_tri_code[0][6] | s1_tri_code[1][6] | s1_tri_code[2][6];
+
+  logic        s2_tri_valid;
+  logic        s2_tri_keep;
+  logic [31:0] s2_tri_record;
+  logic        clk_s2;
+
+  mvr_clock_gate u_gate_s2 (
+    .clk        (clk),
+    .enable     (s1_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s2)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_tri_valid <= 1'b0;
+    end else begin
+      s2_tri_valid <= s1_tri_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s2) begin
+    s2_tri_keep <= ~s1_tri_outside_count & ~poison & (shared == 6'd0);
+    s2_tri_record <= {clip == 6'd0, clip, s1_tri_number, s1_tri_index[2], s1_tri_index[1], s1_tri_index[0]};
+  end
+
+  // stages 3 to 8, delay to the fixed latency
+  logic        s3_tri_valid;
+  logic        s3_tri_keep;
+  logic [31:0] s3_tri_record;
+  logic        s4_tri_valid;
+  logic        s4_tri_keep;
+  logic [31:0] s4_tri_record;
+  logic        s5_tri_valid;
+  logic        s5_tri_keep;
+  logic [31:0] s5_tri_record;
+  logic        s6_tri_valid;
+  logic        s6_tri_keep;
+  logic [31:0] s6_tri_record;
+  logic        s7_tri_valid;
+  logic        s7_tri_keep;
+  logic [31:0] s7_tri_record;
+  logic        s8_tri_valid;
+  logic        s8_tri_keep;
+  logic [31:0] s8_tri_record;
+  logic        clk_s3;
+  logic        clk_s4;
+  logic        clk_s5;
+  logic        clk_s6;
+  logic        clk_s7;
+  logic        clk_s8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_tri_valid <= 1'b0;
+      s4_tri_valid <= 1'b0;
+      s5_tri_valid <= 1'b0;
+      s6_tri_valid <= 1'b0;
+      s7_tri_valid <= 1'b0;
+      s8_tri_valid <= 1'b0;
+    end else begin
+      s3_tri_valid <= s2_tri_valid;
+      s4_tri_valid <= s3_tri_valid;
+      s5_tri_valid <= s4_tri_valid;
+      s6_tri_valid <= s5_tri_valid;
+      s7_tri_valid <= s6_tri_valid;
+      s8_tri_valid <= s7_tri_valid;
+    end
+  end
+
+  mvr_clock_gate u_gate_s3 (
+    .clk        (clk),
+    .enable     (s2_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s3)
+  );
+
+  always_ff @(posedge clk_s3) begin
+    s3_tri_keep <= s2_tri_keep;
+    s3_tri_record <= s2_tri_record;
+  end
+
+  mvr_clock_gate u_gate_s4 (
+    .clk        (clk),
+    .enable     (s3_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s4)
+  );
+
+  always_ff @(posedge clk_s4) begin
+    s4_tri_keep <= s3_tri_keep;
+    s4_tri_record <= s3_tri_record;
+  end
+
+  mvr_clock_gate u_gate_s5 (
+    .clk        (clk),
+    .enable     (s4_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s5)
+  );
+
+  always_ff @(posedge clk_s5) begin
+    s5_tri_keep <= s4_tri_keep;
+    s5_tri_record <= s4_tri_record;
+  end
+
+  mvr_clock_gate u_gate_s6 (
+    .clk        (clk),
+    .enable     (s5_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s6)
+  );
+
+  always_ff @(posedge clk_s6) begin
+    s6_tri_keep <= s5_tri_keep;
+    s6_tri_record <= s5_tri_record;
+  end
+
+  mvr_clock_gate u_gate_s7 (
+    .clk        (clk),
+    .enable     (s6_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s7)
+  );
+
+  always_ff @(posedge clk_s7) begin
+    s7_tri_keep <= s6_tri_keep;
+    s7_tri_record <= s6_tri_record;
+  end
+
+  mvr_clock_gate u_gate_s8 (
+    .clk        (clk),
+    .enable     (s7_tri_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s8)
+  );
+
+  always_ff @(posedge clk_s8) begin
+    s8_tri_keep <= s7_tri_keep;
+    s8_tri_record <= s7_tri_record;
+  end
+
+  assign tri_valid = s8_tri_valid;
+  assign tri_keep = s8_tri_keep;
+  assign tri_record = s8_tri_record;
+
+endmodule

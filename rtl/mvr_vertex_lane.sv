@@ -1,0 +1,807 @@
+module mvr_vertex_lane (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+
+  input  logic             in_valid,
+  input  logic             in_word,
+  input  logic             in_set,
+  input  logic [5:0]       in_index,
+  input  logic             in_bank,
+  input  logic [63:0]      in_data,
+
+  input  logic [7:0][31:0] constants,
+
+  output logic             vtx_valid,
+  output logic             vtx_word,
+  output logic [63:0]      vtx_data,
+
+  output logic             oc_valid,
+  output logic [5:0]       oc_index,
+  output logic             oc_bank,
+  output logic [6:0]       oc_code
+);
+
+  function automatic logic is_zero(input logic [7:0] exponent);
+    return exponent == 8'h00;
+  endfunction
+
+  function automatic logic is_infinite(input logic [30:0] magnitude);
+    return (magnitude[30:23] == 8'hff) && (magnitude[22:0] == 23'd0);
+  endfunction
+
+  function automatic logic is_nan(input logic [30:0] magnitude);
+    return (magnitude[30:23] == 8'hff) && (magnitude[22:0] != 23'd0);
+  endfunction
+
+  function automatic logic [31:0] flush(input logic [31:0] value);
+    return is_zero(value[30:23]) ? {value[31], 31'd0} : value;
+  endfunction
+
+  function automatic logic [23:0] significand(input logic [30:0] magnitude);
+    return is_zero(magnitude[30:23]) ? 24'd0 : {1'b1, magnitude[22:0]};
+  endfunction
+
+  function automatic logic [4:0] trailing_zeros(input logic [23:0] value);
+    logic [4:0] count;
+    count = 5'd23;
+    for (int i = 22; i >= 0; i--) begin
+      if (value[i]) begin
+        count = 5'(i);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [47:0] csa_sum(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [47:0] csa_carry(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // stage 0, input registers
+  logic             s0_valid;
+  logic             s0_word;
+  logic [5:0]       s0_index;
+  logic             s0_bank;
+  logic [63:0]      s0_data;
+  logic [3:0]       s0_word_copy;
+  logic [3:0]       s0_set_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_word <= in_word;
+    s0_index <= in_index;
+    s0_bank <= in_bank;
+    s0_data <= in_data;
+  end
+
+  // copies of the constant selects, kept apart so that synthesis does not merge them
+  for (genvar copy = 0; copy < 4; copy++) begin : g_s0_copy
+    (* keep *) always_ff @(posedge clk) begin
+      s0_word_copy[copy] <= in_word;
+      s0_set_copy[copy] <= in_set;
+    end
+  end
+
+  // stage 1, operand select, classify and booth recode
+  logic [31:0] scale_operand;
+  logic [31:0] offset_operand;
+  logic [31:0] w_operand;
+  logic [31:0] s1_passed;
+
+  for (genvar i = 0; i < 32; i++) begin : g_constant_select
+    localparam int COPY = i / 16;
+    assign scale_operand[i] = s0_word_copy[COPY] ? (s0_set_copy[COPY] ? constants[6][i] : constants[2][i]) : (s0_set_copy[COPY] ? constants[4][i] : constants[0][i]);
+    assign offset_operand[i] = s0_word_copy[2+COPY] ? (s0_set_copy[2+COPY] ? constants[7][i] : constants[3][i]) : (s0_set_copy[2+COPY] ? constants[5][i] : constants[1][i]);
+  end
+
+  // word 1 takes w from word 0, which is in stage 1 by then
+  assign w_operand = s0_word ? s1_passed : s0_data[63:32];
+
+  logic        product1_zero;
+  logic        product1_infinite;
+  logic        product1_nan;
+  logic        product1_sign;
+  logic        product2_zero;
+  logic        product2_infinite;
+  logic        product2_nan;
+  logic        product2_sign;
+  logic [23:0] coordinate_significand;
+  logic [23:0] w_significand;
+  logic [12:0] coordinate_one;
+  logic [12:0] coordinate_two;
+  logic [12:0] coordinate_negative;
+  logic [12:0] w_one;
+  logic [12:0] w_two;
+  logic [12:0] w_negative;
+
+  assign product1_zero = is_zero(scale_operand[30:23]) | is_zero(s0_data[30:23]);
+  assign product1_infinite = is_infinite(scale_operand[30:0]) | is_infinite(s0_data[30:0]);
+  assign product1_nan = is_nan(scale_operand[30:0]) | is_nan(s0_data[30:0]) | (product1_infinite & product1_zero);
+  assign product1_sign = scale_operand[31] ^ s0_data[31];
+  assign product2_zero = is_zero(offset_operand[30:23]) | is_zero(w_operand[30:23]);
+  assign product2_infinite = is_infinite(offset_operand[30:0]) | is_infinite(w_operand[30:0]);
+  assign product2_nan = is_nan(offset_operand[30:0]) | is_nan(w_operand[30:0]) | (product2_infinite & product2_zero);
+  assign product2_sign = offset_operand[31] ^ w_operand[31];
+
+  assign coordinate_significand = significand(s0_data[30:0]);
+  assign w_significand = significand(w_operand[30:0]);
+
+  mvr_booth_recoder u_recode_coordinate (
+    .value   (coordinate_significand),
+    .one     (coordinate_one),
+    .two     (coordinate_two),
+    .negative(coordinate_negative)
+  );
+
+  mvr_booth_recoder u_recode_w (
+    .value   (w_significand),
+    .one     (w_one),
+    .two     (w_two),
+    .negative(w_negative)
+  );
+
+  logic             s1_valid;
+  logic             s1_word;
+  logic [5:0]       s1_index;
+  logic             s1_bank;
+  logic             s1_poison;
+  logic             s1_nan;
+  logic             s1_infinite;
+  logic             s1_infinite_sign;
+  logic             s1_zero_both;
+  logic             s1_zero_sign;
+  logic             s1_sign1;
+  logic             s1_sign2;
+  logic             s1_zero1;
+  logic             s1_zero2;
+  logic [8:0]       s1_exponent1;
+  logic [8:0]       s1_exponent2;
+  logic [5:0]       s1_trailing1;
+  logic [5:0]       s1_trailing2;
+  logic [1:0][23:0] s1_multiplicand1;
+  logic [1:0][23:0] s1_multiplicand2;
+  logic [12:0]      s1_one1;
+  logic [12:0]      s1_two1;
+  logic [12:0]      s1_negative1;
+  logic [12:0]      s1_one2;
+  logic [12:0]      s1_two2;
+  logic [12:0]      s1_negative2;
+  logic             clk_s1;
+
+  mvr_clock_gate u_gate_s1 (
+    .clk        (clk),
+    .enable     (s0_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s1) begin
+    s1_word <= s0_word;
+    s1_index <= s0_index;
+    s1_bank <= s0_bank;
+    s1_passed <= flush(s0_data[63:32]);
+    s1_poison <= is_nan(s0_data[30:0]) | is_infinite(s0_data[30:0]) | is_nan(s0_data[62:32]) | is_infinite(s0_data[62:32]);
+    s1_nan <= product1_nan | product2_nan | (product1_infinite & product2_infinite & (product1_sign ^ product2_sign));
+    s1_infinite <= product1_infinite | product2_infinite;
+    s1_infinite_sign <= product1_infinite ? product1_sign : product2_sign;
+    s1_zero_both <= product1_zero & product2_zero;
+    s1_zero_sign <= product1_sign & product2_sign;
+    s1_sign1 <= product1_sign;
+    s1_sign2 <= product2_sign;
+    s1_zero1 <= product1_zero;
+    s1_zero2 <= product2_zero;
+    s1_exponent1 <= product1_zero ? 9'd0 : 9'(scale_operand[30:23]) + 9'(s0_data[30:23]);
+    s1_exponent2 <= product2_zero ? 9'd0 : 9'(offset_operand[30:23]) + 9'(w_operand[30:23]);
+    s1_trailing1 <= 6'(trailing_zeros(significand(scale_operand[30:0]))) + 6'(trailing_zeros(coordinate_significand));
+    s1_trailing2 <= 6'(trailing_zeros(significand(offset_operand[30:0]))) + 6'(trailing_zeros(w_significand));
+    s1_one1 <= coordinate_one;
+    s1_two1 <= coordinate_two;
+    s1_negative1 <= coordinate_negative;
+    s1_one2 <= w_one;
+    s1_two2 <= w_two;
+    s1_negative2 <= w_negative;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_s1_copy
+    (* keep *) always_ff @(posedge clk_s1) begin
+      s1_multiplicand1[copy] <= significand(scale_operand[30:0]);
+      s1_multiplicand2[copy] <= significand(offset_operand[30:0]);
+    end
+  end
+
+  // stage 2, partial products and first compression levels, exponent compare
+  logic [1:0][12:0][47:0] tree_rows;
+
+  mvr_booth_rows u_rows1 (
+    .multiplicand(s1_multiplicand1),
+    .one         (s1_one1),
+    .two         (s1_two1),
+    .negative    (s1_negative1),
+    .rows        (tree_rows[0])
+  );
+
+  mvr_booth_rows u_rows2 (
+    .multiplicand(s1_multiplicand2),
+    .one         (s1_one2),
+    .two         (s1_two2),
+    .negative    (s1_negative2),
+    .rows        (tree_rows[1])
+  );
+
+  logic [1:0][8:0][47:0] level1;
+  logic [1:0][5:0][47:0] level2;
+  logic [1:0][3:0][47:0] level3;
+
+  for (genvar product = 0; product < 2; product++) begin : g_tree_front
+    for (genvar group = 0; group < 4; group++) begin : g_level1
+      assign level1[product][2*group] = csa_sum(tree_rows[product][3*group], tree_rows[product][3*group+1], tree_rows[product][3*group+2]);
+      assign level1[product][2*group+1] = csa_carry(tree_rows[product][3*group], tree_rows[product][3*group+1], tree_rows[product][3*group+2]);
+    end
+    assign level1[product][8] = tree_rows[product][12];
+    for (genvar group = 0; group < 3; group++) begin : g_level2
+      assign level2[product][2*group] = csa_sum(level1[product][3*group], level1[product][3*group+1], level1[product][3*group+2]);
+      assign level2[product][2*group+1] = csa_carry(level1[product][3*group], level1[product][3*group+1], level1[product][3*group+2]);
+    end
+    for (genvar group = 0; group < 2; group++) begin : g_level3
+      assign level3[product][2*group] = csa_sum(level2[product][3*group], level2[product][3*group+1], level2[product][3*group+2]);
+      assign level3[product][2*group+1] = csa_carry(level2[product][3*group], level2[product][3*group+1], level2[product][3*group+2]);
+    end
+  end
+
+  logic [9:0] exponent_difference;
+  logic       swap;
+  logic [8:0] distance;
+  logic [5:0] trailing_small;
+  logic       zero_small;
+
+  assign exponent_difference = {1'b0, s1_exponent1} - {1'b0, s1_exponent2};
+  assign swap = exponent_difference[9];
+  assign distance = swap ? (s1_exponent2 - s1_exponent1) : exponent_difference[8:0];
+  assign trailing_small = swap ? s1_trailing1 : s1_trailing2;
+  assign zero_small = swap ? s1_zero1 : s1_zero2;
+
+  logic                  s2_valid;
+  logic                  s2_word;
+  logic [5:0]            s2_index;
+  logic                  s2_bank;
+  logic [31:0]           s2_passed;
+  logic                  s2_poison;
+  logic                  s2_nan;
+  logic                  s2_infinite;
+  logic                  s2_infinite_sign;
+  logic                  s2_zero_both;
+  logic                  s2_zero_sign;
+  logic [1:0][3:0][47:0] s2_rows;
+  logic [3:0]            s2_swap;
+  logic [1:0][5:0]       s2_shift;
+  logic                  s2_sticky;
+  logic                  s2_subtract;
+  logic                  s2_sign;
+  logic [8:0]            s2_exponent;
+  logic                  clk_s2;
+
+  mvr_clock_gate u_gate_s2 (
+    .clk        (clk),
+    .enable     (s1_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s2)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s2) begin
+    s2_word <= s1_word;
+    s2_index <= s1_index;
+    s2_bank <= s1_bank;
+    s2_passed <= s1_passed;
+    s2_poison <= s1_poison;
+    s2_nan <= s1_nan;
+    s2_infinite <= s1_infinite;
+    s2_infinite_sign <= s1_infinite_sign;
+    s2_zero_both <= s1_zero_both;
+    s2_zero_sign <= s1_zero_sign;
+    s2_rows <= level3;
+    s2_sticky <= ~zero_small & (distance > 9'(trailing_small) + 9'd3);
+    s2_subtract <= s1_sign1 ^ s1_sign2;
+    s2_sign <= swap ? s1_sign2 : s1_sign1;
+    s2_exponent <= swap ? s1_exponent2 : s1_exponent1;
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_s2_swap
+    (* keep *) always_ff @(posedge clk_s2) begin
+      s2_swap[copy] <= swap;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_s2_shift
+    (* keep *) always_ff @(posedge clk_s2) begin
+      s2_shift[copy] <= (distance > 9'd63) ? 6'd63 : distance[5:0];
+    end
+  end
+
+  // stage 3, last compression levels and product carry-propagate adders
+  logic [1:0][47:0] product;
+
+  for (genvar product_index = 0; product_index < 2; product_index++) begin : g_tree_back
+    logic [1:0][47:0] level4;
+    logic [1:0][47:0] level5;
+    assign level4[0] = csa_sum(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
+    assign level4[1] = csa_carry(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
+    assign level5[0] = csa_sum(level4[0], level4[1], s2_rows[product_index][3]);
+    assign level5[1] = csa_carry(level4[0], level4[1], s2_rows[product_index][3]);
+
+    mvr_prefix_adder #(
+      .WIDTH(48)
+    ) u_product_adder (
+      .a  (level5[0]),
+      .b  (level5[1]),
+      .sum(product[product_index])
+    );
+  end
+
+  logic                  s3_valid;
+  logic                  s3_word;
+  logic [5:0]            s3_index;
+  logic                  s3_bank;
+  logic [31:0]           s3_passed;
+  logic                  s3_poison;
+  logic                  s3_nan;
+  logic                  s3_infinite;
+  logic                  s3_infinite_sign;
+  logic                  s3_zero_both;
+  logic                  s3_zero_sign;
+  logic [1:0][47:0]      s3_product;
+  logic [3:0]            s3_swap;
+  logic [1:0][5:0]       s3_shift;
+  logic                  s3_sticky;
+  logic [1:0]            s3_subtract;
+  logic                  s3_sign;
+  logic [8:0]            s3_exponent;
+  logic                  clk_s3;
+
+  mvr_clock_gate u_gate_s3 (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s3)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s3) begin
+    s3_word <= s2_word;
+    s3_index <= s2_index;
+    s3_bank <= s2_bank;
+    s3_passed <= s2_passed;
+    s3_poison <= s2_poison;
+    s3_nan <= s2_nan;
+    s3_infinite <= s2_infinite;
+    s3_infinite_sign <= s2_infinite_sign;
+    s3_zero_both <= s2_zero_both;
+    s3_zero_sign <= s2_zero_sign;
+    s3_product <= product;
+    s3_sticky <= s2_sticky;
+    s3_sign <= s2_sign;
+    s3_exponent <= s2_exponent;
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_s3_swap
+    (* keep *) always_ff @(posedge clk_s3) begin
+      s3_swap[copy] <= s2_swap[copy];
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_s3_shift
+    (* keep *) always_ff @(posedge clk_s3) begin
+      s3_shift[copy] <= s2_shift[copy];
+      s3_subtract[copy] <= s2_subtract;
+    end
+  end
+
+  // stage 4, order by exponent, align the smaller product and invert it for a subtraction
+  logic [47:0]      larger;
+  logic [47:0]      smaller;
+  logic [6:0][50:0] align;
+  logic [53:0]      addend;
+
+  for (genvar i = 0; i < 48; i++) begin : g_order
+    localparam int COPY = i / 24;
+    assign larger[i] = s3_swap[COPY] ? s3_product[1][i] : s3_product[0][i];
+    assign smaller[i] = s3_swap[2+COPY] ? s3_product[0][i] : s3_product[1][i];
+  end
+
+  assign align[0] = {smaller, 3'b000};
+
+  for (genvar level = 0; level < 6; level++) begin : g_align_level
+    for (genvar i = 0; i < 51; i++) begin : g_align_bit
+      localparam int COPY = i / 26;
+      if (i + (1 << level) < 51) begin : g_shift
+        assign align[level+1][i] = s3_shift[COPY][level] ? align[level][i+(1<<level)] : align[level][i];
+      end else begin : g_fill
+        assign align[level+1][i] = s3_shift[COPY][level] ? 1'b0 : align[level][i];
+      end
+    end
+  end
+
+  // the smaller product keeps its sticky bit below the window
+  for (genvar i = 0; i < 54; i++) begin : g_addend
+    localparam int COPY = i / 27;
+    if (i == 0) begin : g_sticky
+      assign addend[i] = s3_sticky ^ s3_subtract[COPY];
+    end else if (i < 52) begin : g_window
+      assign addend[i] = align[6][i-1] ^ s3_subtract[COPY];
+    end else begin : g_head
+      assign addend[i] = s3_subtract[COPY];
+    end
+  end
+
+  logic             s4_valid;
+  logic             s4_word;
+  logic [5:0]       s4_index;
+  logic             s4_bank;
+  logic [31:0]      s4_passed;
+  logic             s4_poison;
+  logic             s4_nan;
+  logic             s4_infinite;
+  logic             s4_infinite_sign;
+  logic             s4_zero_both;
+  logic             s4_zero_sign;
+  logic [47:0]      s4_larger;
+  logic [53:0]      s4_addend;
+  logic [1:0]       s4_subtract;
+  logic             s4_sign;
+  logic [8:0]       s4_exponent;
+  logic             clk_s4;
+
+  mvr_clock_gate u_gate_s4 (
+    .clk        (clk),
+    .enable     (s3_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s4)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s4) begin
+    s4_word <= s3_word;
+    s4_index <= s3_index;
+    s4_bank <= s3_bank;
+    s4_passed <= s3_passed;
+    s4_poison <= s3_poison;
+    s4_nan <= s3_nan;
+    s4_infinite <= s3_infinite;
+    s4_infinite_sign <= s3_infinite_sign;
+    s4_zero_both <= s3_zero_both;
+    s4_zero_sign <= s3_zero_sign;
+    s4_larger <= larger;
+    s4_addend <= addend;
+    s4_sign <= s3_sign;
+    s4_exponent <= s3_exponent;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_s4_subtract
+    (* keep *) always_ff @(posedge clk_s4) begin
+      s4_subtract[copy] <= s3_subtract[copy];
+    end
+  end
+
+  // stage 5, add or subtract
+  // a negative difference is the complement of the sum taken without the carry in
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [53:0] plain_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [53:0] incremented_sum;
+  logic        negative;
+  logic [52:0] magnitude;
+
+  mvr_compound_adder #(
+    .WIDTH(54)
+  ) u_adder (
+    .a           ({2'b00, s4_larger, 4'b0000}),
+    .b           (s4_addend),
+    .sum         (plain_sum),
+    .sum_plus_one(incremented_sum)
+  );
+
+  assign negative = s4_subtract[0] & incremented_sum[53];
+
+  for (genvar i = 0; i < 53; i++) begin : g_magnitude
+    localparam int COPY = i / 27;
+    assign magnitude[i] = s4_subtract[COPY] ? (negative ? ~plain_sum[i] : incremented_sum[i]) : plain_sum[i];
+  end
+
+  logic        s5_valid;
+  logic        s5_word;
+  logic [5:0]  s5_index;
+  logic        s5_bank;
+  logic [31:0] s5_passed;
+  logic        s5_poison;
+  logic        s5_nan;
+  logic        s5_infinite;
+  logic        s5_infinite_sign;
+  logic        s5_zero_both;
+  logic        s5_zero_sign;
+  logic [52:0] s5_magnitude;
+  logic        s5_sign;
+  logic [8:0]  s5_exponent;
+  logic        clk_s5;
+
+  mvr_clock_gate u_gate_s5 (
+    .clk        (clk),
+    .enable     (s4_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s5)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s5) begin
+    s5_word <= s4_word;
+    s5_index <= s4_index;
+    s5_bank <= s4_bank;
+    s5_passed <= s4_passed;
+    s5_poison <= s4_poison;
+    s5_nan <= s4_nan;
+    s5_infinite <= s4_infinite;
+    s5_infinite_sign <= s4_infinite_sign;
+    s5_zero_both <= s4_zero_both;
+    s5_zero_sign <= s4_zero_sign;
+    s5_magnitude <= magnitude;
+    s5_sign <= s4_sign ^ negative;
+    s5_exponent <= s4_exponent;
+  end
+
+  // stage 6, leading zero count and normalize
+  logic [5:0]  leading_zeros;
+  logic        magnitude_zero;
+  logic [52:0] normalized;
+
+  mvr_leading_zeros #(
+    .LEVELS(6)
+  ) u_leading_zeros (
+    .value({s5_magnitude, 11'd0}),
+    .count(leading_zeros),
+    .zero (magnitude_zero)
+  );
+
+  assign normalized = s5_magnitude << leading_zeros;
+
+  logic        s6_valid;
+  logic        s6_word;
+  logic [5:0]  s6_index;
+  logic        s6_bank;
+  logic [31:0] s6_passed;
+  logic        s6_poison;
+  logic        s6_nan;
+  logic        s6_infinite;
+  logic        s6_infinite_sign;
+  logic        s6_zero;
+  logic        s6_zero_sign;
+  logic [23:0] s6_mantissa;
+  logic        s6_round;
+  logic        s6_sticky;
+  logic        s6_sign;
+  logic [10:0] s6_exponent;
+  logic        clk_s6;
+
+  mvr_clock_gate u_gate_s6 (
+    .clk        (clk),
+    .enable     (s5_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s6)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  // an exact zero is -0 only when both products are -0
+  always_ff @(posedge clk_s6) begin
+    s6_word <= s5_word;
+    s6_index <= s5_index;
+    s6_bank <= s5_bank;
+    s6_passed <= s5_passed;
+    s6_poison <= s5_poison;
+    s6_nan <= s5_nan;
+    s6_infinite <= s5_infinite;
+    s6_infinite_sign <= s5_infinite_sign;
+    s6_zero <= magnitude_zero;
+    s6_zero_sign <= s5_zero_both & s5_zero_sign;
+    s6_mantissa <= normalized[52:29];
+    s6_round <= normalized[28];
+    s6_sticky <= normalized[27:0] != 28'd0;
+    s6_sign <= s5_sign;
+    s6_exponent <= 11'(s5_exponent) - 11'd125 - 11'(leading_zeros);
+  end
+
+  // stage 7, round, range check and pack
+  logic        round_up;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] final_exponent;
+  logic        overflow;
+  logic        underflow;
+  logic [31:0] result;
+
+  assign round_up = s6_round & (s6_sticky | s6_mantissa[0]);
+  assign rounded = {1'b0, s6_mantissa} + 25'(round_up);
+  assign final_exponent = s6_exponent + 11'(rounded[24]);
+  assign overflow = ~final_exponent[10] & (final_exponent[9:0] >= 10'd255);
+  assign underflow = final_exponent[10] | (final_exponent == 11'd0);
+
+  always_comb begin
+    if (s6_nan) begin
+      result = 32'h7fc0_0000;
+    end else if (s6_infinite) begin
+      result = {s6_infinite_sign, 8'hff, 23'd0};
+    end else if (s6_zero) begin
+      result = {s6_zero_sign, 31'd0};
+    end else if (overflow) begin
+      result = {s6_sign, 8'hff, 23'd0};
+    end else if (underflow) begin
+      result = {s6_sign, 31'd0};
+    end else begin
+      result = {s6_sign, final_exponent[7:0], rounded[22:0]};
+    end
+  end
+
+  logic        s7_valid;
+  logic        s7_word;
+  logic [5:0]  s7_index;
+  logic        s7_bank;
+  logic [31:0] s7_passed;
+  logic        s7_poison;
+  logic [31:0] s7_result;
+  logic        clk_s7;
+
+  mvr_clock_gate u_gate_s7 (
+    .clk        (clk),
+    .enable     (s6_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s7)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge clk_s7) begin
+    s7_word <= s6_word;
+    s7_index <= s6_index;
+    s7_bank <= s6_bank;
+    s7_passed <= s6_passed;
+    s7_poison <= s6_poison | s6_nan | s6_infinite | (overflow & ~s6_zero);
+    s7_result <= result;
+  end
+
+  // stage 8, plane tests and output registers
+  logic [31:0] s8_passed;
+  logic [31:0] s8_result;
+  logic [6:0]  s8_code;
+  logic [31:0] plane_w;
+  logic        result_below;
+  logic        result_above;
+  logic        passed_below;
+  logic        passed_above;
+
+  // word 1 takes w from word 0, which sits in the output register by then
+  assign plane_w = s7_word ? s8_passed : s7_passed;
+
+  mvr_outcode u_outcode (
+    .result      (s7_result),
+    .passed      (s7_passed),
+    .w           (plane_w),
+    .result_below(result_below),
+    .result_above(result_above),
+    .passed_below(passed_below),
+    .passed_above(passed_above)
+  );
+
+  logic       s8_valid;
+  logic       s8_word;
+  logic [5:0] s8_index;
+  logic       s8_bank;
+  logic       s8_code_valid;
+  logic       clk_s8;
+
+  mvr_clock_gate u_gate_s8 (
+    .clk        (clk),
+    .enable     (s7_valid),
+    .test_enable(test_enable),
+    .gated_clk  (clk_s8)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s8_valid <= 1'b0;
+      s8_code_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid;
+      s8_code_valid <= s7_valid & s7_word;
+    end
+  end
+
+  always_ff @(posedge clk_s8) begin
+    s8_word <= s7_word;
+    s8_index <= s7_index;
+    s8_bank <= s7_bank;
+    s8_passed <= s7_passed;
+    s8_result <= s7_result;
+    if (s7_word) begin
+      s8_code <= {s8_code[6] | s7_poison, passed_above, passed_below, result_above, result_below, s8_code[1:0]};
+    end else begin
+      s8_code <= {s7_poison, 4'd0, result_above, result_below};
+    end
+  end
+
+  assign vtx_valid = s8_valid;
+  assign vtx_word = s8_word;
+  assign vtx_data = {s8_passed, s8_result};
+  assign oc_valid = s8_code_valid;
+  assign oc_index = s8_index;
+  assign oc_bank = s8_bank;
+  assign oc_code = s8_code;
+
+  // operand word order
+  always_ff @(posedge clk) begin
+    if (rst_n && s0_valid && s0_word) begin
+      word1_after_word0 : assert (s1_valid && !s1_word && s1_index == s0_index && s1_bank == s0_bank);
+    end
+    if (rst_n && s1_valid && !s1_word) begin
+      word0_then_word1 : assert (s0_valid && s0_word);
+    end
+  end
+
+endmodule
