@@ -1,6 +1,19 @@
 include = "signoff/mvr_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/mvr_top/1_synth.v"
+odb = "build/mvr_top/6_final.odb"
+gds = "build/mvr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvr_top_shift.sdc"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]

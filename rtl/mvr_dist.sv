@@ -1,0 +1,491 @@
+module mvr_dist
+  import mvr_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    accept,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    take_ok,
+  input  logic                    beat_valid,
+  input  logic                    beat_first,
+  input  logic                    beat_last,
+  input  logic [7:0]              beat_meshlet,
+  input  logic [4:0]              beat_index,
+  input  logic [511:0]            beat_vertex,
+  input  logic [1:0]              beat_vertex_valid,
+  input  logic [71:0]             beat_triangle,
+  input  logic [3:0]              beat_triangle_valid,
+  input  logic                    active_set,
+  input  logic [VIEWS-1:0]        header_pass,
+
+  output logic [SLOTS-1:0]        op_valid,
+  output logic [SLOTS-1:0]        op_word,
+  output logic [SLOTS-1:0]        op_set,
+  output logic [6*SLOTS-1:0]      op_index,
+  output logic [SLOTS-1:0]        op_bank,
+  output logic [64*SLOTS-1:0]     op_data_eye0,
+  output logic [64*SLOTS-1:0]     op_data_eye1,
+
+  output logic [SLOTS-1:0]        tri_valid,
+  output logic [18*SLOTS-1:0]     tri_index,
+  output logic [7*SLOTS-1:0]      tri_number,
+  output logic [7*SLOTS-1:0]      tri_count,
+  output logic [SLOTS-1:0]        tri_bank,
+
+  output logic [VIEWS-1:0]        adm_valid,
+  output logic [7:0]              adm_meshlet,
+  output logic [VIEWS*SLOTS-1:0]  iss_valid,
+  output logic [VIEWS-1:0]        vend_valid,
+  output logic [7:0]              vend_meshlet,
+  output logic [6:0]              vend_count,
+  output logic [VIEWS*SLOTS-1:0]  tiss_valid,
+  output logic [VIEWS-1:0]        tend_valid,
+  output logic [7:0]              tend_meshlet
+);
+
+  localparam int TRI_DELAY = TILE_LATENCY + 3;
+  localparam int TRI_WIDTH = 2 + SLOTS + 18 * SLOTS + 7;
+
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
+  // issue group: the vertices and triangles dealt in one cycle
+  logic                   group_valid;
+  logic                   group_first;
+  logic                   group_last;
+  logic [7:0]             group_meshlet;
+  logic                   group_set;
+  logic [VIEWS-1:0]       group_pass;
+  logic [1:0]             group_vertex_valid;
+  logic [5:0]             group_vertex_index;
+  logic [511:0]           group_vertex;
+  logic                   group_tri_valid;
+  logic                   group_tri_new;
+  logic                   group_tri_end;
+  logic [SLOTS-1:0]       group_tri_mask;
+  logic [18*SLOTS-1:0]    group_tri_index;
+  logic [6:0]             group_tri_number;
+
+  if (SLOTS == 4) begin : gen_direct
+    logic             group_clk;
+    logic [VIEWS-1:0] pass_q;
+
+    assign take_ok = 1'b1;
+
+    mvr_clock_gate u_group_gate (
+      .clk        (core_clk),
+      .enable     (beat_valid),
+      .test_enable(test_enable),
+      .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        group_valid <= 1'b0;
+      end else begin
+        group_valid <= beat_valid;
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      group_first <= beat_first;
+      group_last <= beat_last;
+      group_meshlet <= beat_meshlet;
+      group_set <= active_set;
+      group_vertex_valid <= beat_vertex_valid;
+      group_vertex_index <= {beat_index, 1'b0};
+      group_vertex <= beat_vertex;
+      group_tri_new <= beat_first;
+      group_tri_end <= beat_last;
+      group_tri_mask <= beat_triangle_valid;
+      group_tri_index <= beat_triangle;
+      group_tri_number <= {beat_index, 2'b00};
+    end
+
+    assign group_tri_valid = group_valid;
+
+    // the header result of a meshlet is ready when its first beat is dealt
+    always_ff @(posedge core_clk) begin
+      if (group_valid & group_first) begin
+        pass_q <= header_pass;
+      end
+    end
+
+    assign group_pass = group_first ? header_pass : pass_q;
+  end else begin : gen_gearbox
+    mvr_dist_gearbox u_gearbox (
+      .core_clk          (core_clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .test_mode         (test_mode),
+      .accept            (accept),
+      .take_ok           (take_ok),
+      .beat_valid        (beat_valid),
+      .beat_first        (beat_first),
+      .beat_last         (beat_last),
+      .beat_meshlet      (beat_meshlet),
+      .beat_index        (beat_index),
+      .beat_vertex       (beat_vertex),
+      .beat_vertex_valid (beat_vertex_valid),
+      .beat_triangle     (beat_triangle),
+      .beat_triangle_valid(beat_triangle_valid),
+      .active_set        (active_set),
+      .header_pass       (header_pass),
+      .group_valid       (group_valid),
+      .group_first       (group_first),
+      .group_last        (group_last),
+      .group_meshlet     (group_meshlet),
+      .group_set         (group_set),
+      .group_pass        (group_pass),
+      .group_vertex_valid(group_vertex_valid),
+      .group_vertex_index(group_vertex_index),
+      .group_vertex      (group_vertex),
+      .group_tri_valid   (group_tri_valid),
+      .group_tri_new     (group_tri_new),
+      .group_tri_end     (group_tri_end),
+      .group_tri_mask    (group_tri_mask),
+      .group_tri_index   (group_tri_index),
+      .group_tri_number  (group_tri_number)
+    );
+  end
+
+  // vertex count and slot count
+  logic [6:0] count_q;
+  logic [6:0] count_now;
+  logic [1:0] vertex_step;
+  logic [1:0] vertex_slot_q;
+  logic [1:0] vertex_slot_next;
+
+  assign vertex_step = {1'b0, group_vertex_valid[0]} + {1'b0, group_vertex_valid[1]};
+  assign count_now = (group_first ? 7'd0 : count_q) + {5'd0, vertex_step};
+  assign vertex_slot_next = 2'((int'(vertex_slot_q) + 1) % SLOTS);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      vertex_slot_q <= 2'd0;
+    end else if (group_valid) begin
+      vertex_slot_q <= 2'((int'(vertex_slot_q) + int'(vertex_step)) % SLOTS);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (group_valid) begin
+      count_q <= count_now;
+    end
+  end
+
+  // the vertex input of a meshlet is known to end only at a beat that is not full or at its last beat
+  logic vertex_end;
+  logic ended_q;
+
+  assign vertex_end = group_valid & (group_first | !ended_q) & (group_last | (group_vertex_valid != 2'b11));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ended_q <= 1'b0;
+    end else if (group_valid) begin
+      ended_q <= (ended_q & !group_first) | vertex_end;
+    end
+  end
+
+  // meshlet table for the triangle lane, four meshlets deep
+  logic [6:0]       table_count [4];
+  logic [VIEWS-1:0] table_pass [4];
+
+  always_ff @(posedge core_clk) begin
+    if (group_valid & group_first) begin
+      table_pass[group_meshlet[1:0]] <= group_pass;
+    end
+    if (vertex_end) begin
+      table_count[group_meshlet[1:0]] <= count_now;
+    end
+  end
+
+  // word 1 source, one cycle behind the group
+  logic [255:0]     upper_q;
+  logic             upper_valid;
+  logic             upper_end;
+  logic [7:0]       upper_meshlet;
+  logic [6:0]       upper_count;
+  logic [VIEWS-1:0] upper_pass;
+  logic             upper_clk;
+
+  mvr_clock_gate u_upper_gate (
+    .clk        (core_clk),
+    .enable     (group_valid),
+    .test_enable(test_enable),
+    .gated_clk  (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    for (int vertex = 0; vertex < 2; vertex++) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        upper_q[128*vertex+64*eye +: 64] <= group_vertex[256*vertex+128*eye+32 +: 64];
+      end
+    end
+    upper_end <= vertex_end;
+    upper_meshlet <= group_meshlet;
+    upper_count <= count_now;
+    upper_pass <= group_pass;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      upper_valid <= 1'b0;
+    end else begin
+      upper_valid <= group_valid;
+    end
+  end
+
+  // operand registers, one per slot
+  logic [SLOTS-1:0]       take;
+  logic [SLOTS-1:0]       take_second;
+  logic [SLOTS-1:0]       word_one;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic             meta_clk;
+    logic             data_clk;
+    logic             take_first;
+    logic [3:0]       which_q;
+    logic [5:0]       index_q;
+    logic             bank_q;
+    logic             set_q;
+    logic [VIEWS-1:0] pass_q;
+    logic [63:0]      eye0_q;
+    logic [63:0]      eye1_q;
+
+    assign take_first = group_valid & group_vertex_valid[0] & (int'(vertex_slot_q) == slot);
+    assign take_second[slot] = group_valid & group_vertex_valid[1] & (int'(vertex_slot_next) == slot);
+    assign take[slot] = take_first | take_second[slot];
+    assign word_one[slot] = op_valid[slot] & !op_word[slot];
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        op_valid[slot] <= 1'b0;
+        op_word[slot] <= 1'b0;
+      end else begin
+        op_valid[slot] <= take[slot] | word_one[slot];
+        op_word[slot] <= !take[slot];
+      end
+    end
+
+    mvr_clock_gate u_meta_gate (
+      .clk        (core_clk),
+      .enable     (take[slot]),
+      .test_enable(test_enable),
+      .gated_clk  (meta_clk)
+    );
+
+    // the word 1 select is copied four times, 32 operand bits each
+    always_ff @(posedge meta_clk) begin
+      which_q <= {4{take_second[slot]}};
+      index_q <= group_vertex_index | {5'd0, take_second[slot]};
+      bank_q <= group_meshlet[0];
+      set_q <= group_set;
+      pass_q <= group_pass;
+    end
+
+    assign op_index[6*slot +: 6] = index_q;
+    assign op_bank[slot] = bank_q;
+    assign op_set[slot] = set_q;
+
+    mvr_clock_gate u_data_gate (
+      .clk        (core_clk),
+      .enable     (take[slot] | word_one[slot]),
+      .test_enable(test_enable),
+      .gated_clk  (data_clk)
+    );
+
+    // word 0 is {w, x}, word 1 is {z, y}
+    always_ff @(posedge data_clk) begin
+      if (take[slot]) begin
+        if (take_second[slot]) begin
+          eye0_q <= {group_vertex[256+96 +: 32], group_vertex[256 +: 32]};
+          eye1_q <= {group_vertex[256+224 +: 32], group_vertex[256+128 +: 32]};
+        end else begin
+          eye0_q <= {group_vertex[96 +: 32], group_vertex[0 +: 32]};
+          eye1_q <= {group_vertex[224 +: 32], group_vertex[128 +: 32]};
+        end
+      end else begin
+        eye0_q[31:0] <= upper_q[128*which_q[0] +: 32];
+        eye0_q[63:32] <= upper_q[128*which_q[1]+32 +: 32];
+        eye1_q[31:0] <= upper_q[128*which_q[2]+64 +: 32];
+        eye1_q[63:32] <= upper_q[128*which_q[3]+96 +: 32];
+      end
+    end
+
+    assign op_data_eye0[64*slot +: 64] = eye0_q;
+    assign op_data_eye1[64*slot +: 64] = eye1_q;
+
+    for (genvar view = 0; view < VIEWS; view++) begin : gen_view
+      assign iss_valid[SLOTS*view+slot] = op_valid[slot] & pass_q[view];
+    end
+
+    // a slot never gets a new vertex in the cycle of its word 1
+    word_order : assert property (@(posedge core_clk) disable iff (!rst_n) !(take[slot] & word_one[slot]));
+  end
+
+  // admission and vertex end to the views
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      adm_valid <= '0;
+      vend_valid <= '0;
+    end else begin
+      adm_valid <= {VIEWS{group_valid & group_first}} & group_pass;
+      vend_valid <= {VIEWS{upper_valid & upper_end}} & upper_pass;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    adm_meshlet <= group_meshlet;
+    vend_meshlet <= upper_meshlet;
+    vend_count <= upper_count;
+  end
+
+  // triangle delay, so that a triangle follows the outcodes of its beat
+  logic [TRI_DELAY:0] delay_valid;
+  logic [TRI_WIDTH-1:0] delay_data [TRI_DELAY+1];
+
+  assign delay_valid[0] = group_tri_valid;
+  assign delay_data[0] = {group_tri_new, group_tri_end, group_tri_mask, group_tri_index, group_tri_number};
+
+  for (genvar stage = 1; stage <= TRI_DELAY; stage++) begin : gen_delay
+    logic stage_clk;
+
+    mvr_clock_gate u_stage_gate (
+      .clk        (core_clk),
+      .enable     (delay_valid[stage-1]),
+      .test_enable(test_enable),
+      .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        delay_valid[stage] <= 1'b0;
+      end else begin
+        delay_valid[stage] <= delay_valid[stage-1];
+      end
+    end
+
+    logic [TRI_WIDTH-1:0] data_q;
+
+    always_ff @(posedge stage_clk) begin
+      data_q <= delay_data[stage-1];
+    end
+
+    assign delay_data[stage] = data_q;
+  end
+
+  // triangle dealing
+  logic                out_valid;
+  logic                out_new;
+  logic                out_end;
+  logic [SLOTS-1:0]    out_mask;
+  logic [18*SLOTS-1:0] out_index;
+  logic [6:0]          out_number;
+  logic [7:0]          tri_meshlet_q;
+  logic [7:0]          tri_meshlet;
+  logic                seen_q;
+  logic                live_q;
+  logic                live;
+  logic [1:0]          tri_slot_q;
+  logic [2:0]          tri_step;
+  logic [VIEWS-1:0]    tri_pass_q;
+  logic                tri_clk;
+
+  assign out_valid = delay_valid[TRI_DELAY];
+  assign {out_new, out_end, out_mask, out_index, out_number} = delay_data[TRI_DELAY];
+
+  // the first meshlet after reset carries the triangles of no meshlet
+  assign tri_meshlet = out_new ? tri_meshlet_q + 8'd1 : tri_meshlet_q;
+  assign live = out_new ? seen_q : live_q;
+
+  always_comb begin
+    tri_step = 3'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      tri_step = tri_step + {2'd0, out_mask[k]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tri_meshlet_q <= 8'hfe;
+      seen_q <= 1'b0;
+      live_q <= 1'b0;
+      tri_slot_q <= 2'd0;
+    end else if (out_valid) begin
+      tri_meshlet_q <= tri_meshlet;
+      seen_q <= seen_q | out_new;
+      live_q <= live;
+      if (live) begin
+        tri_slot_q <= 2'((int'(tri_slot_q) + int'(tri_step)) % SLOTS);
+      end
+    end
+  end
+
+  mvr_clock_gate u_tri_gate (
+    .clk        (core_clk),
+    .enable     (out_valid),
+    .test_enable(test_enable),
+    .gated_clk  (tri_clk)
+  );
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_tri
+    int          position;
+    logic [17:0] index_q;
+    logic [6:0]  number_q;
+    logic [6:0]  tri_count_q;
+    logic        bank_q;
+
+    assign position = (slot - int'(tri_slot_q) + SLOTS) % SLOTS;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        tri_valid[slot] <= 1'b0;
+      end else begin
+        tri_valid[slot] <= out_valid & live & out_mask[position];
+      end
+    end
+
+    always_ff @(posedge tri_clk) begin
+      index_q <= out_index[18*position +: 18];
+      number_q <= out_number + 7'(position);
+      tri_count_q <= table_count[tri_meshlet[1:0]];
+      bank_q <= tri_meshlet[0];
+    end
+
+    assign tri_index[18*slot +: 18] = index_q;
+    assign tri_number[7*slot +: 7] = number_q;
+    assign tri_count[7*slot +: 7] = tri_count_q;
+    assign tri_bank[slot] = bank_q;
+
+    for (genvar view = 0; view < VIEWS; view++) begin : gen_view
+      assign tiss_valid[SLOTS*view+slot] = tri_valid[slot] & tri_pass_q[view];
+    end
+  end
+
+  always_ff @(posedge tri_clk) begin
+    tri_pass_q <= table_pass[tri_meshlet[1:0]];
+    tend_meshlet <= tri_meshlet;
+  end
+
+  // a triangle reaches its tiles L + 3 cycles after word 0 of its own group
+  /* verilator lint_off TICKCOUNT */
+  triangle_delay : assert property (@(posedge core_clk) disable iff (!rst_n)
+    (|tri_valid) |-> $past(group_tri_valid, TRI_DELAY + 1));
+  /* verilator lint_on TICKCOUNT */
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tend_valid <= '0;
+    end else begin
+      tend_valid <= {VIEWS{out_valid & out_end & live}} & table_pass[tri_meshlet[1:0]];
+    end
+  end
+
+endmodule
