@@ -1,0 +1,278 @@
+Per-view back end
+=================
+
+Each view has its own back end, ``mvr_view`` (instances ``u_view0`` to ``u_view3``), which puts the tile
+results back in order, writes them into the view's SRAM slices and sends them on the view port. The four
+back ends share one descriptor unit, ``mvr_desc`` (instance ``u_desc_unit``). Every SRAM sits behind a
+wrapper whose macro instance is ``u_ram``:
+
+=================================  ======================  ==================  =====================================
+instance                           wrapper                 macro               content
+=================================  ======================  ==================  =====================================
+``u_view<V>/u_vslice_<B>``         ``mvr_vslice``          fakeram7_64x256     vertex slice, bank B of view V
+``u_view<V>/u_pslice_<B>``         ``mvr_pslice``          fakeregfile_128x64  primitive slice, bank B of view V
+``u_desc_unit/u_desc``             ``mvr_desc_ram``        fakeram7_256x32     descriptors of all views
+=================================  ======================  ==================  =====================================
+
+Every signal into ``mvr_view`` is aligned with the view's own tiles, so the back end counts tile latency from
+its own inputs. It delays the issue metadata (``iss_*``, ``vend_*``, ``tiss_valid``, ``tend_valid``) by
+``TILE_LATENCY`` + 1 cycles, which pairs it with the results on ``vtx_*`` and ``tri_*``. Results of meshlets
+that the view drops carry no metadata and are ignored.
+
+Slots and regions
+-----------------
+
+A view numbers the meshlets it passes with a 6-bit sequence number, counted from 0 after reset at every
+``adm_valid``. Meshlet s of the view owns vertex slot s mod 4 and primitive region s mod 4. Both are allocated
+at ``adm_valid`` and, in ring order, freed when the meshlet's last triangle beat is taken into the output
+register. The vertex slot is no longer read after the meshlet's last vertex beat, but it is released
+together with the region, because every vertex beat of a meshlet precedes its triangle beats.
+
+``room`` is registered and is 1 when fewer than four meshlets of the view are live, counting every
+``adm_valid`` up to the cycle before. A meshlet that the control admits while ``room`` is 1 always finds a
+free slot and region, provided the ``adm_valid`` of one admission reaches the view before the control
+samples ``room`` for the next. ``MIN_ADMIT_INTERVAL`` ensures this while ``adm_valid`` follows the admission
+decision by at most six cycles.
+
+Vertex store
+------------
+
+The two words of a vertex are issued on one slot in consecutive cycles, and the vertices of one input beat
+(2b and 2b+1) issue their word 0 in the same cycle on adjacent slots. The back end therefore delays one
+summary per cycle: whether a pair is present, whether it has a second vertex, the lead slot and b. The
+word 1 cycle of the pair is the cycle after.
+
+Row r of a meshlet holds vertices 4r to 4r+3 and is written to both slices in one cycle at the same address.
+
+=========  ===========  ==================================================================
+slice      address      word
+=========  ===========  ==================================================================
+bank 0     {slot, r}    vertex 4r in bits 127:0, vertex 4r+1 in bits 255:128
+bank 1     {slot, r}    vertex 4r+2 in bits 127:0, vertex 4r+3 in bits 255:128
+=========  ===========  ==================================================================
+
+A vertex is stored as x' (31:0), y' (63:32), z (95:64) and w (127:96), the format of the view port, so a
+slice read goes to the port unchanged. The row register holds the four vertices. Pair 2r (vertices 4r and
+4r+1) fills lanes 0 and 1, pair 2r+1 fills lanes 2 and 3, with the slot-to-lane crossbar set by the lead slot.
+The word 0 of pair 2r arrives in the cycle in which row r-1 is completed, before that row is written, so
+lanes 0 and 1 take word 0 through a 128-bit holding register and are loaded whole with word 1. Lanes 2 and
+3 take word 0 directly.
+
+A row is complete with the word 1 of pair 2r+1, or with the word 1 of the meshlet's last pair, which is the
+cycle of ``vend_valid`` after the delay. It is written in the next cycle. A partial last row is written whole,
+and its lanes beyond the vertex count hold values that are not specified. The word 0 of a pair issued in the
+cycle of ``vend_valid`` belongs to the next meshlet. A meshlet without vertices writes no row and is marked
+done at its ``vend_valid``.
+
+For each slot the back end keeps the number of rows written, a done flag and the vertex count of the last
+row. These are cleared at allocation.
+
+Triangle store
+--------------
+
+The triangles of one cycle belong to one input beat, so the low two bits of ``number`` (record bits 19:18)
+give their order. A kept triangle of rank k among the kept triangles of its cycle gets position p + k, where
+p counts the records of its meshlet so far. Position n lies in lane n mod 4 of row n/4:
+
+=========  =================  ===============================================================
+slice      address            word
+=========  =================  ===============================================================
+bank 0     {region, n/4}      lane 0 in bits 31:0, lane 1 in bits 63:32
+bank 1     {region, n/4}      lane 2 in bits 31:0, lane 3 in bits 63:32
+=========  =================  ===============================================================
+
+Records are written with the bit mask in the cycle in which they leave the tiles, straight from the tile
+outputs, so that a row is built by masked writes. Only the records of one row can be written in a cycle.
+Records that fall into the following row are held in a four-record register and written in the next cycle
+together with the new records of that row. At the end of a meshlet (``tend_valid`` after the delay) the held
+records are written in the following cycle, the flush, while the first records of the next meshlet are held.
+Every meshlet therefore ends with a flush cycle, also when nothing is held, and at most one meshlet ends in
+any cycle. The flush writes the meshlet's descriptor and marks its region compacted.
+
+A region has 32 rows, enough for 126 records. The primitive slices have separate read and write ports, and
+a row is read only after it has been written (see Shared resources).
+
+Descriptor RAM
+--------------
+
+The descriptor of meshlet sequence number s of view V is entry {V, s} of ``u_desc``. It is written once, at
+the flush of the meshlet, and holds:
+
+=======  ==========  ================================================================
+bits     field       content
+=======  ==========  ================================================================
+7:0      meshlet     meshlet number
+14:8     survivors   number of records, 0 to 126
+20:15    sequence    the view's sequence number s, whose low bits are the region
+22:21    view        V, added by ``mvr_desc``
+23       pass        1 in every written entry
+31:24    (none)      0
+=======  ==========  ================================================================
+
+The triangle stream needs the survivor count of a meshlet before it can mark a group last. When the stream
+is on the meshlet at its flush, the count is taken from the compaction in that cycle. Otherwise the
+sequencer reads the descriptor, for the region it is on and for the region after it, as soon as they are
+compacted. At full rate the stream is always on the meshlet at its flush, so the descriptor read never
+delays a full meshlet. Whenever the port falls behind the compaction, the count comes from the RAM. The
+sequencer asserts that every descriptor it reads carries the meshlet number and sequence number
+of the region it asked for, and ``mvr_desc`` asserts the view, sequence number and pass bit.
+
+The entry is indexed by the view's own sequence number and not by the meshlet number mod 64. A view can
+drop more than 60 meshlets in a row while its port is stalled with an old meshlet still live, and an index
+taken from the meshlet number could then be overwritten before it is read. With the sequence number at
+most four entries of a view are live, and none is reused before its read.
+
+``mvr_desc`` has a two-entry write queue for each view and serves one access a cycle: a write if any queue
+holds one, in rotating view order, otherwise a read, in rotating view order. A read waits while its own
+view's queue holds a write to the same entry, so it never overtakes the write of its entry. Read data
+reaches the view in the cycle after the access, with ``read_done``.
+
+Every meshlet that a view passes costs that view one write and at most one read, so a meshlet costs at most
+eight accesses. The port serves one access a cycle, so admissions at least eight cycles apart keep the
+demand within the port: ``MIN_ADMIT_INTERVAL`` = 8. Two consecutive flushes of a view can be one cycle
+apart, but because admissions are eight cycles apart the third comes at least nine cycles after the first.
+The rotation reaches every view at least once in four cycles, so the head of a queue is served within four
+cycles, and two entries suffice. An assertion checks that no queue overflows.
+
+Output sequencer
+----------------
+
+The port register is loaded from a landing stage. In each cycle the sequencer offers at most one beat,
+which lands in the next cycle: a vertex row is read from both vertex slices, or the assembled triangle
+group is selected. A landing beat is committed to the port register if the register is empty or taken in
+that cycle. If it is not, the landing beat and the offer of the same cycle are cancelled and the vertex
+stream is set back to the cancelled beat, so beats reach the port in offer order and a stalled port
+repeats reads instead of buffering them.
+
+A vertex beat of meshlet m is offered when its row is written, the vertex slices are not written in that
+cycle and the triangle stream is at m or m-1, a meshlet whose last triangle beat is landing counting as
+done. A triangle group of m is offered when every vertex beat of m has been offered and the group is
+assembled. When both are possible the vertex beat is offered. These rules give the order of the interface:
+each stream in meshlet order, every vertex beat of m before every triangle beat of m, and every triangle
+beat of m before any vertex beat of m+2.
+
+A triangle group is 16 records, four rows of both primitive slices. Rows 0 to 2 of the group are read into
+an assembly register in consecutive cycles, and row 3 is read in the cycle of the offer and goes straight to
+the port register. In the cycle in which a group lands, row 0 of the next group is read, and it is kept only
+if the landing is committed. A group can start once its last record and one record after it are written,
+or, for the meshlet's last group, once the survivor count is known. A meshlet with no surviving triangle
+sends one triangle beat with a count of 0, whose data are not specified.
+
+With full meshlets and every port ready, the vertex slices are written every other cycle and read in the
+others, and a triangle group is offered every four cycles in cycles without a vertex offer, so each port
+sends 16 vertex beats and 8 triangle beats in every 32 cycles.
+
+Slot and region lifetime
+------------------------
+
+The region of meshlet m is held from its admission to the commit of its last triangle beat. With full
+meshlets at one per 32 cycles (input beat 0 of m accepted in cycle t, word 0 of beat b issued in cycle
+t+2+b, triangles issued ``TILE_LATENCY`` + 3 cycles after the vertices of their beat, L = ``TILE_LATENCY``):
+
+=====================================================  ================
+event                                                  cycle
+=====================================================  ================
+last triangle of m leaves the tiles (beat 31 of m+1)   t + 2L + 70
+flush of m, descriptor written, count taken            t + 2L + 71
+survivor count of m known to the sequencer             t + 2L + 72
+rows 0 to 2 of the last group read                     t + 2L + 74 to 76
+last triangle beat of m offered, row 3 read            t + 2L + 77
+last triangle beat of m committed, region released     t + 2L + 78
+``room`` counts the free region                        t + 2L + 79
+=====================================================  ================
+
+The last group follows the group before it at the four-cycle spacing of the assembly, since the count is
+known two cycles earlier. Every vertex beat of m precedes its triangle beats, so the vertex slot is never
+the limit. The table is for an even L. With an odd L the region is counted free one cycle earlier, at
+t + 2L + 78.
+
+Meshlet m+4 needs the region at t + 128, so full meshlets never stall on ``room`` while the cycle in which
+``room`` counts the free region, plus a, is at most t + 128, where a is the number of cycles by which the
+control's admission decision precedes the acceptance of the first beat. The largest L is 25 for a = 0 and
+23 for a = 2, well above the specification's 10. A simulation of the four back ends with a cycle model of
+the control and the tiles (a = 0) gave these cycles at L = 8, 9, 10, 23, 24 and 25, and a stall on ``room``
+at L = 26 and 27.
+
+Shared resources
+----------------
+
+==========================  ================================  ============================================
+resource                    requests that meet                outcome
+==========================  ================================  ============================================
+vertex slice port           row write and vertex read          the write goes first; the read waits for a
+                                                              cycle without a write, and a tile is never
+                                                              stalled
+primitive slice row         write and read of one row          does not occur: a row is read only in a
+                                                              cycle after the write of every record it
+                                                              is read for; the model returns the old word
+port register               vertex beat and triangle beat      one offer a cycle, the vertex beat first
+assembly register           held group and next group's row 0  row 0 is kept only if the held group is
+                                                              committed in that cycle, else read again
+descriptor RAM port         writes and reads of four views     writes first, each kind in rotating view
+                                                              order, one access a cycle
+descriptor entry            write and read of one entry        the read waits for the queued write
+==========================  ================================  ============================================
+
+Reset
+-----
+
+``rst_n`` resets every valid bit of the delay lines, the slot, region and stream pointers, the landing stage,
+the port register's valid and side fields and the descriptor queues. Row, record, assembly and port data
+registers have no reset. Every clock gate whose registers have a reset has the reset ORed into its enable.
+After a reset ``port_valid`` stays low until a beat of a meshlet admitted after the reset lands, and
+``room`` is 0 during the reset and returns one cycle after it.
+
+Requirements on the issue pattern
+---------------------------------
+
+The back end relies on these properties of the control's issue, and asserts them:
+
+* the word 0s issued in one cycle are vertices 2b and, if present, 2b+1 of one beat, on adjacent slots;
+* the word 1 of a vertex is issued on its slot in the cycle after its word 0;
+* ``vend_valid`` of a meshlet without vertices comes after the last word of the meshlet before and no later
+  than the first word 0 of the meshlet after;
+* the triangles issued in one cycle belong to one input beat;
+* ``vend_count`` equals the number of vertices issued, and ``vend_meshlet`` and ``tend_meshlet`` follow the
+  order of ``adm_valid``.
+
+Distribution with four slots has all of them. The dealing of a three-slot gearbox, in which the two
+vertices or the four triangles of a beat are split across cycles, does not, and the back end does not
+support ``SLOTS`` = 3.
+
+Interface of the descriptor unit
+--------------------------------
+
+``mvr_view`` ports, besides those of the boundary with the control:
+
+=======================  =====  =====  ==========================================================
+port                     dir    bits   function
+=======================  =====  =====  ==========================================================
+``desc_write_valid``     out    1      write a descriptor (one cycle)
+``desc_write_entry``     out    21     bits 20:0 of the entry
+``desc_read_valid``      out    1      read request, held until ``desc_read_done``
+``desc_read_index``      out    6      sequence number of the entry, stable while requested
+``desc_read_done``       in     1      the read data are valid in this cycle
+``desc_read_data``       in     21     bits 20:0 of the entry read
+=======================  =====  =====  ==========================================================
+
+``mvr_desc`` has one of each per view, packed by view: ``write_valid[3:0]``, ``write_entry[84:0]``
+(view V at ``21*V +: 21``), ``read_valid[3:0]``, ``read_index[23:0]`` (``6*V +: 6``), ``read_done[3:0]`` and
+one ``read_data[20:0]`` shared by all views.
+
+SRAM models
+-----------
+
+The project's simulation models (``models/<macro>.sv``) have the pins of the kit's LEF and Liberty. Every
+access takes place at the rising clock edge, and read data appear after that edge.
+
+======================  ================================================================================
+macro                   behaviour
+======================  ================================================================================
+fakeram7_64x256,        ``ce_in`` and ``we_in`` high: ``wd_in`` replaces the word at ``addr_in``,
+fakeram7_256x32         ``rd_out`` holds. ``ce_in`` high, ``we_in`` low: ``rd_out`` takes the word.
+                        ``ce_in`` low: nothing changes.
+fakeregfile_128x64      ``wen_in`` high: every bit of ``wmask_in`` that is 1 takes ``wdata_in`` at
+                        ``waddr_in``. ``ren_in`` high: ``rdata_out`` takes the word at ``raddr_in``;
+                        with both ports on one clock, a read of the word written in the same cycle
+                        returns the old word. ``ren_in`` low: ``rdata_out`` holds.
+======================  ================================================================================

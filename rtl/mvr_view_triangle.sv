@@ -1,0 +1,261 @@
+module mvr_view_triangle
+  import mvr_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+  input  logic [SLOTS-1:0]     tiss_valid,
+  input  logic [7*SLOTS-1:0]   tiss_number,
+  input  logic                 tend_valid,
+  input  logic [7:0]           tend_meshlet,
+  input  logic [SLOTS-1:0]     tri_valid,
+  input  logic [SLOTS-1:0]     tri_keep,
+  input  logic [32*SLOTS-1:0]  tri_record,
+  input  logic                 clear_valid,
+  input  logic [1:0]           clear_slot,
+  input  logic [31:0]          slot_meshlet,
+  input  logic [3:0]           slot_done,
+  output logic [1:0]           store_write,
+  output logic [6:0]           store_address,
+  output logic [127:0]         store_data,
+  output logic [127:0]         store_mask,
+  output logic [5:0]           compact_sequence,
+  output logic [6:0]           compact_written,
+  output logic [3:0]           compacted,
+  output logic                 finished,
+  output logic [6:0]           finished_count,
+  output logic                 desc_write_valid,
+  output logic [20:0]          desc_write_entry
+);
+
+  // issue metadata delayed to the tile results
+  logic [SLOTS-1:0] result_valid;
+  logic             result_end;
+
+  mvr_view_delay #(
+    .WIDTH      (SLOTS + 1),
+    .VALID_WIDTH(SLOTS + 1),
+    .DEPTH      (TILE_LATENCY + 1)
+  ) u_delay (
+    .core_clk(core_clk),
+    .rst_n   (rst_n),
+    .bits_in ({tiss_valid, tend_valid}),
+    .bits_out({result_valid, result_end})
+  );
+
+  // records straight from the tile outputs
+  logic [SLOTS-1:0] result_kept;
+  logic [31:0]      result_record [SLOTS];
+
+  assign result_kept = result_valid & tri_keep;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_record
+    assign result_record[slot] = tri_record[32*slot +: 32];
+  end
+
+  // compaction state
+  logic [6:0] place;
+  logic [6:0] final_count;
+  logic [2:0] held_count;
+  logic [4:0] held_row;
+  logic       held_end;
+  logic [5:0] sequence_number;
+  logic [6:0] written;
+
+  // rank of every kept record among the kept records of its beat
+  logic [1:0] rank [SLOTS];
+  logic [2:0] taken;
+
+  always_comb begin
+    taken = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      taken = taken + 3'(result_kept[slot]);
+      rank[slot] = '0;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (result_kept[other] && result_record[other][19:18] < result_record[slot][19:18]) begin
+          rank[slot] = rank[slot] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // placement: a record goes to lane (position mod 4) of row (position / 4); a record past the
+  // end of the row being written is held for the next row
+  logic [6:0]  base;
+  logic [4:0]  write_row;
+  logic        held_full;
+  logic [1:0]  target [SLOTS];
+  logic [SLOTS-1:0] wrap;
+  logic [3:0]  lane_in_row;
+  logic [3:0]  lane_wrap;
+  logic [31:0] lane_data [4];
+  logic [3:0]  held_mask;
+  logic [2:0]  wrapped;
+
+  assign base = held_end ? 7'd0 : place;
+  assign held_full = held_count == 3'd4;
+  assign write_row = (held_count != 3'd0 || held_end) ? held_row : place[6:2];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      {wrap[slot], target[slot]} = {1'b0, base[1:0]} + {1'b0, rank[slot]};
+      wrap[slot] = wrap[slot] || held_full || held_end;
+    end
+  end
+
+  always_comb begin
+    lane_in_row = '0;
+    lane_wrap = '0;
+    wrapped = '0;
+    for (int index = 0; index < 4; index++) begin
+      lane_data[index] = '0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (result_kept[slot]) begin
+        lane_data[target[slot]] = lane_data[target[slot]] | result_record[slot];
+        lane_in_row[target[slot]] = lane_in_row[target[slot]] | !wrap[slot];
+        lane_wrap[target[slot]] = lane_wrap[target[slot]] | wrap[slot];
+        wrapped = wrapped + 3'(wrap[slot]);
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_held_mask
+    assign held_mask[lane] = 3'(lane) < held_count;
+  end
+
+  // held records, the start of the next row
+  logic [3:0]  held_clk;
+  logic [31:0] held_record [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_held
+    mvr_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (lane_wrap[lane]),
+      .test_enable(test_enable),
+      .gated_clk  (held_clk[lane])
+    );
+
+    logic [31:0] record;
+
+    always_ff @(posedge held_clk[lane]) begin
+      record <= lane_data[lane];
+    end
+
+    assign held_record[lane] = record;
+  end
+
+  // store write
+  logic [3:0]  lane_write;
+  logic [1:0]  write_region;
+
+  assign lane_write = held_mask | lane_in_row;
+  assign write_region = held_end ? sequence_number[1:0] - 2'd1 : sequence_number[1:0];
+  assign store_write = {|lane_write[3:2], |lane_write[1:0]};
+  assign store_address = {write_region, write_row};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_store
+    assign store_data[32*lane +: 32] = held_mask[lane] ? held_record[lane] : lane_data[lane];
+    assign store_mask[32*lane +: 32] = {32{lane_write[lane]}};
+  end
+
+  // counters
+  logic [6:0] placed;
+
+  assign placed = base + 7'(taken);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      place <= '0;
+      written <= '0;
+      held_count <= '0;
+      held_end <= 1'b0;
+      sequence_number <= '0;
+    end else begin
+      held_count <= wrapped;
+      held_end <= result_end;
+      if (result_end) begin
+        place <= '0;
+        written <= '0;
+        sequence_number <= sequence_number + 6'd1;
+      end else begin
+        place <= placed;
+        written <= placed - 7'(wrapped);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    held_row <= held_end ? 5'd0 : write_row + 5'd1;
+    if (result_end) begin
+      final_count <= placed;
+    end
+  end
+
+  // a meshlet is complete in the cycle after its end, when its held records are written
+  logic [1:0] done_region;
+  logic [5:0] done_sequence;
+
+  assign done_sequence = sequence_number - 6'd1;
+  assign done_region = done_sequence[1:0];
+
+  assign desc_write_valid = held_end;
+  assign desc_write_entry = {done_sequence, final_count, slot_meshlet[8*done_region +: 8]};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      compacted <= '0;
+    end else begin
+      if (clear_valid) begin
+        compacted[clear_slot] <= 1'b0;
+      end
+      if (held_end) begin
+        compacted[done_region] <= 1'b1;
+      end
+    end
+  end
+
+  assign compact_sequence = sequence_number;
+  assign compact_written = written;
+  assign finished = held_end;
+  assign finished_count = final_count;
+
+  // checks
+  logic [1:0] tend_pointer;
+  logic [4:0] issue_beat;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tend_pointer <= '0;
+    end else if (tend_valid) begin
+      tend_pointer <= tend_pointer + 2'd1;
+    end
+  end
+
+  always_comb begin
+    issue_beat = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (tiss_valid[slot]) begin
+        issue_beat = tiss_number[7*slot+2 +: 5];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        assert (!tiss_valid[slot] || tiss_number[7*slot+2 +: 5] == issue_beat)
+          else $error("triangles of two beats issued in one cycle");
+        assert (!result_valid[slot] || tri_valid[slot])
+          else $error("tile triangle result missing");
+      end
+      assert (!tend_valid || tend_meshlet == slot_meshlet[8*tend_pointer +: 8])
+        else $error("triangle end of an unexpected meshlet");
+      assert (placed <= 7'd126)
+        else $error("more than 126 records in a meshlet");
+      assert (!held_end || slot_done[done_region])
+        else $error("triangles complete before the vertices of their meshlet");
+    end
+  end
+
+endmodule
