@@ -16,24 +16,33 @@ every cycle. Word 1 carries no w. Its w is read from ``s1_passed``, which holds 
 that cycle. The coordinate that bypasses the transform (w for word 0, z for word 1) is flushed in stage 1 and
 travels with the word as ``s<n>_passed``.
 
-================  ===================================================================  ==================================
-stage             logic before the stage's registers                                   main registers
-================  ===================================================================  ==================================
-0                 none                                                                 ``s0_data``, ``s0_word``, ``s0_index``
-1                 constant select, flush and classify, exponent sums, trailing zero      ``s1_one*``, ``s1_two*``,
-                  counts, radix-4 Booth recoding of x or y and of w                      ``s1_negative*``, ``s1_multiplicand*``
-2                 13 partial product rows per product, three carry-save levels,        ``s2_rows``, ``s2_swap``, ``s2_shift``,
-                  exponent compare, alignment distance and sticky bit                  ``s2_sticky``
-3                 two carry-save levels, 48-bit product adders                          ``s3_product``
-4                 order the products by exponent, align the smaller one, invert it      ``s4_larger``, ``s4_addend``
-                  for a subtraction
-5                 54-bit compound adder, magnitude and sign                             ``s5_magnitude``, ``s5_sign``
-6                 leading zero count, normalize, round and sticky bits, exponent       ``s6_mantissa``, ``s6_round``,
-                                                                                       ``s6_sticky``, ``s6_exponent``
-7                 round to nearest even, overflow and underflow, special values, pack   ``s7_result``, ``s7_poison``
-8                 plane tests, outcode assembly                                        ``s8_result``, ``s8_passed``,
-                                                                                       ``s8_code``
-================  ===================================================================  ==================================
+=====  ===================================================================  ==================================
+stage  logic before the stage's registers                                   main registers
+=====  ===================================================================  ==================================
+0      none                                                                 ``s0_data``, ``s0_word``, ``s0_index``
+1      constant select, flush and classify, exponent sums, trailing zero    ``s1_one*``, ``s1_two*``,
+       counts, radix-4 Booth recoding of x or y and of w                    ``s1_negative*``, ``s1_multiplicand*``,
+                                                                            ``s1_trailing*``
+2      13 partial product rows per product, three carry-save levels,        ``s2_rows``, ``s2_swap``,
+       exponent compare, alignment distance, sum of the trailing zero       ``s2_shift_high``, ``s2_shift_low``,
+       counts and sticky bit                                                ``s2_sticky``
+3      two carry-save levels, 48-bit product adders, order the products     ``s3_larger``, ``s3_aligned``
+       by exponent, shift the smaller one right by 32 and 16
+4      shift right by 8, 4, 2 and 1, invert for a subtraction, half sum     ``s4_half_sum``, ``s4_generate``
+       and generate terms of the addition
+5      carry tree of the 54-bit compound adder, magnitude and sign          ``s5_magnitude``, ``s5_sign``
+6      leading zero count, normalize by a multiple of 8                     ``s6_normalized``, ``s6_count``,
+                                                                            ``s6_fine``, ``s6_exponent``
+7      normalize by 0 to 7, round and sticky bits, round to nearest even,   ``s7_result``, ``s7_poison``
+       exponent, overflow and underflow, special values, pack
+8      plane tests, outcode assembly                                        ``s8_result``, ``s8_passed``,
+                                                                            ``s8_code``
+=====  ===================================================================  ==================================
+
+The split follows placed timing at the slow corner, so that every stage has about the same worst slack.
+Stage 2 adds the trailing zero counts that stage 1 finds, and stage 3 takes the product order and the coarse
+alignment after its adders. The first level of the addition (half sum and generate) closes stage 4, and the
+normalization shift is split across stages 6 and 7.
 
 Products. The constant is the multiplicand, and the coordinate is recoded into 13 radix-4 digits (one, two,
 negative). A negative row is stored inverted, its sign extension is replaced by constant ones, and the +1 of
@@ -44,21 +53,26 @@ smaller one.
 
 Alignment. The product with the larger exponent sum Ep (biased exponents added) is placed in bits 51:4 of a
 54-bit field, with bits 53:52 for the carry and the sign. The other product is shifted right by the exponent
-difference, clamped to 63. Bits 3:1 hold the first three bits shifted below the larger product, so every
+difference, clamped to 63, by 32 and 16 in stage 3 and by 8 to 1 in stage 4. Bits 3:1 hold the first three bits shifted below the larger product, so every
 result with a difference up to 3 is exact, and the smaller product's other bits are ORed into bit 0. That
 sticky bit is 1 when the difference exceeds the sum of the trailing zero counts of the smaller product's
 significands plus 3, so no wide shifter is needed for it. With a difference of 4 or more the smaller product
 is below a quarter of the larger one, so the result loses at most one leading bit and bit 0 only feeds the
 sticky.
 
-Addition. For a subtraction the aligned operand is inverted in stage 4. The compound adder gives both
-A + B and A + B + 1 from one carry tree. A sum gives A + B. A difference gives A + B + 1 when that is not
+Addition. For a subtraction the aligned operand is inverted in stage 4, which also forms the half sum and
+generate terms of the two operands. The compound adder in stage 5 gives both A + B and A + B + 1 from one
+carry tree on these terms. A sum gives A + B. A difference gives A + B + 1 when that is not
 negative, and the complement of A + B when it is, in which case the sign of the larger product is inverted.
 Only differences up to 1 can be negative, and for those the sticky bit is 0.
 
 Normalization and rounding. The leading zero count z of the 53-bit magnitude gives the biased exponent
-Ep - 125 - z before rounding. The top 24 bits are the significand, the next bit is the round bit, and the
-rest form the sticky bit. Rounding is to nearest, ties to even, and a carry out of the significand adds 1 to
+Ep - 125 - z before rounding. Stage 6 shifts the magnitude left by z rounded down to a multiple of 8, and
+stage 7 shifts it by the remaining 0 to 7 places. The top 24 bits are then the significand, the next bit is
+the round bit, and the rest form the sticky bit. Stage 7 takes the sticky bit from the stage 6 value: its
+bits 20:0 always count, and bit 21 + i counts when the remaining shift is at most 6 - i. Both the exponent
+and the exponent plus one are formed with their range checks, and the carry out of the rounding selects
+between them. Rounding is to nearest, ties to even, and a carry out of the significand adds 1 to
 the exponent. The range is judged after rounding: 255 or more gives the infinity of the result's sign, 0 or
 less gives its zero. A NaN, an infinite product and an exact zero are decided in stage 1 and override the
 result in stage 7 (Arithmetic, Transform).
@@ -75,9 +89,9 @@ Triangle lane
 stage  logic before the stage's registers                                registers
 =====  ================================================================  ==============================
 0      none                                                              ``s0_tri_*``
-1      three table reads from bank ``tri_in_bank``, index range check    ``s1_tri_code``,
-                                                                         ``s1_tri_outside_count``
-2      cull decision and record                                          ``s2_tri_keep``, ``s2_tri_record``
+1      three reads of a group of eight table entries (bank               ``s1_tri_entries``,
+       ``tri_in_bank``, index bits 5:3), index range check               ``s1_tri_outside_count``
+2      entry select (index bits 2:0), cull decision and record           ``s2_tri_keep``, ``s2_tri_record``
 3-8    none                                                              ``s<n>_tri_keep``, ``s<n>_tri_record``
 =====  ================================================================  ==============================
 
@@ -87,8 +101,10 @@ Outcode table
 The table holds 128 entries of 7 bits, bank b at entries 64b to 64b + 63, each entry behind its own clock
 gate. The outcode inputs of the four slots are captured in ``s0_oc_*``, and an entry is written at the next
 edge by the slot whose index and bank select it. A triangle reads the table from its stage 0 register, so an
-outcode on the inputs in cycle u is seen by a triangle on the inputs in cycle u + 1 and by none before. The
-table is read through a one-hot decode of the index and an OR of the selected entries, and it has no reset.
+outcode on the inputs in cycle u is seen by a triangle on the inputs in cycle u + 1 and by none before. Each
+read port gives the eight entries of the group that the bank and index bits 5:3 select, through a one-hot
+decode and an OR of the selected groups. The group is registered in stage 1 and the entry is selected in
+stage 2, so every entry is read in the same cycle as in a single-stage read. The table has no reset.
 Two writes to one entry in one cycle are not supported.
 
 Constant sets
@@ -114,27 +130,49 @@ stage n data of each lane             stage n - 1 valid                   none
 stage 0 data                          not gated                           none
 ====================================  ==================================  ==============================
 
-``rst_n`` is synchronous and acts at the edge at which it is low. It clears every valid register of both lanes
-and of the inputs, so every ``*_valid`` output is low after that edge. ``rst_n``, ``scan_en`` and
-``test_mode`` are the only inputs that do not land on a register. ``scan_out`` is tied low in the RTL, and the
-four chains are stitched after synthesis.
+``rst_n`` lands on one register at its pin (``reset_pin_n``). Each block takes its own registered copies of
+that register, and those copies drive the synchronous resets and the reset term of the clock gate enables:
+
+=====================  ======  ==========================================================
+block                  copies  loads of each copy
+=====================  ======  ==========================================================
+constant sets          16      16 bits of one constant, and its gate enable or the load valid
+vertex lane            1       the nine valid registers and the outcode valid
+triangle lane          1       the nine valid registers
+outcode table          1       the four outcode input valids
+=====================  ======  ==========================================================
+
+The reset therefore acts two edges after the pin: while ``rst_n`` is low at edge t, the tile is reset at
+edge t + 2, and it takes inputs again from the second edge after ``rst_n`` is high. The valid registers are
+cleared at that edge, so every ``*_valid`` output is low after it, and items taken at the two edges before it
+still leave the pipeline. The top holds its core reset for at least 16 cycles and sends nothing to a tile in
+the first three cycles after its own reset ends, so the two cycles are never seen at the top's ports.
+``scan_en`` and ``test_mode`` are the only inputs that do not land on a register. ``scan_out`` is tied low in
+the RTL, and the four chains are stitched after synthesis.
 
 Register copies
 ~~~~~~~~~~~~~~~
 
-Registers that select across a wide datapath are replicated so that no copy drives more than 32 loads. The
-copies carry the ``keep`` attribute because synthesis would merge them otherwise.
+Registers that select across a wide datapath are replicated so that no copy drives more than about 24 loads,
+counted through buffers and inverters. The copies carry the ``keep`` attribute because synthesis would merge
+them otherwise.
 
-===============================  ======  ===================================================
-register                         copies  loads of each copy
-===============================  ======  ===================================================
-``s0_word_copy``, ``s0_set_copy``  4     16 bits of the sx, sy or ox, oy select
-``s1_multiplicand1``, ``2``      2       partial product rows 0 to 6, or 7 to 12
-``s2_swap``, ``s3_swap``         4       24 bits of the product order select
-``s2_shift``, ``s3_shift``       2       26 bits of each alignment level
-``s3_subtract``, ``s4_subtract`` 2       27 bits of the operand inversion and the result select
-``s0_oc_code``                   4       the 32 entries of one half bank
-===============================  ======  ===================================================
+==================================  ======  ===================================================
+register                            copies  loads of each copy
+==================================  ======  ===================================================
+``s0_word_copy``, ``s0_set_copy``   12      6 bits of the sx, sy or ox, oy select
+``s0_word``                          4       8 bits of the w select of word 1
+``s1_multiplicand1``, ``2``         2       partial product rows 0 to 6, or 7 to 12
+``s1_negative1``, ``2``             3       bits 8:0, 17:9 or 24:18 of each partial product row
+``s2_swap``                         8       12 bits of the larger or the smaller product
+``s2_shift_high``, ``s3_shift``     5       11 bits of each alignment level
+``s3_subtract``                     5       11 bits of the operand inversion
+``s4_subtract``                     5       11 bits of the magnitude select
+``s6_fine``                         3       9 bits of the fine normalization
+``s7_word``                          5       8 bits of the w select of the plane tests, or the outcode assembly
+``s0_tri_bank``                     3       the group decode of one read port
+``s0_oc_code``                      4       the 32 entries of one half bank
+==================================  ======  ===================================================
 
 Operand order
 ~~~~~~~~~~~~~

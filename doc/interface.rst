@@ -333,5 +333,8 @@ entries in bank ``tri_in_bank`` and is kept unless one of these holds: an index 
 Its record carries the indices, ``tri_in_number``, the OR of the three entries' plane bits, and the inside bit,
 whether it is kept or not.
 
-While ``rst_n`` is low at a rising edge, every ``*_valid`` output is low after that edge and both constant sets
-take the identity transform. The outcode table is not reset.
+The tile registers ``rst_n`` at its pin and acts on it two edges later. While ``rst_n`` is low at rising edge t,
+the tile is reset at edge t + 2: every ``*_valid`` output is low after edge t + 2 and both constant sets take the
+identity transform. Items on the inputs at an edge at which the tile is reset are dropped, so when ``rst_n`` is
+high again from edge r on, the first item taken is the one on the inputs at edge r + 2. The outcode table is not
+reset.

@@ -1,8 +1,8 @@
 module mvr_compound_adder #(
   parameter int WIDTH = 54
 ) (
-  input  logic [WIDTH-1:0] a,
-  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] half_sum,
+  input  logic [WIDTH-1:0] carry_generate,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] sum_plus_one
 );
@@ -20,10 +20,9 @@ module mvr_compound_adder #(
 
   logic [LEVELS:0][WIDTH-1:0] generate_term;
   logic [LEVELS:0][WIDTH-1:0] propagate_term;
-  logic [WIDTH-1:0]           half_sum;
 
-  assign half_sum = a ^ b;
-  assign generate_term[0] = a & b;
+  // the operands arrive as their half sum and generate terms, formed a stage earlier
+  assign generate_term[0] = carry_generate;
   assign propagate_term[0] = half_sum;
 
   // kogge-stone tree, group terms of bits i down to 0 at the last level

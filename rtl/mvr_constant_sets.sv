@@ -13,13 +13,22 @@ module mvr_constant_sets
   output logic [7:0][31:0] constants
 );
 
+  // reset copies, two for each constant, kept apart so that synthesis does not merge them
+  logic [15:0] reset_n;
+
+  for (genvar copy = 0; copy < 16; copy++) begin : g_reset
+    (* keep *) always_ff @(posedge clk) begin
+      reset_n[copy] <= rst_n;
+    end
+  end
+
   logic        s0_k_valid;
   logic        s0_k_set;
   logic [1:0]  s0_k_select;
   logic [31:0] s0_k_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n[0]) begin
       s0_k_valid <= 1'b0;
     end else begin
       s0_k_valid <= k_valid;
@@ -43,16 +52,24 @@ module mvr_constant_sets
 
     mvr_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load | ~rst_n),
+      .enable     (load | ~reset_n[2*entry]),
       .test_enable(test_enable),
       .gated_clk  (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        value <= RESET_VALUE;
+      if (!reset_n[2*entry]) begin
+        value[15:0] <= RESET_VALUE[15:0];
       end else begin
-        value <= s0_k_data;
+        value[15:0] <= s0_k_data[15:0];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!reset_n[2*entry+1]) begin
+        value[31:16] <= RESET_VALUE[31:16];
+      end else begin
+        value[31:16] <= s0_k_data[31:16];
       end
     end
 

@@ -10,9 +10,9 @@ module mvr_outcode_table
   input  logic [SLOTS-1:0]     oc_in_bank,
   input  logic [7*SLOTS-1:0]   oc_in_code,
 
-  input  logic                 read_bank,
-  input  logic [2:0][5:0]      read_index,
-  output logic [2:0][6:0]      read_code
+  input  logic [2:0]           read_bank,
+  input  logic [2:0][2:0]      read_group,
+  output logic [2:0][7:0][6:0] read_entries
 );
 
   logic [SLOTS-1:0]            s0_oc_valid;
@@ -20,8 +20,14 @@ module mvr_outcode_table
   logic [SLOTS-1:0]            s0_oc_bank;
   logic [3:0][SLOTS-1:0][6:0] s0_oc_code;
 
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s0_oc_valid <= '0;
     end else begin
       s0_oc_valid <= oc_in_valid;
@@ -84,23 +90,21 @@ module mvr_outcode_table
     assign entry_code[entry] = code;
   end
 
-  // read ports, one-hot select and or-reduce
+  // read ports, the eight entries of a group; the entry within it is selected in the next stage
   for (genvar port = 0; port < 3; port++) begin : g_read
-    logic [7:0]  read_low;
-    logic [15:0] read_high;
-    logic [6:0]  selected;
+    logic [15:0]     group_select;
+    logic [7:0][6:0] selected;
 
-    assign read_low = 8'd1 << read_index[port][2:0];
-    assign read_high = 16'd1 << {read_bank, read_index[port][5:3]};
+    assign group_select = 16'd1 << {read_bank[port], read_group[port]};
 
     always_comb begin
-      selected = 7'd0;
-      for (int entry = 0; entry < 128; entry++) begin
-        selected = selected | ({7{read_low[entry%8] & read_high[entry/8]}} & entry_code[entry]);
+      selected = '0;
+      for (int group = 0; group < 16; group++) begin
+        selected = selected | ({56{group_select[group]}} & entry_code[8*group +: 8]);
       end
     end
 
-    assign read_code[port] = selected;
+    assign read_entries[port] = selected;
   end
 
 endmodule

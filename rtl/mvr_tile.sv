@@ -55,11 +55,18 @@ module mvr_tile
 
   assign test_enable = scan_en | test_mode;
 
+  // the reset lands on a register at its pin, and each block takes its own copies from there
+  logic reset_pin_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_pin_n <= rst_n;
+  end
+
   logic [7:0][31:0] constants;
 
   mvr_constant_sets u_constants (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_pin_n),
     .test_enable(test_enable),
     .k_valid    (k_valid),
     .k_set      (k_set),
@@ -70,7 +77,7 @@ module mvr_tile
 
   mvr_vertex_lane u_vertex (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_pin_n),
     .test_enable(test_enable),
     .in_valid   (in_valid),
     .in_word    (in_word),
@@ -88,26 +95,26 @@ module mvr_tile
     .oc_code    (oc_out_code)
   );
 
-  logic            read_bank;
-  logic [2:0][5:0] read_index;
-  logic [2:0][6:0] read_code;
+  logic [2:0]           read_bank;
+  logic [2:0][2:0]      read_group;
+  logic [2:0][7:0][6:0] read_entries;
 
   mvr_outcode_table u_table (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_pin_n),
     .test_enable(test_enable),
     .oc_in_valid(oc_in_valid),
     .oc_in_index(oc_in_index),
     .oc_in_bank (oc_in_bank),
     .oc_in_code (oc_in_code),
-    .read_bank  (read_bank),
-    .read_index (read_index),
-    .read_code  (read_code)
+    .read_bank   (read_bank),
+    .read_group  (read_group),
+    .read_entries(read_entries)
   );
 
   mvr_triangle_lane u_triangle (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_pin_n),
     .test_enable  (test_enable),
     .tri_in_valid (tri_in_valid),
     .tri_in_index (tri_in_index),
@@ -115,8 +122,8 @@ module mvr_tile
     .tri_in_count (tri_in_count),
     .tri_in_bank  (tri_in_bank),
     .read_bank    (read_bank),
-    .read_index   (read_index),
-    .read_code    (read_code),
+    .read_group   (read_group),
+    .read_entries (read_entries),
     .tri_valid    (tri_out_valid),
     .tri_keep     (tri_out_keep),
     .tri_record   (tri_out_record)

@@ -9,24 +9,31 @@ module mvr_triangle_lane (
   input  logic [6:0]      tri_in_count,
   input  logic            tri_in_bank,
 
-  output logic            read_bank,
-  output logic [2:0][5:0] read_index,
-  input  logic [2:0][6:0] read_code,
+  output logic [2:0]           read_bank,
+  output logic [2:0][2:0]      read_group,
+  input  logic [2:0][7:0][6:0] read_entries,
 
   output logic            tri_valid,
   output logic            tri_keep,
   output logic [31:0]     tri_record
 );
 
+  // reset copy
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // stage 0, input registers
   logic            s0_tri_valid;
   logic [2:0][5:0] s0_tri_index;
   logic [6:0]      s0_tri_number;
   logic [6:0]      s0_tri_count;
-  logic            s0_tri_bank;
+  logic [2:0]      s0_tri_bank;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s0_tri_valid <= 1'b0;
     end else begin
       s0_tri_valid <= tri_in_valid;
@@ -37,19 +44,24 @@ module mvr_triangle_lane (
     s0_tri_index <= tri_in_index;
     s0_tri_number <= tri_in_number;
     s0_tri_count <= tri_in_count;
-    s0_tri_bank <= tri_in_bank;
   end
 
-  assign read_bank = s0_tri_bank;
-  assign read_index = s0_tri_index;
+  // one bank copy for each read port, kept apart so that synthesis does not merge them
+  for (genvar port = 0; port < 3; port++) begin : g_s0_bank
+    (* keep *) always_ff @(posedge clk) begin
+      s0_tri_bank[port] <= tri_in_bank;
+    end
+    assign read_bank[port] = s0_tri_bank[port];
+    assign read_group[port] = s0_tri_index[port][5:3];
+  end
 
-  // stage 1, table lookup and index range check
-  logic            s1_tri_valid;
-  logic [2:0][5:0] s1_tri_index;
-  logic [6:0]      s1_tri_number;
-  logic [2:0][6:0] s1_tri_code;
-  logic            s1_tri_outside_count;
-  logic            clk_s1;
+  // stage 1, group of eight entries from the table and index range check
+  logic                  s1_tri_valid;
+  logic [2:0][5:0]       s1_tri_index;
+  logic [6:0]            s1_tri_number;
+  logic [2:0][7:0][6:0]  s1_tri_entries;
+  logic                  s1_tri_outside_count;
+  logic                  clk_s1;
 
   mvr_clock_gate u_gate_s1 (
     .clk        (clk),
@@ -59,7 +71,7 @@ module mvr_triangle_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_tri_valid <= 1'b0;
     end else begin
       s1_tri_valid <= s0_tri_valid;
@@ -69,18 +81,35 @@ module mvr_triangle_lane (
   always_ff @(posedge clk_s1) begin
     s1_tri_index <= s0_tri_index;
     s1_tri_number <= s0_tri_number;
-    s1_tri_code <= read_code;
+    s1_tri_entries <= read_entries;
     s1_tri_outside_count <= (7'(s0_tri_index[0]) >= s0_tri_count) | (7'(s0_tri_index[1]) >= s0_tri_count) | (7'(s0_tri_index[2]) >= s0_tri_count);
   end
 
-  // stage 2, cull decision and record
-  logic [5:0] clip;
-  logic [5:0] shared;
-  logic       poison;
+  // stage 2, entry select, cull decision and record
+  logic [2:0][6:0] code;
+  logic [5:0]      clip;
+  logic [5:0]      shared;
+  logic            poison;
 
-  assign clip = s1_tri_code[0][5:0] | s1_tri_code[1][5:0] | s1_tri_code[2][5:0];
-  assign shared = s1_tri_code[0][5:0] & s1_tri_code[1][5:0] & s1_tri_code[2][5:0];
-  assign poison = s1_tri_code[0][6] | s1_tri_code[1][6] | s1_tri_code[2][6];
+  for (genvar port = 0; port < 3; port++) begin : g_select
+    logic [7:0] entry_select;
+    logic [6:0] selected;
+
+    assign entry_select = 8'd1 << s1_tri_index[port][2:0];
+
+    always_comb begin
+      selected = 7'd0;
+      for (int entry = 0; entry < 8; entry++) begin
+        selected = selected | ({7{entry_select[entry]}} & s1_tri_entries[port][entry]);
+      end
+    end
+
+    assign code[port] = selected;
+  end
+
+  assign clip = code[0][5:0] | code[1][5:0] | code[2][5:0];
+  assign shared = code[0][5:0] & code[1][5:0] & code[2][5:0];
+  assign poison = code[0][6] | code[1][6] | code[2][6];
 
   logic        s2_tri_valid;
   logic        s2_tri_keep;
@@ -95,7 +124,7 @@ module mvr_triangle_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_tri_valid <= 1'b0;
     end else begin
       s2_tri_valid <= s1_tri_valid;
@@ -134,7 +163,7 @@ module mvr_triangle_lane (
   logic        clk_s8;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s3_tri_valid <= 1'b0;
       s4_tri_valid <= 1'b0;
       s5_tri_valid <= 1'b0;

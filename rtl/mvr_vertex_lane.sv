@@ -61,17 +61,24 @@ module mvr_vertex_lane (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // reset copy
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // stage 0, input registers
   logic             s0_valid;
-  logic             s0_word;
+  logic [3:0]       s0_word;
   logic [5:0]       s0_index;
   logic             s0_bank;
   logic [63:0]      s0_data;
-  logic [3:0]       s0_word_copy;
-  logic [3:0]       s0_set_copy;
+  logic [11:0]      s0_word_copy;
+  logic [11:0]      s0_set_copy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s0_valid <= 1'b0;
     end else begin
       s0_valid <= in_valid;
@@ -79,17 +86,22 @@ module mvr_vertex_lane (
   end
 
   always_ff @(posedge clk) begin
-    s0_word <= in_word;
     s0_index <= in_index;
     s0_bank <= in_bank;
     s0_data <= in_data;
   end
 
-  // copies of the constant selects, kept apart so that synthesis does not merge them
-  for (genvar copy = 0; copy < 4; copy++) begin : g_s0_copy
+  // copies of the selects, kept apart so that synthesis does not merge them
+  for (genvar copy = 0; copy < 12; copy++) begin : g_s0_copy
     (* keep *) always_ff @(posedge clk) begin
       s0_word_copy[copy] <= in_word;
       s0_set_copy[copy] <= in_set;
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_s0_word
+    (* keep *) always_ff @(posedge clk) begin
+      s0_word[copy] <= in_word;
     end
   end
 
@@ -100,13 +112,15 @@ module mvr_vertex_lane (
   logic [31:0] s1_passed;
 
   for (genvar i = 0; i < 32; i++) begin : g_constant_select
-    localparam int COPY = i / 16;
+    localparam int COPY = i / 6;
     assign scale_operand[i] = s0_word_copy[COPY] ? (s0_set_copy[COPY] ? constants[6][i] : constants[2][i]) : (s0_set_copy[COPY] ? constants[4][i] : constants[0][i]);
-    assign offset_operand[i] = s0_word_copy[2+COPY] ? (s0_set_copy[2+COPY] ? constants[7][i] : constants[3][i]) : (s0_set_copy[2+COPY] ? constants[5][i] : constants[1][i]);
+    assign offset_operand[i] = s0_word_copy[6+COPY] ? (s0_set_copy[6+COPY] ? constants[7][i] : constants[3][i]) : (s0_set_copy[6+COPY] ? constants[5][i] : constants[1][i]);
   end
 
   // word 1 takes w from word 0, which is in stage 1 by then
-  assign w_operand = s0_word ? s1_passed : s0_data[63:32];
+  for (genvar i = 0; i < 32; i++) begin : g_w_select
+    assign w_operand[i] = s0_word[i/8] ? s1_passed[i] : s0_data[32+i];
+  end
 
   logic        product1_zero;
   logic        product1_infinite;
@@ -151,33 +165,33 @@ module mvr_vertex_lane (
     .negative(w_negative)
   );
 
-  logic             s1_valid;
-  logic             s1_word;
-  logic [5:0]       s1_index;
-  logic             s1_bank;
-  logic             s1_poison;
-  logic             s1_nan;
-  logic             s1_infinite;
-  logic             s1_infinite_sign;
-  logic             s1_zero_both;
-  logic             s1_zero_sign;
-  logic             s1_sign1;
-  logic             s1_sign2;
-  logic             s1_zero1;
-  logic             s1_zero2;
-  logic [8:0]       s1_exponent1;
-  logic [8:0]       s1_exponent2;
-  logic [5:0]       s1_trailing1;
-  logic [5:0]       s1_trailing2;
-  logic [1:0][23:0] s1_multiplicand1;
-  logic [1:0][23:0] s1_multiplicand2;
-  logic [12:0]      s1_one1;
-  logic [12:0]      s1_two1;
-  logic [12:0]      s1_negative1;
-  logic [12:0]      s1_one2;
-  logic [12:0]      s1_two2;
-  logic [12:0]      s1_negative2;
-  logic             clk_s1;
+  logic                  s1_valid;
+  logic                  s1_word;
+  logic [5:0]            s1_index;
+  logic                  s1_bank;
+  logic                  s1_poison;
+  logic                  s1_nan;
+  logic                  s1_infinite;
+  logic                  s1_infinite_sign;
+  logic                  s1_zero_both;
+  logic                  s1_zero_sign;
+  logic                  s1_sign1;
+  logic                  s1_sign2;
+  logic                  s1_zero1;
+  logic                  s1_zero2;
+  logic [8:0]            s1_exponent1;
+  logic [8:0]            s1_exponent2;
+  logic [1:0][4:0]       s1_trailing1;
+  logic [1:0][4:0]       s1_trailing2;
+  logic [1:0][23:0]      s1_multiplicand1;
+  logic [1:0][23:0]      s1_multiplicand2;
+  logic [12:0]           s1_one1;
+  logic [12:0]           s1_two1;
+  logic [2:0][12:0]      s1_negative1;
+  logic [12:0]           s1_one2;
+  logic [12:0]           s1_two2;
+  logic [2:0][12:0]      s1_negative2;
+  logic                  clk_s1;
 
   mvr_clock_gate u_gate_s1 (
     .clk        (clk),
@@ -187,15 +201,16 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
     end
   end
 
+  // the trailing zero counts are added in stage 2
   always_ff @(posedge clk_s1) begin
-    s1_word <= s0_word;
+    s1_word <= s0_word[0];
     s1_index <= s0_index;
     s1_bank <= s0_bank;
     s1_passed <= flush(s0_data[63:32]);
@@ -211,20 +226,27 @@ module mvr_vertex_lane (
     s1_zero2 <= product2_zero;
     s1_exponent1 <= product1_zero ? 9'd0 : 9'(scale_operand[30:23]) + 9'(s0_data[30:23]);
     s1_exponent2 <= product2_zero ? 9'd0 : 9'(offset_operand[30:23]) + 9'(w_operand[30:23]);
-    s1_trailing1 <= 6'(trailing_zeros(significand(scale_operand[30:0]))) + 6'(trailing_zeros(coordinate_significand));
-    s1_trailing2 <= 6'(trailing_zeros(significand(offset_operand[30:0]))) + 6'(trailing_zeros(w_significand));
+    s1_trailing1[0] <= trailing_zeros(significand(scale_operand[30:0]));
+    s1_trailing1[1] <= trailing_zeros(coordinate_significand);
+    s1_trailing2[0] <= trailing_zeros(significand(offset_operand[30:0]));
+    s1_trailing2[1] <= trailing_zeros(w_significand);
     s1_one1 <= coordinate_one;
     s1_two1 <= coordinate_two;
-    s1_negative1 <= coordinate_negative;
     s1_one2 <= w_one;
     s1_two2 <= w_two;
-    s1_negative2 <= w_negative;
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_s1_copy
     (* keep *) always_ff @(posedge clk_s1) begin
       s1_multiplicand1[copy] <= significand(scale_operand[30:0]);
       s1_multiplicand2[copy] <= significand(offset_operand[30:0]);
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_s1_negative
+    (* keep *) always_ff @(posedge clk_s1) begin
+      s1_negative1[copy] <= coordinate_negative;
+      s1_negative2[copy] <= w_negative;
     end
   end
 
@@ -270,13 +292,19 @@ module mvr_vertex_lane (
   logic [9:0] exponent_difference;
   logic       swap;
   logic [8:0] distance;
+  logic [5:0] shift;
+  logic [5:0] trailing_sum1;
+  logic [5:0] trailing_sum2;
   logic [5:0] trailing_small;
   logic       zero_small;
 
   assign exponent_difference = {1'b0, s1_exponent1} - {1'b0, s1_exponent2};
   assign swap = exponent_difference[9];
   assign distance = swap ? (s1_exponent2 - s1_exponent1) : exponent_difference[8:0];
-  assign trailing_small = swap ? s1_trailing1 : s1_trailing2;
+  assign shift = (distance > 9'd63) ? 6'd63 : distance[5:0];
+  assign trailing_sum1 = 6'(s1_trailing1[0]) + 6'(s1_trailing1[1]);
+  assign trailing_sum2 = 6'(s1_trailing2[0]) + 6'(s1_trailing2[1]);
+  assign trailing_small = swap ? trailing_sum1 : trailing_sum2;
   assign zero_small = swap ? s1_zero1 : s1_zero2;
 
   logic                  s2_valid;
@@ -291,8 +319,9 @@ module mvr_vertex_lane (
   logic                  s2_zero_both;
   logic                  s2_zero_sign;
   logic [1:0][3:0][47:0] s2_rows;
-  logic [3:0]            s2_swap;
-  logic [1:0][5:0]       s2_shift;
+  logic [7:0]            s2_swap;
+  logic [4:0][1:0]       s2_shift_high;
+  logic [3:0]            s2_shift_low;
   logic                  s2_sticky;
   logic                  s2_subtract;
   logic                  s2_sign;
@@ -307,7 +336,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -326,25 +355,26 @@ module mvr_vertex_lane (
     s2_zero_both <= s1_zero_both;
     s2_zero_sign <= s1_zero_sign;
     s2_rows <= level3;
+    s2_shift_low <= shift[3:0];
     s2_sticky <= ~zero_small & (distance > 9'(trailing_small) + 9'd3);
     s2_subtract <= s1_sign1 ^ s1_sign2;
     s2_sign <= swap ? s1_sign2 : s1_sign1;
     s2_exponent <= swap ? s1_exponent2 : s1_exponent1;
   end
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_s2_swap
+  for (genvar copy = 0; copy < 8; copy++) begin : g_s2_swap
     (* keep *) always_ff @(posedge clk_s2) begin
       s2_swap[copy] <= swap;
     end
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_s2_shift
+  for (genvar copy = 0; copy < 5; copy++) begin : g_s2_shift
     (* keep *) always_ff @(posedge clk_s2) begin
-      s2_shift[copy] <= (distance > 9'd63) ? 6'd63 : distance[5:0];
+      s2_shift_high[copy] <= shift[5:4];
     end
   end
 
-  // stage 3, last compression levels and product carry-propagate adders
+  // stage 3, last compression levels, product adders, order by exponent and coarse alignment
   logic [1:0][47:0] product;
 
   for (genvar product_index = 0; product_index < 2; product_index++) begin : g_tree_back
@@ -364,6 +394,29 @@ module mvr_vertex_lane (
     );
   end
 
+  logic [47:0]      larger;
+  logic [47:0]      smaller;
+  logic [2:0][50:0] coarse_align;
+
+  for (genvar i = 0; i < 48; i++) begin : g_order
+    assign larger[i] = s2_swap[i/12] ? product[1][i] : product[0][i];
+    assign smaller[i] = s2_swap[4+i/12] ? product[0][i] : product[1][i];
+  end
+
+  // shifts by 32 and 16 here, by 8 to 1 in stage 4
+  assign coarse_align[0] = {smaller, 3'b000};
+
+  for (genvar level = 0; level < 2; level++) begin : g_coarse_level
+    localparam int DISTANCE = 32 >> level;
+    for (genvar i = 0; i < 51; i++) begin : g_bit
+      if (i + DISTANCE < 51) begin : g_shift
+        assign coarse_align[level+1][i] = s2_shift_high[i/11][1-level] ? coarse_align[level][i+DISTANCE] : coarse_align[level][i];
+      end else begin : g_fill
+        assign coarse_align[level+1][i] = s2_shift_high[i/11][1-level] ? 1'b0 : coarse_align[level][i];
+      end
+    end
+  end
+
   logic                  s3_valid;
   logic                  s3_word;
   logic [5:0]            s3_index;
@@ -375,11 +428,11 @@ module mvr_vertex_lane (
   logic                  s3_infinite_sign;
   logic                  s3_zero_both;
   logic                  s3_zero_sign;
-  logic [1:0][47:0]      s3_product;
-  logic [3:0]            s3_swap;
-  logic [1:0][5:0]       s3_shift;
+  logic [47:0]           s3_larger;
+  logic [50:0]           s3_aligned;
+  logic [4:0][3:0]       s3_shift;
   logic                  s3_sticky;
-  logic [1:0]            s3_subtract;
+  logic [4:0]            s3_subtract;
   logic                  s3_sign;
   logic [8:0]            s3_exponent;
   logic                  clk_s3;
@@ -392,7 +445,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
@@ -410,61 +463,57 @@ module mvr_vertex_lane (
     s3_infinite_sign <= s2_infinite_sign;
     s3_zero_both <= s2_zero_both;
     s3_zero_sign <= s2_zero_sign;
-    s3_product <= product;
+    s3_larger <= larger;
+    s3_aligned <= coarse_align[2];
     s3_sticky <= s2_sticky;
     s3_sign <= s2_sign;
     s3_exponent <= s2_exponent;
   end
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_s3_swap
+  for (genvar copy = 0; copy < 5; copy++) begin : g_s3_shift
     (* keep *) always_ff @(posedge clk_s3) begin
-      s3_swap[copy] <= s2_swap[copy];
+      s3_shift[copy] <= s2_shift_low;
     end
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_s3_shift
+  for (genvar copy = 0; copy < 5; copy++) begin : g_s3_subtract
     (* keep *) always_ff @(posedge clk_s3) begin
-      s3_shift[copy] <= s2_shift[copy];
       s3_subtract[copy] <= s2_subtract;
     end
   end
 
-  // stage 4, order by exponent, align the smaller product and invert it for a subtraction
-  logic [47:0]      larger;
-  logic [47:0]      smaller;
-  logic [6:0][50:0] align;
+  // stage 4, fine alignment, inversion for a subtraction, half sum and generate terms
+  logic [4:0][50:0] fine_align;
   logic [53:0]      addend;
+  logic [53:0]      augend;
 
-  for (genvar i = 0; i < 48; i++) begin : g_order
-    localparam int COPY = i / 24;
-    assign larger[i] = s3_swap[COPY] ? s3_product[1][i] : s3_product[0][i];
-    assign smaller[i] = s3_swap[2+COPY] ? s3_product[0][i] : s3_product[1][i];
-  end
+  assign fine_align[0] = s3_aligned;
 
-  assign align[0] = {smaller, 3'b000};
-
-  for (genvar level = 0; level < 6; level++) begin : g_align_level
-    for (genvar i = 0; i < 51; i++) begin : g_align_bit
-      localparam int COPY = i / 26;
-      if (i + (1 << level) < 51) begin : g_shift
-        assign align[level+1][i] = s3_shift[COPY][level] ? align[level][i+(1<<level)] : align[level][i];
+  for (genvar level = 0; level < 4; level++) begin : g_fine_level
+    localparam int DISTANCE = 8 >> level;
+    for (genvar i = 0; i < 51; i++) begin : g_bit
+      if (i + DISTANCE < 51) begin : g_shift
+        assign fine_align[level+1][i] = s3_shift[i/11][3-level] ? fine_align[level][i+DISTANCE] : fine_align[level][i];
       end else begin : g_fill
-        assign align[level+1][i] = s3_shift[COPY][level] ? 1'b0 : align[level][i];
+        assign fine_align[level+1][i] = s3_shift[i/11][3-level] ? 1'b0 : fine_align[level][i];
       end
     end
   end
 
-  // the smaller product keeps its sticky bit below the window
+  // the smaller product keeps its sticky bit below the window, and the two head bits take different
+  // copies so that their stage 4 registers stay apart
   for (genvar i = 0; i < 54; i++) begin : g_addend
-    localparam int COPY = i / 27;
+    localparam int COPY = i / 11;
     if (i == 0) begin : g_sticky
       assign addend[i] = s3_sticky ^ s3_subtract[COPY];
     end else if (i < 52) begin : g_window
-      assign addend[i] = align[6][i-1] ^ s3_subtract[COPY];
+      assign addend[i] = fine_align[4][i-1] ^ s3_subtract[COPY];
     end else begin : g_head
-      assign addend[i] = s3_subtract[COPY];
+      assign addend[i] = s3_subtract[i-50];
     end
   end
+
+  assign augend = {2'b00, s3_larger, 4'b0000};
 
   logic             s4_valid;
   logic             s4_word;
@@ -477,9 +526,9 @@ module mvr_vertex_lane (
   logic             s4_infinite_sign;
   logic             s4_zero_both;
   logic             s4_zero_sign;
-  logic [47:0]      s4_larger;
-  logic [53:0]      s4_addend;
-  logic [1:0]       s4_subtract;
+  logic [53:0]      s4_half_sum;
+  logic [53:0]      s4_generate;
+  logic [4:0]       s4_subtract;
   logic             s4_sign;
   logic [8:0]       s4_exponent;
   logic             clk_s4;
@@ -492,7 +541,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
@@ -510,13 +559,13 @@ module mvr_vertex_lane (
     s4_infinite_sign <= s3_infinite_sign;
     s4_zero_both <= s3_zero_both;
     s4_zero_sign <= s3_zero_sign;
-    s4_larger <= larger;
-    s4_addend <= addend;
+    s4_half_sum <= augend ^ addend;
+    s4_generate <= augend & addend;
     s4_sign <= s3_sign;
     s4_exponent <= s3_exponent;
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_s4_subtract
+  for (genvar copy = 0; copy < 5; copy++) begin : g_s4_subtract
     (* keep *) always_ff @(posedge clk_s4) begin
       s4_subtract[copy] <= s3_subtract[copy];
     end
@@ -528,23 +577,25 @@ module mvr_vertex_lane (
   logic [53:0] plain_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [53:0] incremented_sum;
-  logic        negative;
+  logic [4:0]  negative;
   logic [52:0] magnitude;
 
   mvr_compound_adder #(
     .WIDTH(54)
   ) u_adder (
-    .a           ({2'b00, s4_larger, 4'b0000}),
-    .b           (s4_addend),
-    .sum         (plain_sum),
-    .sum_plus_one(incremented_sum)
+    .half_sum      (s4_half_sum),
+    .carry_generate(s4_generate),
+    .sum           (plain_sum),
+    .sum_plus_one  (incremented_sum)
   );
 
-  assign negative = s4_subtract[0] & incremented_sum[53];
+  for (genvar copy = 0; copy < 5; copy++) begin : g_negative
+    assign negative[copy] = s4_subtract[copy] & incremented_sum[53];
+  end
 
   for (genvar i = 0; i < 53; i++) begin : g_magnitude
-    localparam int COPY = i / 27;
-    assign magnitude[i] = s4_subtract[COPY] ? (negative ? ~plain_sum[i] : incremented_sum[i]) : plain_sum[i];
+    localparam int COPY = i / 11;
+    assign magnitude[i] = s4_subtract[COPY] ? (negative[COPY] ? ~plain_sum[i] : incremented_sum[i]) : plain_sum[i];
   end
 
   logic        s5_valid;
@@ -571,7 +622,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s5_valid <= 1'b0;
     end else begin
       s5_valid <= s4_valid;
@@ -590,14 +641,14 @@ module mvr_vertex_lane (
     s5_zero_both <= s4_zero_both;
     s5_zero_sign <= s4_zero_sign;
     s5_magnitude <= magnitude;
-    s5_sign <= s4_sign ^ negative;
+    s5_sign <= s4_sign ^ negative[4];
     s5_exponent <= s4_exponent;
   end
 
-  // stage 6, leading zero count and normalize
+  // stage 6, leading zero count and coarse normalization
   logic [5:0]  leading_zeros;
   logic        magnitude_zero;
-  logic [52:0] normalized;
+  logic [52:0] coarse_normalized;
 
   mvr_leading_zeros #(
     .LEVELS(6)
@@ -607,25 +658,25 @@ module mvr_vertex_lane (
     .zero (magnitude_zero)
   );
 
-  assign normalized = s5_magnitude << leading_zeros;
+  assign coarse_normalized = s5_magnitude << {leading_zeros[5:3], 3'b000};
 
-  logic        s6_valid;
-  logic        s6_word;
-  logic [5:0]  s6_index;
-  logic        s6_bank;
-  logic [31:0] s6_passed;
-  logic        s6_poison;
-  logic        s6_nan;
-  logic        s6_infinite;
-  logic        s6_infinite_sign;
-  logic        s6_zero;
-  logic        s6_zero_sign;
-  logic [23:0] s6_mantissa;
-  logic        s6_round;
-  logic        s6_sticky;
-  logic        s6_sign;
-  logic [10:0] s6_exponent;
-  logic        clk_s6;
+  logic            s6_valid;
+  logic            s6_word;
+  logic [5:0]      s6_index;
+  logic            s6_bank;
+  logic [31:0]     s6_passed;
+  logic            s6_poison;
+  logic            s6_nan;
+  logic            s6_infinite;
+  logic            s6_infinite_sign;
+  logic            s6_zero;
+  logic            s6_zero_sign;
+  logic [52:0]     s6_normalized;
+  logic [2:0][2:0] s6_fine;
+  logic [5:3]      s6_count;
+  logic            s6_sign;
+  logic [10:0]     s6_exponent;
+  logic            clk_s6;
 
   mvr_clock_gate u_gate_s6 (
     .clk        (clk),
@@ -635,7 +686,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s6_valid <= 1'b0;
     end else begin
       s6_valid <= s5_valid;
@@ -654,28 +705,71 @@ module mvr_vertex_lane (
     s6_infinite_sign <= s5_infinite_sign;
     s6_zero <= magnitude_zero;
     s6_zero_sign <= s5_zero_both & s5_zero_sign;
-    s6_mantissa <= normalized[52:29];
-    s6_round <= normalized[28];
-    s6_sticky <= normalized[27:0] != 28'd0;
+    s6_normalized <= coarse_normalized;
+    s6_count <= leading_zeros[5:3];
     s6_sign <= s5_sign;
-    s6_exponent <= 11'(s5_exponent) - 11'd125 - 11'(leading_zeros);
+    s6_exponent <= 11'(s5_exponent) - 11'd125;
   end
 
-  // stage 7, round, range check and pack
+  for (genvar copy = 0; copy < 3; copy++) begin : g_s6_fine
+    (* keep *) always_ff @(posedge clk_s6) begin
+      s6_fine[copy] <= leading_zeros[2:0];
+    end
+  end
+
+  // stage 7, fine normalization, round, range check and pack
+  logic [24:0] fine_normalized;
+  logic [23:0] mantissa;
+  logic        round_bit;
+  logic        sticky_low;
+  logic [6:0]  sticky_high;
+  logic        sticky;
   logic        round_up;
+  logic [24:0] incremented;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] rounded;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [10:0] final_exponent;
+  logic        carry;
+  logic [10:0] exponent;
+  logic [10:0] exponent_up;
+  logic [7:0]  final_exponent;
   logic        overflow;
   logic        underflow;
   logic [31:0] result;
 
-  assign round_up = s6_round & (s6_sticky | s6_mantissa[0]);
-  assign rounded = {1'b0, s6_mantissa} + 25'(round_up);
-  assign final_exponent = s6_exponent + 11'(rounded[24]);
-  assign overflow = ~final_exponent[10] & (final_exponent[9:0] >= 10'd255);
-  assign underflow = final_exponent[10] | (final_exponent == 11'd0);
+  // bits 52 to 28 of the normalized value, the shift by 0 to 7 completing stage 6's
+  for (genvar i = 0; i < 25; i++) begin : g_fine_shift
+    localparam int COPY = i / 9;
+    logic [7:0] window;
+
+    for (genvar step = 0; step < 8; step++) begin : g_window
+      assign window[step] = s6_normalized[28+i-step];
+    end
+
+    assign fine_normalized[i] = window[s6_fine[COPY]];
+  end
+
+  // the sticky bit covers normalized bits 27 to 0, which are the stage 6 bits 27 - fine to 0
+  assign sticky_low = s6_normalized[20:0] != 21'd0;
+
+  for (genvar i = 0; i < 7; i++) begin : g_sticky_high
+    assign sticky_high[i] = s6_normalized[21+i] & (3'(6 - i) >= s6_fine[2]);
+  end
+
+  assign sticky = sticky_low | (sticky_high != 7'd0);
+  assign mantissa = fine_normalized[24:1];
+  assign round_bit = fine_normalized[0];
+  assign round_up = round_bit & (sticky | mantissa[0]);
+  assign incremented = {1'b0, mantissa} + 25'd1;
+  assign rounded = round_up ? incremented : {1'b0, mantissa};
+  assign carry = round_up & (mantissa == 24'hff_ffff);
+
+  // both exponents are formed ahead of the rounding carry
+  assign exponent = s6_exponent - 11'({s6_count, s6_fine[2]});
+  assign exponent_up = exponent + 11'd1;
+  assign final_exponent = carry ? exponent_up[7:0] : exponent[7:0];
+  assign overflow = carry ? (~exponent_up[10] & (exponent_up[9:0] >= 10'd255)) : (~exponent[10] & (exponent[9:0] >= 10'd255));
+  assign underflow = carry ? (exponent_up[10] | (exponent_up == 11'd0)) : (exponent[10] | (exponent == 11'd0));
 
   always_comb begin
     if (s6_nan) begin
@@ -689,12 +783,12 @@ module mvr_vertex_lane (
     end else if (underflow) begin
       result = {s6_sign, 31'd0};
     end else begin
-      result = {s6_sign, final_exponent[7:0], rounded[22:0]};
+      result = {s6_sign, final_exponent, rounded[22:0]};
     end
   end
 
   logic        s7_valid;
-  logic        s7_word;
+  logic [4:0]  s7_word;
   logic [5:0]  s7_index;
   logic        s7_bank;
   logic [31:0] s7_passed;
@@ -710,7 +804,7 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s7_valid <= 1'b0;
     end else begin
       s7_valid <= s6_valid;
@@ -718,12 +812,17 @@ module mvr_vertex_lane (
   end
 
   always_ff @(posedge clk_s7) begin
-    s7_word <= s6_word;
     s7_index <= s6_index;
     s7_bank <= s6_bank;
     s7_passed <= s6_passed;
     s7_poison <= s6_poison | s6_nan | s6_infinite | (overflow & ~s6_zero);
     s7_result <= result;
+  end
+
+  for (genvar copy = 0; copy < 5; copy++) begin : g_s7_word
+    (* keep *) always_ff @(posedge clk_s7) begin
+      s7_word[copy] <= s6_word;
+    end
   end
 
   // stage 8, plane tests and output registers
@@ -737,7 +836,9 @@ module mvr_vertex_lane (
   logic        passed_above;
 
   // word 1 takes w from word 0, which sits in the output register by then
-  assign plane_w = s7_word ? s8_passed : s7_passed;
+  for (genvar i = 0; i < 32; i++) begin : g_plane_w
+    assign plane_w[i] = s7_word[i/8] ? s8_passed[i] : s7_passed[i];
+  end
 
   mvr_outcode u_outcode (
     .result      (s7_result),
@@ -764,22 +865,22 @@ module mvr_vertex_lane (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s8_valid <= 1'b0;
       s8_code_valid <= 1'b0;
     end else begin
       s8_valid <= s7_valid;
-      s8_code_valid <= s7_valid & s7_word;
+      s8_code_valid <= s7_valid & s7_word[4];
     end
   end
 
   always_ff @(posedge clk_s8) begin
-    s8_word <= s7_word;
+    s8_word <= s7_word[4];
     s8_index <= s7_index;
     s8_bank <= s7_bank;
     s8_passed <= s7_passed;
     s8_result <= s7_result;
-    if (s7_word) begin
+    if (s7_word[4]) begin
       s8_code <= {s8_code[6] | s7_poison, passed_above, passed_below, result_above, result_below, s8_code[1:0]};
     end else begin
       s8_code <= {s7_poison, 4'd0, result_above, result_below};
@@ -796,11 +897,11 @@ module mvr_vertex_lane (
 
   // operand word order
   always_ff @(posedge clk) begin
-    if (rst_n && s0_valid && s0_word) begin
+    if (reset_n && s0_valid && s0_word[0]) begin
       word1_after_word0 : assert (s1_valid && !s1_word && s1_index == s0_index && s1_bank == s0_bank);
     end
-    if (rst_n && s1_valid && !s1_word) begin
-      word0_then_word1 : assert (s0_valid && s0_word);
+    if (reset_n && s1_valid && !s1_word) begin
+      word0_then_word1 : assert (s0_valid && s0_word[0]);
     end
   end
 
