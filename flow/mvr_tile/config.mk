@@ -1,0 +1,9 @@
+# synthesis
+CLOCK_PERIOD := 1000
+
+# constraints
+SDC_FUNC := constraints/mvr_tile_func.sdc
+SDC_SHIFT := constraints/mvr_tile_shift.sdc
+
+# routing
+TOP_LAYER := M6

@@ -1,0 +1,148 @@
+#!/bin/sh
+# Feed each flow check and each project check one bad input and expect it to fail, then feed each
+# project check a database that does not exist. Run from the repository root after 'make tile-place'.
+set -u
+tile=build/mvr_tile
+work=$tile/selftest
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+export LEVEL=mvr_tile NUM_THREADS=${NUM_THREADS:-4} FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PLATFORM_DIR=$FLOW_HOME/platforms/asap7 CORNER=SS TOP_LAYER=M6 MACRO_LEFS= MACRO_LIBS= BLACKBOXES=
+export BUILD_DIR=$work
+export FLOW_LIBS="$(ls $tile/lib/*_SS_*.lib | tr '\n' ' ')"
+export SDC_FUNC=constraints/mvr_tile_func.sdc SDC_SHIFT=constraints/mvr_tile_shift.sdc
+openroad="openroad -no_init -no_splash -exit"
+
+# expect NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect() {
+  name=$1
+  pattern=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "FAIL $name: passed on a bad input"
+    failures=$((failures + 1))
+  elif grep -q "$pattern" "$work/$name.log"; then
+    echo "ok   $name: $(grep -m1 "$pattern" "$work/$name.log")"
+  else
+    echo "FAIL $name: failed without '$pattern' (see $work/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+# a stage folder holding the tile's netlist, for the floorplan stage
+stage() {
+  mkdir -p "$work/$1/reports"
+  ln -s "$(pwd)/$tile/lib" "$work/$1/lib"
+  cp "$tile/synth.v" "$work/$1/"
+}
+
+# unconstrained endpoint: no output delays
+stage unconstrained
+grep -v set_output_delay $SDC_FUNC > "$work/unconstrained.sdc"
+expect unconstrained_endpoint "check_setup is not clean" \
+  env BUILD_DIR=$work/unconstrained SDC_FUNC=$work/unconstrained.sdc $openroad flow/floorplan.tcl
+
+# constraint that matches nothing
+stage unmatched
+{ cat $SDC_FUNC; echo 'set_input_delay -clock core_clk 100 [get_ports k_dta*]'; } > "$work/unmatched.sdc"
+expect unmatched_constraint "names objects that do not exist" \
+  env BUILD_DIR=$work/unmatched SDC_FUNC=$work/unmatched.sdc $openroad flow/floorplan.tcl
+
+# illegal macro: an SRAM placed across the core edge
+mkdir -p "$work/macro/reports"
+cat > "$work/macro.tcl" <<TCL
+read_db $tile/floorplan.odb
+read_lef $PLATFORM_DIR/lef/fakeram7_256x32.lef
+set block [ord::get_db_block]
+set sram [odb::dbInst_create \$block [[ord::get_db] findMaster fakeram7_256x32] u_stray]
+\$sram setOrigin 0 0
+\$sram setPlacementStatus FIRM
+write_db $work/macro/floorplan.odb
+TCL
+$openroad "$work/macro.tcl" > "$work/macro_build.log" 2>&1
+expect illegal_macro "lies outside the core" env BUILD_DIR=$work/macro $openroad flow/pdn.tcl
+
+# unconnected supply: a cell placed off the rows, where no rail reaches it
+mkdir -p "$work/supply/reports"
+cat > "$work/supply.tcl" <<TCL
+read_db $tile/floorplan.odb
+set block [ord::get_db_block]
+set cell [odb::dbInst_create \$block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] u_stray]
+\$cell setOrigin 100 100
+\$cell setPlacementStatus FIRM
+write_db $work/supply/floorplan.odb
+TCL
+$openroad "$work/supply.tcl" > "$work/supply_build.log" 2>&1
+expect unconnected_supply "PSM-0069\|not connected" env BUILD_DIR=$work/supply $openroad flow/pdn.tcl
+
+# SLVT over its cap: two cells in five swapped to SLVT
+cat > "$work/slvt.tcl" <<TCL
+read_db $tile/place.odb
+set db [ord::get_db]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[incr count] % 5 > 1} continue
+  if {[regexp {^(.*)_ASAP7_75t_[LR]$} [[\$inst getMaster] getName] -> base]} {
+    \$inst swapMaster [\$db findMaster \${base}_ASAP7_75t_SL]
+  }
+}
+write_db $work/slvt.odb
+TCL
+$openroad "$work/slvt.tcl" > "$work/slvt_build.log" 2>&1
+expect slvt_share "is over" env DB=$work/slvt.odb $openroad scripts/check_slvt.tcl
+
+# aspect beyond 1:2: the die stretched to three times its height
+cat > "$work/aspect.tcl" <<TCL
+read_db $tile/place.odb
+set block [ord::get_db_block]
+set die [\$block getDieArea]
+\$block setDieArea [odb::Rect x [\$die xMin] [\$die yMin] [\$die xMax] [expr {3 * [\$die yMax]}]]
+write_db $work/aspect.odb
+TCL
+$openroad "$work/aspect.tcl" > "$work/aspect_build.log" 2>&1
+expect floorplan_aspect "beyond 1:" env DB=$work/aspect.odb $openroad scripts/check_floorplan.tcl
+
+# register fanout: 40 scan inputs moved onto one register's output
+cat > "$work/fanout.tcl" <<TCL
+read_db $tile/place.odb
+set block [ord::get_db_block]
+set flops {}
+foreach inst [\$block getInsts] {
+  if {[string match SDFH* [[\$inst getMaster] getName]]} {
+    lappend flops \$inst
+  }
+}
+set net [[[lindex \$flops 0] findITerm QN] getNet]
+foreach flop [lrange \$flops 1 40] {
+  set si [\$flop findITerm SI]
+  \$si disconnect
+  \$si connect \$net
+}
+write_db $work/fanout.odb
+TCL
+$openroad "$work/fanout.tcl" > "$work/fanout_build.log" 2>&1
+expect register_fanout "drive more than 32" env DB=$work/fanout.odb $openroad scripts/check_fanout.tcl
+
+# stage balance: all s<n>_ registers renamed away
+cat > "$work/stages.tcl" <<TCL
+read_db $tile/place.odb
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [\$inst getName]
+  if {[regsub -all {(^|\.)s(\d+)_} \$name {\1stage\2_} renamed]} {
+    \$inst rename \$renamed
+  }
+}
+write_db $work/stages.odb
+TCL
+$openroad "$work/stages.tcl" > "$work/stages_build.log" 2>&1
+expect stage_names "fewer than two stages" env DB=$work/stages.odb $openroad scripts/check_stages.tcl
+
+# every project check on a database that is not there
+for check in floorplan slvt fanout stages; do
+  expect missing_$check "rror" env DB=$work/none.odb $openroad scripts/check_$check.tcl
+done
+
+echo "selftest: $failures failed"
+[ $failures -eq 0 ]
