@@ -81,11 +81,35 @@ The generator keeps these rules, which follow from the tile ports:
 
 * A constant set is loaded only when no operand word has used it in the L + 1 cycles before the load, and
   words use it from the second cycle after the last load.
-* No constant load falls in a reset cycle or in the cycle before one, and no vertex is split by a reset.
-* A reset in cycle r drops every word and triangle on the inputs in cycles r - L to r. An outcode that
-  reaches ``oc_in_*`` in a reset cycle leaves its entry undefined, and no triangle reads an undefined entry.
-  The outcode table is filled through the other slots after the opening reset, because it has no reset.
+* A word 1 is never taken without its word 0, so a vertex whose word 0 falls on the last reset edge is not
+  completed in the next cycle.
+* No triangle reads an entry that is still unknown. The outcode table is filled through the other slots
+  after the opening reset, because it has no reset.
+* A case opens with 16 cycles of reset and keeps ``rst_n`` high in its last two cycles, so that no reset
+  acts after the last expected word.
 * Fields that their valid bit does not mark are driven with random values.
+
+Reset
+~~~~~
+
+``TileSim`` applies the reset rule of the tile ports literally. ``rst_n`` low at edge t makes edge t + 2 a
+reset edge, and a reset edge e has these effects:
+
+=====================================  =====================================================================
+item                                   effect of reset edge e
+=====================================  =====================================================================
+word or triangle on the inputs at c    no result when e - L <= c <= e
+constant load on the inputs at c       lost when c = e or c = e - 1, since both sets take the identity at e
+outcode on ``oc_in_*`` at c            dropped when c = e, written otherwise (the table has no reset)
+=====================================  =====================================================================
+
+A reset of n cycles from edge t therefore makes edges t + 2 to t + n + 1 reset edges, with the release at
+r = t + n. Words and triangles at t and t + 1 are taken and then flushed, and outcodes there are written.
+For n of 2 or more, nothing offered at r or r + 1 has any effect, and the first item taken is at r + 2.
+
+The one case that the tile ports leave open is an outcode at the release edge of a one-cycle reset. Edge r is
+then no reset edge, so the first sentence of the rule writes it, while the release rule says that nothing
+before r + 2 is taken. The model marks that entry unknown, and no case reads it until it is written again.
 
 Testbench
 ~~~~~~~~~
@@ -93,10 +117,10 @@ Testbench
 ``tb/mvr_tile_tb.sv`` clocks the tile at ``+period_ns`` and applies one stimulus word at every falling edge,
 so that no input changes near the rising edge that the clock-gated registers sample. The tile's own
 ``oc_out_*`` drives its ``oc_in_*`` slot without a register, as in the top, and the stimulus drives the other
-slots. In every cycle from the first reset edge on, each valid output must match the expected word of the
-inputs L + 1 cycles earlier, and every valid output with no expected result must be low. Data fields are
-compared only while their valid bit is high, because the tile ports leave them unspecified otherwise. A
-mismatch prints the cycle, the field, both values and the inputs that caused it, and the run ends with
+slots. Outputs are judged from the cycle after the opening reset has acted (edge 2), because they are
+unknown before it. From then on each valid output must match the expected word of the inputs L + 1 cycles
+earlier, and every valid output with no expected result must be low. Data fields are compared only while
+their valid bit is high, because the tile ports leave them unspecified otherwise. A mismatch prints the cycle, the field, both values and the inputs that caused it, and the run ends with
 ``$error`` and ``BENCH FAIL``. A watchdog ends a run that exceeds the longest case.
 
 ===============================  ==========================================================================
@@ -107,7 +131,9 @@ run                              covers
                                  below 2^-126, products far below 2^-126 beside a zero product, subnormal,
                                  NaN and infinite operands, infinity times zero), ties that bits of the
                                  smaller product beyond every guard bit break, exact ties that no sticky
-                                 bit may break, cancellation to every depth from 1 to 46 bits, near
+                                 bit may break, cancellation to every depth from 1 to 46 bits, a smaller
+                                 product 32 to 48 places down with the sum a few units from halfway (any
+                                 bit left in the alignment's fill positions changes the rounding), near
                                  cancellations and random special exponents
 ``+test=planes``                 every plane bit alone and together, values equal to w and -w, negative w,
                                  subnormal z and w, NaN w and z with a single fraction bit set, poison from
@@ -118,25 +144,58 @@ run                              covers
                                  tile's own, several slots writing in one cycle
 ``+test=constants``              reset values of both sets, each constant alone in each set used two cycles
                                  after its load, loads while the other set is in use, sets alternating
-                                 between vertices, identity again after a reset
-``+test=reset``                  resets of 1, 2, 3, 5 and 16 cycles in mid traffic with words and triangles
-                                 offered during the reset, a one-cycle reset at every stage of a vertex in
-                                 flight, inputs in the first cycle after each reset, the outcode table kept
-                                 through a reset
+                                 between vertices, identity again after a three-cycle reset
+``+test=reset``                  resets of 1, 2, 3, 5 and 16 cycles in mid traffic with words, triangles,
+                                 loads and outcodes offered in every reset cycle; a vertex, two triangles,
+                                 two loads and outcodes in the two cycles after each release (all dropped)
+                                 and the same in the cycle after them (taken): identity in set 0, the new
+                                 load in set 1, and each rewritten entry read back alone, so a write that
+                                 is dropped or taken wrongly shows in the record; a one-cycle reset in
+                                 each cycle from the one before a vertex and a triangle to the one after
+                                 their results leave; the outcode table kept through every reset
 ``+test=stream``                 the top's lockstep pattern: a vertex every two cycles, the other slots'
                                  outcodes two cycles apart, and triangles of the previous meshlet every
                                  cycle on the other bank
 ``+test=random +seed=1``, ``2``  random traffic on every port with random gaps, partial constant loads and
-                                 resets, about 5,200 cycles each
+                                 resets of 1, 2 and 16 cycles, with triangles and outcodes in every cycle
+                                 including reset cycles, and now and then a vertex and loads in the two
+                                 dropped cycles after a release, about 5,200 cycles each
 ===============================  ==========================================================================
 
-The eight runs take about one second together on the RTL.
+The eight runs take under a second together on the RTL, after a build of about 40 seconds. They also
+pass from random and all-ones start states with the RTL assertions left out, as in the gate-level runs.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/mvr_tile.toml --only coverage,mutants --out
+build/tb_tile2/cm`` on the RTL of the rebalanced pipeline with the registered reset (L = 8, ``SLOTS`` = 4).
+
+================================  ===============  ==========
+figure                            result           bar
+================================  ===============  ==========
+line coverage                     412 of 412       90%
+branch coverage                   118 of 118       90%
+mutants, all modules              29 of 30         26 of 30
+mutants, control logic            20 of 20         14 of 20
+================================  ===============  ==========
+
+Four points in constant functions or in code that parameters switch off are not counted. The survivor
+holds ``scan_en`` at 0 in the test enable of the clock gates, which only a raised ``scan_en`` can show, and
+the tile ports define no function for that. A second draw (``--seed 2 --out build/tb_tile2/cm_seed2``)
+caught 30 of 30 and 19 of 20 in control logic, and its survivor is the same test enable stuck at 0. The
+far-alignment cases of ``+test=arith`` were added for a mutant that survived the earlier cases, a bit of the
+coarse alignment's fill that kept a smaller-product bit when the shift reached 32.
 
 Known gaps
 ~~~~~~~~~~
 
 * ``scan_en`` and ``test_mode`` are held at 0. Scan is checked by the scan shift simulation.
-* The tile assertion on the order of operand words is never triggered, because every case keeps the order.
+* An outcode at the release edge of a one-cycle reset is never read back (see Reset). The top holds the
+  tile's reset low for at least the core reset's minimum length.
+* The tile assertions on the order of operand words are never triggered after reset, because every case
+  keeps the order. From a random start state they can fail before the opening reset acts. The RTL runs
+  start from zeros, and the gate-level runs have no assertions.
 * ``+seed`` selects one of the two generated random cases; other seeds have no file and fail.
 * Cases exist only for the package's ``SLOTS`` and L. With ``SLOTS`` = 3 or another L the generator must be
   run again before the bench.

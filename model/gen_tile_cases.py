@@ -21,6 +21,7 @@ import mvr_model as mvr
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MAGIC = 0x711E
 RESET_CYCLES = 16
+RESET_DELAY = 2
 MAX_CYCLES = 16384
 
 ONE = 0x3F800000
@@ -93,6 +94,7 @@ class TileSim:
         self.own_writes = {}
         self.expected = []
         self.word0 = None
+        self.pin_low = []
         self.reset_seen = False
 
     def idle_expected(self):
@@ -101,9 +103,19 @@ class TileSim:
     def own_write_at(self, cycle):
         return self.own_writes.get(cycle)
 
+    def tile_reset(self, cycle):
+        """The tile acts on rst_n two edges after its pin."""
+        return RESET_DELAY <= cycle < len(self.pin_low) + RESET_DELAY and self.pin_low[cycle - RESET_DELAY]
+
+    def write_undefined(self, cycle):
+        """An outcode at the release edge of a one-cycle reset, which the tile ports leave open."""
+        return (cycle >= RESET_DELAY and self.pin_low[cycle - 1] and not self.pin_low[cycle]
+                and not self.tile_reset(cycle))
+
     def step(self, drive):
         t = self.cycle
         latency = self.latency
+        self.pin_low.append(not drive.get("rst_n", 1))
 
         # constants effective for words of this cycle
         remaining = []
@@ -122,33 +134,30 @@ class TileSim:
 
         expected = self.idle_expected()
 
-        if not drive.get("rst_n", 1):
+        # a reset edge empties the pipeline and drops every input of its own edge
+        if self.tile_reset(t):
             self.reset_seen = True
-            if drive.get("k_valid"):
-                raise DriveError("cycle %d: constant load during reset" % t)
-            for effective, kind, _ in self.pending_loads:
-                if kind == "load" and effective == t + 1:
-                    raise DriveError("cycle %d: constant load in the cycle before a reset" % t)
             for earlier in range(max(0, t - latency), t):
                 self.expected[earlier] = self.idle_expected()
                 self.own_writes.pop(earlier + latency + 1, None)
-            landing = self.own_writes.pop(t, None)
-            if landing is not None:
-                self.table[landing[0]][landing[1]] = None
-            for slot in range(self.slots):
-                if slot != self.self_slot and drive.get("oc%d_valid" % slot):
-                    self.table[drive["oc%d_bank" % slot]][drive["oc%d_index" % slot]] = None
+            self.own_writes.pop(t, None)
             self.pending_loads = [item for item in self.pending_loads if item[1] != "load"]
             self.pending_loads.append((t + 1, "reset", None))
-            if self.word0 is not None and drive.get("in_valid") and drive.get("in_word"):
-                raise DriveError("cycle %d: vertex split by a reset" % t)
+            self.last_use = [-1000, -1000]
+            self.load_cycles = [[], []]
             self.word0 = None
             self.expected.append(expected)
             self.cycle += 1
             return
 
         if not self.reset_seen:
-            raise DriveError("cycle %d: drive before the first reset" % t)
+            busy = [name for name in ("in_valid", "k_valid", "tri_valid") if drive.get(name)]
+            busy += [name for name in drive if name.startswith("oc") and name.endswith("_valid") and drive[name]]
+            if busy:
+                raise DriveError("cycle %d: %s before the first reset acts" % (t, ", ".join(busy)))
+            self.expected.append(expected)
+            self.cycle += 1
+            return
 
         # operand words
         if drive.get("in_valid"):
@@ -156,7 +165,7 @@ class TileSim:
             chosen = drive["in_set"]
             data = drive["in_data"]
             for load_cycle in self.load_cycles[chosen]:
-                if t - 1 <= load_cycle <= t + latency + 1:
+                if t - 1 <= load_cycle <= t + latency + 1 and not self.tile_reset(t + 1):
                     raise DriveError("cycle %d: word uses set %d loaded in cycle %d" % (t, chosen, load_cycle))
             self.last_use[chosen] = t
             sx, ox, sy, oy = self.sets[chosen]
@@ -186,8 +195,8 @@ class TileSim:
         elif self.word0 is not None:
             raise DriveError("cycle %d: word 0 without its word 1" % (t - 1))
 
-        # constant loads
-        if drive.get("k_valid"):
+        # constant loads, lost when the tile is reset at the next edge
+        if drive.get("k_valid") and not self.tile_reset(t + 1):
             chosen = drive["k_set"]
             if self.last_use[chosen] >= t - latency - 1:
                 raise DriveError("cycle %d: set %d loaded while in use (cycle %d)" % (t, chosen, self.last_use[chosen]))
@@ -218,8 +227,9 @@ class TileSim:
         targets = [(bank, index) for bank, index, _ in writes]
         if len(set(targets)) != len(targets):
             raise DriveError("cycle %d: two writes to one entry" % t)
+        undefined = self.write_undefined(t)
         for bank, index, code in writes:
-            self.table[bank][index] = code
+            self.table[bank][index] = None if undefined else code
 
         self.expected.append(expected)
         self.cycle += 1
@@ -236,6 +246,7 @@ class Case:
         self.random = random.Random(seed)
         self.drives = []
         self.reset(RESET_CYCLES)
+        self.idle(RESET_DELAY)
 
     def at(self, cycle):
         while len(self.drives) <= cycle:
@@ -247,10 +258,11 @@ class Case:
         return len(self.drives)
 
     def reset(self, length, start=None):
+        """Holds rst_n low from start on, and gives the first cycle whose inputs are taken."""
         start = self.end if start is None else start
         for cycle in range(start, start + length):
             self.at(cycle)["rst_n"] = 0
-        return start + length
+        return start + length + RESET_DELAY
 
     def idle(self, length):
         self.at(self.end + length - 1)
@@ -350,6 +362,8 @@ class Case:
     def write_files(self, directory):
         if self.drives[0].get("rst_n", 1):
             raise DriveError("%s: the case must open with a reset" % self.name)
+        if any(not drive.get("rst_n", 1) for drive in self.drives[-RESET_DELAY:]):
+            raise DriveError("%s: a reset in the last cycles would act after the case" % self.name)
         sim = self.simulate()
         count = len(self.drives)
         if count >= MAX_CYCLES:
@@ -692,6 +706,32 @@ def cancellation_cases():
     return cases
 
 
+def far_alignment_cases(generator):
+    """Sums with the smaller product 32 to 48 places below the larger, a few units from halfway.
+
+    The larger product (1 + 2^-23)(1 + t 2^-23) has t as its bits below the round bit. The
+    shifted smaller product leaves the sum on the same side of halfway, and any bit of it that
+    the alignment fails to clear moves the sum across.
+    """
+    cases = []
+    for distance in range(32, 49):
+        for subtract in (False, True):
+            while True:
+                small_left = 0x800000 | generator.getrandbits(23)
+                small_right = 0x800000 | generator.getrandbits(23)
+                small = small_left * small_right
+                if small >> 16 & 1:
+                    break
+            gap = small // (1 << distance) + 1
+            tail = (1 << 22) + gap if subtract else (1 << 22) - gap
+            exponent_sum = 2 * 127 - distance
+            left_exponent = generator.randrange(max(1, exponent_sum - 254), min(254, exponent_sum - 1) + 1)
+            offset = (subtract << 31) | (left_exponent << 23) | (small_left & 0x7FFFFF)
+            w = ((exponent_sum - left_exponent) << 23) | (small_right & 0x7FFFFF)
+            cases.append(((0x3F800001, offset, ONE, 0), (0x3F800000 | tail, 0x3E800000, 0, w)))
+    return cases
+
+
 def build_arith(latency, slots):
     case = Case("arith", latency, slots, self_slot=0, seed=11)
     generator = case.random
@@ -707,9 +747,11 @@ def build_arith(latency, slots):
         vertex = (partner[1], a, 0xBE800000, w)
         schedule.job(constants, [vertex])
 
-    # rounding decided by sticky bits of the smaller product, then cancellation to every depth,
-    # all with sy = 1 and oy = 0, so that only sx and ox are loaded after the first two
-    for number, (constants, vertex) in enumerate(sticky_cases() + cancellation_cases()):
+    # rounding decided by sticky bits of the smaller product, cancellation to every depth and far
+    # alignment next to halfway, all with sy = 1 and oy = 0, so that only sx and ox are loaded after
+    # the first two
+    directed = sticky_cases() + cancellation_cases() + far_alignment_cases(generator)
+    for number, (constants, vertex) in enumerate(directed):
         schedule.job(constants, [vertex], selects=(0, 1, 2, 3) if number < 2 else (0, 1))
 
     # near cancellation and ties, several vertices a set
@@ -973,11 +1015,21 @@ def build_constants(latency, slots):
 def build_reset(latency, slots):
     case = Case("reset", latency, slots, self_slot=0, seed=15)
     generator = case.random
+    others = case.other_slots()
 
     codes = [[random_codes(generator, 0.0) for _ in range(64)] for _ in range(2)]
     cycle = case.fill_table(case.end, codes) + 1
     constants = [(TWO, ONE, 0x3F000000, MINUS_ONE), (0x40400000, 0xBF000000, 0x40800000, 0x3E800000)]
     probe = (TWO, 0x40400000, 0x3F000000, ONE)
+
+    # entries that only the writes around a reset touch, each rewritten once with a new plane bit
+    spare = [(0, index) for index in range(16, 64)] + [(1, index) for index in range(52, 64)]
+    generator.shuffle(spare)
+
+    def rewrite(cycle, slot, written):
+        bank, index = spare.pop()
+        case.write(cycle, slot, bank, index, codes[bank][index] ^ (1 << generator.randrange(6)))
+        written.append((bank, index))
 
     # a reset of each length in mid traffic, with inputs offered while it lasts
     for length in (1, 2, 3, 16, 5, 1):
@@ -991,32 +1043,63 @@ def build_reset(latency, slots):
             case.triangle(cycle, (0, 1, 2), 64, 0, cycle & 127)
             case.triangle(cycle + 1, (3, 4, 5), 64, 1, (cycle + 1) & 127)
             cycle += 2
-        case.reset(length, start)
+        first = case.reset(length, start)
+        release = first - RESET_DELAY
+        written = []
         for offset in range(length):
             case.at(start + offset).update(
-                in_valid=1, in_word=offset & 1, in_set=1, in_index=offset, in_bank=0,
+                in_valid=1, in_word=offset & 1, in_set=1, in_index=offset >> 1, in_bank=0,
                 in_data=generator.getrandbits(64), tri_valid=1, tri_index=mvr.pack_triangle((0, 1, 2)),
                 tri_count=64, tri_bank=0, tri_number=offset)
+            rewrite(start + offset, others[offset % len(others)], written)
+            # no load in the first reset cycle, which is taken while the traffic still uses both sets
+            if offset:
+                case.load(start + offset, offset & 1, offset % 4, constants[offset & 1][offset % 4] ^ 0x00400000)
         if length & 1:
             case.at(start + length - 1)["in_valid"] = 0
 
-        # the first cycle after the reset: identity in both sets, the table intact
-        cycle = start + length
-        case.vertex(cycle, probe, 0, 9, 0)
-        case.triangle(cycle, (0, 1, 2), 64, 0, 1)
-        case.triangle(cycle + 1, (6, 7, 8), 64, 1, 2)
-        case.vertex(cycle + 2, probe, 1, 9, 0)
-        cycle += latency + 6
+        # the two cycles after the release are dropped: a vertex, triangles, loads and outcodes
+        case.vertex(release, scene_vertex(generator), 0, 12, 0)
+        case.triangle(release, (0, 1, 2), 64, 0, 5)
+        case.triangle(release + 1, (3, 4, 5), 64, 1, 6)
+        case.load(release, 0, 0, 0x40E00000)
+        case.load(release + 1, 0, 3, 0x3F000000)
+        # after a one-cycle reset the release edge is not a reset edge, and the tile ports leave that outcode open
+        if length > 1:
+            rewrite(release, others[0], written)
+        rewrite(release + 1, others[-1], written)
 
-    # a one-cycle reset at every stage of a vertex in flight
-    for position in range(latency + 1):
+        # the first cycle taken: identity in set 0, a load into set 1, the table intact
+        case.vertex(first, probe, 0, 9, 0)
+        case.triangle(first, (0, 1, 2), 64, 0, 1)
+        case.triangle(first + 1, (6, 7, 8), 64, 1, 2)
+        case.load(first, 1, 0, 0x40800000)
+        rewrite(first, others[0], written)
+        case.vertex(first + 2, probe, 1, 9, 0)
+
+        # each rewritten entry alone, so its plane bits show in the record
+        cycle = first + 3
+        for number, (bank, index) in enumerate(written):
+            case.triangle(cycle, (index, index, index), 64, bank, (number + 16) & 127)
+            cycle += 1
+        cycle = max(cycle, first + latency + 8)
+
+    # a one-cycle reset at every stage of a vertex and a triangle in flight
+    cycle += latency + 2
+    for position in range(latency + 2):
         case.vertex(cycle, scene_vertex(generator), 0, 30, 1)
         case.triangle(cycle + 1, (0, 1, 2), 64, 0, 3)
-        reset_cycle = cycle + 2 + position
-        case.reset(1, reset_cycle)
-        case.vertex(reset_cycle + 1, probe, 1, 31, 1)
-        case.triangle(reset_cycle + 1, (9, 10, 11), 64, 0, 4)
-        cycle = reset_cycle + latency + 4
+        pin = cycle - 1 + position
+        first = case.reset(1, pin)
+        release = first - RESET_DELAY
+        for dropped in (release, release + 1):
+            if not case.at(dropped).get("tri_valid"):
+                case.triangle(dropped, (3, 4, 5), 64, 1, 7)
+        if not case.at(release).get("in_valid") and not case.at(release + 1).get("in_valid"):
+            case.vertex(release, scene_vertex(generator), 1, 29, 1)
+        case.vertex(first, probe, 1, 31, 1)
+        case.triangle(first, (9, 10, 11), 64, 0, 4)
+        cycle = first + latency + 4
 
     case.idle(latency + 2)
     return case
@@ -1081,19 +1164,21 @@ def build_random(latency, slots, seed):
                          selects=tuple(generator.sample(range(4), generator.randrange(1, 5))))
         else:
             start = max(schedule.in_cursor, schedule.k_cursor) + generator.randrange(0, latency)
-            while any(case.at(start + offset).get("k_valid") for offset in range(-1, 3)):
-                start += 1
             length = generator.choice([1, 2, 16])
-            case.reset(length, start)
-            schedule.in_cursor = start + length
-            schedule.k_cursor = start + length
+            first = case.reset(length, start)
+            # now and then a vertex and loads in the two dropped cycles after the release
+            if generator.random() < 0.5:
+                case.vertex(first - RESET_DELAY, scene_vertex(generator), generator.getrandbits(1),
+                            generator.randrange(64), generator.getrandbits(1))
+            schedule.in_cursor = first
+            schedule.k_cursor = first - generator.choice([0, 0, 1, RESET_DELAY])
 
     # then triangles and the other slots' writes, cycle by cycle against the table
     sim = TileSim(latency, slots, case.self_slot)
     end = case.end + latency + 2
     for cycle in range(end):
         drive = case.at(cycle)
-        if cycle > RESET_CYCLES + 50 and drive.get("rst_n", 1):
+        if cycle > RESET_CYCLES + 50:
             own = sim.own_write_at(cycle)
             taken = {own[:2]} if own else set()
             for slot in others:
@@ -1134,8 +1219,12 @@ def main():
     latency = package_parameter("TILE_LATENCY")
     slots = package_parameter("SLOTS")
     os.makedirs(arguments.out, exist_ok=True)
-    for case in build_all(latency, slots):
-        summary = case.write_files(arguments.out)
+    try:
+        cases = build_all(latency, slots)
+        summaries = [case.write_files(arguments.out) for case in cases]
+    except DriveError as error:
+        sys.exit("gen_tile_cases: %s" % error)
+    for case, summary in zip(cases, summaries):
         print("tile_%-10s %5d cycles %5d words %4d outcodes %5d triangles %5d kept" % (
             case.name, summary["cycles"], summary["words"], summary["outcodes"], summary["triangles"],
             summary["kept"]))

@@ -3,6 +3,7 @@ module mvr_tile_tb;
 
   localparam int DEPTH = 16385;
   localparam int LATENCY = TILE_LATENCY;
+  localparam int RESET_DELAY = 2;
   localparam logic [15:0] MAGIC = 16'h711e;
   localparam int REPORT_LIMIT = 20;
 
@@ -255,7 +256,8 @@ module mvr_tile_tb;
     if (cycles > 0) begin
       for (int cycle = 0; cycle < cycles + LATENCY + 1; cycle++) begin
         @(negedge core_clk);
-        if (cycle >= 1) check(cycle);
+        // outputs are judged once the opening reset has acted on the tile
+        if (cycle > RESET_DELAY) check(cycle);
         apply(cycle < cycles ? stimulus[cycle + 1] : 256'd1);
       end
       @(negedge core_clk);
