@@ -7,7 +7,7 @@ module mvr_booth_rows (
 );
 
   // rows 0 to 6 take copy 0 of the multiplicand, rows 7 to 12 copy 1
-  // bits 8:0 of a row take copy 0 of its negative bit, bits 17:9 copy 1 and the rest copy 2
+  // bits 8:0 of a row take copy 0 of its negative bit, bits 17:9 and the sign copy 1, and the rest copy 2
   for (genvar k = 0; k < 13; k++) begin : g_row
     localparam int COPY = (k < 7) ? 0 : 1;
     logic [24:0] magnitude;
@@ -20,11 +20,11 @@ module mvr_booth_rows (
 
     // sign extension replaced by constant ones, and the +1 of a negated row lands in the next row
     if (k == 0) begin : g_first
-      assign rows[k] = {20'd0, ~negative[2][0], negative[2][0], negative[2][0], partial};
+      assign rows[k] = {20'd0, ~negative[1][0], negative[1][0], negative[1][0], partial};
     end else if (k < 11) begin : g_middle
-      assign rows[k] = 48'({1'b1, ~negative[2][k], partial, 1'b0, negative[0][k-1]}) << (2 * k - 2);
+      assign rows[k] = 48'({1'b1, ~negative[1][k], partial, 1'b0, negative[0][k-1]}) << (2 * k - 2);
     end else if (k == 11) begin : g_eleventh
-      assign rows[k] = {~negative[2][k], partial, 1'b0, negative[0][k-1], 20'd0};
+      assign rows[k] = {~negative[1][k], partial, 1'b0, negative[0][k-1], 20'd0};
     end else begin : g_last
       assign rows[k] = {partial[23:0], 1'b0, negative[0][k-1], 22'd0};
     end

@@ -1,8 +1,10 @@
 module mvr_compound_adder #(
-  parameter int WIDTH = 54
+  parameter int WIDTH = 54,
+  parameter int FIRST_LEVEL = 0
 ) (
   input  logic [WIDTH-1:0] half_sum,
   input  logic [WIDTH-1:0] carry_generate,
+  input  logic [WIDTH-1:0] carry_propagate,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] sum_plus_one
 );
@@ -18,15 +20,15 @@ module mvr_compound_adder #(
 
   localparam int LEVELS = level_count(WIDTH);
 
-  logic [LEVELS:0][WIDTH-1:0] generate_term;
-  logic [LEVELS:0][WIDTH-1:0] propagate_term;
+  logic [LEVELS:FIRST_LEVEL][WIDTH-1:0] generate_term;
+  logic [LEVELS:FIRST_LEVEL][WIDTH-1:0] propagate_term;
 
-  // the operands arrive as their half sum and generate terms, formed a stage earlier
-  assign generate_term[0] = carry_generate;
-  assign propagate_term[0] = half_sum;
+  // the group terms of the first levels are formed a stage earlier
+  assign generate_term[FIRST_LEVEL] = carry_generate;
+  assign propagate_term[FIRST_LEVEL] = carry_propagate;
 
   // kogge-stone tree, group terms of bits i down to 0 at the last level
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+  for (genvar level = FIRST_LEVEL + 1; level <= LEVELS; level++) begin : g_level
     localparam int DISTANCE = 1 << (level - 1);
     for (genvar i = 0; i < WIDTH; i++) begin : g_node
       if (i >= DISTANCE) begin : g_combine

@@ -9,8 +9,8 @@ module mvr_triangle_lane (
   input  logic [6:0]      tri_in_count,
   input  logic            tri_in_bank,
 
-  output logic [2:0]           read_bank,
-  output logic [2:0][2:0]      read_group,
+  output logic [2:0][3:0]      read_bank,
+  output logic [2:0][3:0][2:0] read_group,
   input  logic [2:0][7:0][6:0] read_entries,
 
   output logic            tri_valid,
@@ -26,11 +26,12 @@ module mvr_triangle_lane (
   end
 
   // stage 0, input registers
-  logic            s0_tri_valid;
-  logic [2:0][5:0] s0_tri_index;
-  logic [6:0]      s0_tri_number;
-  logic [6:0]      s0_tri_count;
-  logic [2:0]      s0_tri_bank;
+  logic                 s0_tri_valid;
+  logic [2:0][5:0]      s0_tri_index;
+  logic [6:0]           s0_tri_number;
+  logic [6:0]           s0_tri_count;
+  logic [2:0][3:0]      s0_tri_bank;
+  logic [2:0][3:0][2:0] s0_tri_group;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -46,14 +47,19 @@ module mvr_triangle_lane (
     s0_tri_count <= tri_in_count;
   end
 
-  // one bank copy for each read port, kept apart so that synthesis does not merge them
-  for (genvar port = 0; port < 3; port++) begin : g_s0_bank
-    (* keep *) always_ff @(posedge clk) begin
-      s0_tri_bank[port] <= tri_in_bank;
+  // four copies of the group address for each read port, one for each pair of entries, kept apart so that
+  // synthesis does not merge them
+  for (genvar port = 0; port < 3; port++) begin : g_s0_group
+    for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) begin
+        s0_tri_bank[port][copy] <= tri_in_bank;
+        s0_tri_group[port][copy] <= tri_in_index[6*port+3 +: 3];
+      end
     end
-    assign read_bank[port] = s0_tri_bank[port];
-    assign read_group[port] = s0_tri_index[port][5:3];
   end
+
+  assign read_bank = s0_tri_bank;
+  assign read_group = s0_tri_group;
 
   // stage 1, group of eight entries from the table and index range check
   logic                  s1_tri_valid;

@@ -272,6 +272,7 @@ module mvr_vertex_lane (
   logic [1:0][8:0][47:0] level1;
   logic [1:0][5:0][47:0] level2;
   logic [1:0][3:0][47:0] level3;
+  logic [1:0][2:0][47:0] level4;
 
   for (genvar product = 0; product < 2; product++) begin : g_tree_front
     for (genvar group = 0; group < 4; group++) begin : g_level1
@@ -287,6 +288,9 @@ module mvr_vertex_lane (
       assign level3[product][2*group] = csa_sum(level2[product][3*group], level2[product][3*group+1], level2[product][3*group+2]);
       assign level3[product][2*group+1] = csa_carry(level2[product][3*group], level2[product][3*group+1], level2[product][3*group+2]);
     end
+    assign level4[product][0] = csa_sum(level3[product][0], level3[product][1], level3[product][2]);
+    assign level4[product][1] = csa_carry(level3[product][0], level3[product][1], level3[product][2]);
+    assign level4[product][2] = level3[product][3];
   end
 
   logic [9:0] exponent_difference;
@@ -318,10 +322,10 @@ module mvr_vertex_lane (
   logic                  s2_infinite_sign;
   logic                  s2_zero_both;
   logic                  s2_zero_sign;
-  logic [1:0][3:0][47:0] s2_rows;
+  logic [1:0][2:0][47:0] s2_rows;
   logic [7:0]            s2_swap;
-  logic [4:0][1:0]       s2_shift_high;
-  logic [3:0]            s2_shift_low;
+  logic [4:0][2:0]       s2_shift_high;
+  logic [2:0]            s2_shift_low;
   logic                  s2_sticky;
   logic                  s2_subtract;
   logic                  s2_sign;
@@ -354,8 +358,8 @@ module mvr_vertex_lane (
     s2_infinite_sign <= s1_infinite_sign;
     s2_zero_both <= s1_zero_both;
     s2_zero_sign <= s1_zero_sign;
-    s2_rows <= level3;
-    s2_shift_low <= shift[3:0];
+    s2_rows <= level4;
+    s2_shift_low <= shift[2:0];
     s2_sticky <= ~zero_small & (distance > 9'(trailing_small) + 9'd3);
     s2_subtract <= s1_sign1 ^ s1_sign2;
     s2_sign <= swap ? s1_sign2 : s1_sign1;
@@ -370,20 +374,17 @@ module mvr_vertex_lane (
 
   for (genvar copy = 0; copy < 5; copy++) begin : g_s2_shift
     (* keep *) always_ff @(posedge clk_s2) begin
-      s2_shift_high[copy] <= shift[5:4];
+      s2_shift_high[copy] <= shift[5:3];
     end
   end
 
-  // stage 3, last compression levels, product adders, order by exponent and coarse alignment
+  // stage 3, last compression level, product adders, order by exponent and coarse alignment
   logic [1:0][47:0] product;
 
   for (genvar product_index = 0; product_index < 2; product_index++) begin : g_tree_back
-    logic [1:0][47:0] level4;
     logic [1:0][47:0] level5;
-    assign level4[0] = csa_sum(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
-    assign level4[1] = csa_carry(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
-    assign level5[0] = csa_sum(level4[0], level4[1], s2_rows[product_index][3]);
-    assign level5[1] = csa_carry(level4[0], level4[1], s2_rows[product_index][3]);
+    assign level5[0] = csa_sum(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
+    assign level5[1] = csa_carry(s2_rows[product_index][0], s2_rows[product_index][1], s2_rows[product_index][2]);
 
     mvr_prefix_adder #(
       .WIDTH(48)
@@ -396,23 +397,23 @@ module mvr_vertex_lane (
 
   logic [47:0]      larger;
   logic [47:0]      smaller;
-  logic [2:0][50:0] coarse_align;
+  logic [3:0][50:0] coarse_align;
 
   for (genvar i = 0; i < 48; i++) begin : g_order
     assign larger[i] = s2_swap[i/12] ? product[1][i] : product[0][i];
     assign smaller[i] = s2_swap[4+i/12] ? product[0][i] : product[1][i];
   end
 
-  // shifts by 32 and 16 here, by 8 to 1 in stage 4
+  // shifts by 32, 16 and 8 here, by 4 to 1 in stage 4
   assign coarse_align[0] = {smaller, 3'b000};
 
-  for (genvar level = 0; level < 2; level++) begin : g_coarse_level
+  for (genvar level = 0; level < 3; level++) begin : g_coarse_level
     localparam int DISTANCE = 32 >> level;
     for (genvar i = 0; i < 51; i++) begin : g_bit
       if (i + DISTANCE < 51) begin : g_shift
-        assign coarse_align[level+1][i] = s2_shift_high[i/11][1-level] ? coarse_align[level][i+DISTANCE] : coarse_align[level][i];
+        assign coarse_align[level+1][i] = s2_shift_high[i/11][2-level] ? coarse_align[level][i+DISTANCE] : coarse_align[level][i];
       end else begin : g_fill
-        assign coarse_align[level+1][i] = s2_shift_high[i/11][1-level] ? 1'b0 : coarse_align[level][i];
+        assign coarse_align[level+1][i] = s2_shift_high[i/11][2-level] ? 1'b0 : coarse_align[level][i];
       end
     end
   end
@@ -430,7 +431,7 @@ module mvr_vertex_lane (
   logic                  s3_zero_sign;
   logic [47:0]           s3_larger;
   logic [50:0]           s3_aligned;
-  logic [4:0][3:0]       s3_shift;
+  logic [4:0][2:0]       s3_shift;
   logic                  s3_sticky;
   logic [4:0]            s3_subtract;
   logic                  s3_sign;
@@ -464,7 +465,7 @@ module mvr_vertex_lane (
     s3_zero_both <= s2_zero_both;
     s3_zero_sign <= s2_zero_sign;
     s3_larger <= larger;
-    s3_aligned <= coarse_align[2];
+    s3_aligned <= coarse_align[3];
     s3_sticky <= s2_sticky;
     s3_sign <= s2_sign;
     s3_exponent <= s2_exponent;
@@ -482,20 +483,20 @@ module mvr_vertex_lane (
     end
   end
 
-  // stage 4, fine alignment, inversion for a subtraction, half sum and generate terms
-  logic [4:0][50:0] fine_align;
+  // stage 4, fine alignment, inversion for a subtraction, first five carry levels
+  logic [3:0][50:0] fine_align;
   logic [53:0]      addend;
   logic [53:0]      augend;
 
   assign fine_align[0] = s3_aligned;
 
-  for (genvar level = 0; level < 4; level++) begin : g_fine_level
-    localparam int DISTANCE = 8 >> level;
+  for (genvar level = 0; level < 3; level++) begin : g_fine_level
+    localparam int DISTANCE = 4 >> level;
     for (genvar i = 0; i < 51; i++) begin : g_bit
       if (i + DISTANCE < 51) begin : g_shift
-        assign fine_align[level+1][i] = s3_shift[i/11][3-level] ? fine_align[level][i+DISTANCE] : fine_align[level][i];
+        assign fine_align[level+1][i] = s3_shift[i/11][2-level] ? fine_align[level][i+DISTANCE] : fine_align[level][i];
       end else begin : g_fill
-        assign fine_align[level+1][i] = s3_shift[i/11][3-level] ? 1'b0 : fine_align[level][i];
+        assign fine_align[level+1][i] = s3_shift[i/11][2-level] ? 1'b0 : fine_align[level][i];
       end
     end
   end
@@ -507,13 +508,33 @@ module mvr_vertex_lane (
     if (i == 0) begin : g_sticky
       assign addend[i] = s3_sticky ^ s3_subtract[COPY];
     end else if (i < 52) begin : g_window
-      assign addend[i] = fine_align[4][i-1] ^ s3_subtract[COPY];
+      assign addend[i] = fine_align[3][i-1] ^ s3_subtract[COPY];
     end else begin : g_head
       assign addend[i] = s3_subtract[i-50];
     end
   end
 
   assign augend = {2'b00, s3_larger, 4'b0000};
+
+  // kogge-stone levels 1 to 5 of the stage 5 adder
+  logic [5:0][53:0] group_generate;
+  logic [5:0][53:0] group_propagate;
+
+  assign group_generate[0] = augend & addend;
+  assign group_propagate[0] = augend ^ addend;
+
+  for (genvar level = 1; level <= 5; level++) begin : g_carry_level
+    localparam int DISTANCE = 1 << (level - 1);
+    for (genvar i = 0; i < 54; i++) begin : g_node
+      if (i >= DISTANCE) begin : g_combine
+        assign group_generate[level][i] = group_generate[level-1][i] | (group_propagate[level-1][i] & group_generate[level-1][i-DISTANCE]);
+        assign group_propagate[level][i] = group_propagate[level-1][i] & group_propagate[level-1][i-DISTANCE];
+      end else begin : g_pass
+        assign group_generate[level][i] = group_generate[level-1][i];
+        assign group_propagate[level][i] = group_propagate[level-1][i];
+      end
+    end
+  end
 
   logic             s4_valid;
   logic             s4_word;
@@ -528,6 +549,7 @@ module mvr_vertex_lane (
   logic             s4_zero_sign;
   logic [53:0]      s4_half_sum;
   logic [53:0]      s4_generate;
+  logic [53:0]      s4_propagate;
   logic [4:0]       s4_subtract;
   logic             s4_sign;
   logic [8:0]       s4_exponent;
@@ -559,8 +581,9 @@ module mvr_vertex_lane (
     s4_infinite_sign <= s3_infinite_sign;
     s4_zero_both <= s3_zero_both;
     s4_zero_sign <= s3_zero_sign;
-    s4_half_sum <= augend ^ addend;
-    s4_generate <= augend & addend;
+    s4_half_sum <= group_propagate[0];
+    s4_generate <= group_generate[5];
+    s4_propagate <= group_propagate[5];
     s4_sign <= s3_sign;
     s4_exponent <= s3_exponent;
   end
@@ -581,12 +604,14 @@ module mvr_vertex_lane (
   logic [52:0] magnitude;
 
   mvr_compound_adder #(
-    .WIDTH(54)
+    .WIDTH      (54),
+    .FIRST_LEVEL(5)
   ) u_adder (
-    .half_sum      (s4_half_sum),
-    .carry_generate(s4_generate),
-    .sum           (plain_sum),
-    .sum_plus_one  (incremented_sum)
+    .half_sum       (s4_half_sum),
+    .carry_generate (s4_generate),
+    .carry_propagate(s4_propagate),
+    .sum            (plain_sum),
+    .sum_plus_one   (incremented_sum)
   );
 
   for (genvar copy = 0; copy < 5; copy++) begin : g_negative
@@ -596,6 +621,24 @@ module mvr_vertex_lane (
   for (genvar i = 0; i < 53; i++) begin : g_magnitude
     localparam int COPY = i / 11;
     assign magnitude[i] = s4_subtract[COPY] ? (negative[COPY] ? ~plain_sum[i] : incremented_sum[i]) : plain_sum[i];
+  end
+
+  // zero bytes of the magnitude from the top, the first level of the leading zero count
+  // each byte is tested in both sums ahead of the sign, which arrives last through a wide fanout
+  logic [6:0] byte_zero;
+
+  for (genvar k = 0; k < 7; k++) begin : g_byte_zero
+    localparam int HIGH = (k < 6) ? 52 - 8 * k : 4;
+    localparam int WIDTH = (k < 6) ? 8 : 5;
+    localparam int COPY = HIGH / 11;
+    logic plain_zero;
+    logic plain_ones;
+    logic incremented_zero;
+
+    assign plain_zero = plain_sum[HIGH -: WIDTH] == '0;
+    assign plain_ones = plain_sum[HIGH -: WIDTH] == '1;
+    assign incremented_zero = incremented_sum[HIGH -: WIDTH] == '0;
+    assign byte_zero[k] = s4_subtract[COPY] ? (negative[COPY] ? plain_ones : incremented_zero) : plain_zero;
   end
 
   logic        s5_valid;
@@ -609,9 +652,10 @@ module mvr_vertex_lane (
   logic        s5_infinite_sign;
   logic        s5_zero_both;
   logic        s5_zero_sign;
-  logic [52:0] s5_magnitude;
+  logic [52:0]     s5_magnitude;
+  logic [3:0][6:0] s5_byte_zero;
   logic        s5_sign;
-  logic [8:0]  s5_exponent;
+  logic [10:0] s5_exponent;
   logic        clk_s5;
 
   mvr_clock_gate u_gate_s5 (
@@ -642,23 +686,103 @@ module mvr_vertex_lane (
     s5_zero_sign <= s4_zero_sign;
     s5_magnitude <= magnitude;
     s5_sign <= s4_sign ^ negative[4];
-    s5_exponent <= s4_exponent;
+    s5_exponent <= 11'(s4_exponent) - 11'd125;
   end
 
-  // stage 6, leading zero count and coarse normalization
-  logic [5:0]  leading_zeros;
-  logic        magnitude_zero;
-  logic [52:0] coarse_normalized;
+  for (genvar copy = 0; copy < 4; copy++) begin : g_s5_byte_zero
+    (* keep *) always_ff @(posedge clk_s5) begin
+      s5_byte_zero[copy] <= byte_zero;
+    end
+  end
 
-  mvr_leading_zeros #(
-    .LEVELS(6)
-  ) u_leading_zeros (
-    .value({s5_magnitude, 11'd0}),
-    .count(leading_zeros),
-    .zero (magnitude_zero)
-  );
+  // stage 6, normalize by whole zero bytes and by 4, count the zeros of the first nonzero byte
+  logic [6:0]      first_byte;
+  logic [3:0][2:0] zero_bytes;
+  logic [6:0][2:0] byte_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]      byte_count_zero;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]      fine_count;
+  logic [3:0]      quarter_count;
+  logic            magnitude_zero;
+  logic [52:21]    coarse_normalized;
+  logic [52:25]    half_normalized;
+  logic [6:0]      sticky_group;
+  logic            sticky_low;
 
-  assign coarse_normalized = s5_magnitude << {leading_zeros[5:3], 3'b000};
+  // one count of the zero bytes for each copy of the flags, each driving a quarter of the shifter
+  for (genvar copy = 0; copy < 4; copy++) begin : g_zero_bytes
+    always_comb begin
+      zero_bytes[copy] = 3'd7;
+      for (int k = 6; k >= 0; k--) begin
+        if (!s5_byte_zero[copy][k]) begin
+          zero_bytes[copy] = 3'(k);
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 7; k++) begin : g_byte_count
+    logic [7:0] byte_value;
+
+    if (k < 6) begin : g_full
+      assign byte_value = s5_magnitude[52-8*k -: 8];
+    end else begin : g_last
+      assign byte_value = {s5_magnitude[4:0], 3'b000};
+    end
+
+    if (k == 0) begin : g_top
+      assign first_byte[k] = ~s5_byte_zero[0][k];
+    end else begin : g_lower
+      assign first_byte[k] = ~s5_byte_zero[0][k] & (&s5_byte_zero[0][k-1:0]);
+    end
+
+    mvr_leading_zeros #(
+      .LEVELS(3)
+    ) u_leading_zeros (
+      .value(byte_value),
+      .count(byte_count[k]),
+      .zero (byte_count_zero[k])
+    );
+  end
+
+  // the fine count is taken from every byte in parallel, not from the shifted value, to keep it off the
+  // coarse shifter's path
+  always_comb begin
+    fine_count = 3'd0;
+    for (int k = 0; k < 7; k++) begin
+      fine_count = fine_count | ({3{first_byte[k]}} & byte_count[k]);
+    end
+  end
+
+  assign magnitude_zero = &s5_byte_zero[0];
+
+  for (genvar i = 21; i < 53; i++) begin : g_coarse_shift
+    localparam int COPY = (i - 21) / 8;
+    logic [7:0] window;
+
+    for (genvar step = 0; step < 8; step++) begin : g_window
+      if (i - 8 * step >= 0) begin : g_bit
+        assign window[step] = s5_magnitude[i-8*step];
+      end else begin : g_fill
+        assign window[step] = 1'b0;
+      end
+    end
+
+    assign coarse_normalized[i] = window[zero_bytes[COPY]];
+  end
+  assign half_normalized = fine_count[2] ? coarse_normalized[48:21] : coarse_normalized[52:25];
+
+  // bits 24:0 of the value shifted by 4 are magnitude bits 24 - 4q down to 0, q counting shifts by 4
+  assign quarter_count = {zero_bytes[0], fine_count[2]};
+
+  assign sticky_group[0] = s5_magnitude[0] & (quarter_count <= 4'd6);
+
+  for (genvar g = 1; g < 7; g++) begin : g_sticky_group
+    assign sticky_group[g] = (s5_magnitude[4*g -: 4] != 4'd0) & (quarter_count <= 4'(6 - g));
+  end
+
+  assign sticky_low = sticky_group != 7'd0;
 
   logic            s6_valid;
   logic            s6_word;
@@ -671,9 +795,9 @@ module mvr_vertex_lane (
   logic            s6_infinite_sign;
   logic            s6_zero;
   logic            s6_zero_sign;
-  logic [52:0]     s6_normalized;
-  logic [2:0][2:0] s6_fine;
-  logic [5:3]      s6_count;
+  logic [52:25]    s6_normalized;
+  logic [2:0][1:0] s6_fine;
+  logic            s6_sticky;
   logic            s6_sign;
   logic [10:0]     s6_exponent;
   logic            clk_s6;
@@ -705,58 +829,53 @@ module mvr_vertex_lane (
     s6_infinite_sign <= s5_infinite_sign;
     s6_zero <= magnitude_zero;
     s6_zero_sign <= s5_zero_both & s5_zero_sign;
-    s6_normalized <= coarse_normalized;
-    s6_count <= leading_zeros[5:3];
+    s6_normalized <= half_normalized;
+    s6_sticky <= sticky_low;
     s6_sign <= s5_sign;
-    s6_exponent <= 11'(s5_exponent) - 11'd125;
+    s6_exponent <= s5_exponent - 11'({zero_bytes[0], fine_count});
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_s6_fine
     (* keep *) always_ff @(posedge clk_s6) begin
-      s6_fine[copy] <= leading_zeros[2:0];
+      s6_fine[copy] <= fine_count[1:0];
     end
   end
 
-  // stage 7, fine normalization, round, range check and pack
+  // stage 7, fine normalization, round and range check
   logic [24:0] fine_normalized;
+  logic [2:0]  sticky_high;
+  logic        sticky;
   logic [23:0] mantissa;
   logic        round_bit;
-  logic        sticky_low;
-  logic [6:0]  sticky_high;
-  logic        sticky;
   logic        round_up;
   logic [24:0] incremented;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] rounded;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        carry;
-  logic [10:0] exponent;
   logic [10:0] exponent_up;
   logic [7:0]  final_exponent;
   logic        overflow;
   logic        underflow;
-  logic [31:0] result;
 
-  // bits 52 to 28 of the normalized value, the shift by 0 to 7 completing stage 6's
+  // bits 52 to 28 of the normalized value, the shift by 0 to 3 completing stage 6's
   for (genvar i = 0; i < 25; i++) begin : g_fine_shift
     localparam int COPY = i / 9;
-    logic [7:0] window;
+    logic [3:0] window;
 
-    for (genvar step = 0; step < 8; step++) begin : g_window
+    for (genvar step = 0; step < 4; step++) begin : g_window
       assign window[step] = s6_normalized[28+i-step];
     end
 
     assign fine_normalized[i] = window[s6_fine[COPY]];
   end
 
-  // the sticky bit covers normalized bits 27 to 0, which are the stage 6 bits 27 - fine to 0
-  assign sticky_low = s6_normalized[20:0] != 21'd0;
-
-  for (genvar i = 0; i < 7; i++) begin : g_sticky_high
-    assign sticky_high[i] = s6_normalized[21+i] & (3'(6 - i) >= s6_fine[2]);
+  // stage 6 bits 27 - fine down to 25 join its sticky bit
+  for (genvar i = 0; i < 3; i++) begin : g_sticky_high
+    assign sticky_high[i] = s6_normalized[25+i] & (2'(2 - i) >= s6_fine[2]);
   end
 
-  assign sticky = sticky_low | (sticky_high != 7'd0);
+  assign sticky = s6_sticky | (sticky_high != 3'd0);
   assign mantissa = fine_normalized[24:1];
   assign round_bit = fine_normalized[0];
   assign round_up = round_bit & (sticky | mantissa[0]);
@@ -765,27 +884,10 @@ module mvr_vertex_lane (
   assign carry = round_up & (mantissa == 24'hff_ffff);
 
   // both exponents are formed ahead of the rounding carry
-  assign exponent = s6_exponent - 11'({s6_count, s6_fine[2]});
-  assign exponent_up = exponent + 11'd1;
-  assign final_exponent = carry ? exponent_up[7:0] : exponent[7:0];
-  assign overflow = carry ? (~exponent_up[10] & (exponent_up[9:0] >= 10'd255)) : (~exponent[10] & (exponent[9:0] >= 10'd255));
-  assign underflow = carry ? (exponent_up[10] | (exponent_up == 11'd0)) : (exponent[10] | (exponent == 11'd0));
-
-  always_comb begin
-    if (s6_nan) begin
-      result = 32'h7fc0_0000;
-    end else if (s6_infinite) begin
-      result = {s6_infinite_sign, 8'hff, 23'd0};
-    end else if (s6_zero) begin
-      result = {s6_zero_sign, 31'd0};
-    end else if (overflow) begin
-      result = {s6_sign, 8'hff, 23'd0};
-    end else if (underflow) begin
-      result = {s6_sign, 31'd0};
-    end else begin
-      result = {s6_sign, final_exponent, rounded[22:0]};
-    end
-  end
+  assign exponent_up = s6_exponent + 11'd1;
+  assign final_exponent = carry ? exponent_up[7:0] : s6_exponent[7:0];
+  assign overflow = carry ? (~exponent_up[10] & (exponent_up[9:0] >= 10'd255)) : (~s6_exponent[10] & (s6_exponent[9:0] >= 10'd255));
+  assign underflow = carry ? (exponent_up[10] | (exponent_up == 11'd0)) : (s6_exponent[10] | (s6_exponent == 11'd0));
 
   logic        s7_valid;
   logic [4:0]  s7_word;
@@ -794,6 +896,10 @@ module mvr_vertex_lane (
   logic [31:0] s7_passed;
   logic        s7_poison;
   logic [31:0] s7_result;
+  logic [1:0]  s7_special;
+  logic        s7_special_sign;
+  logic        s7_special_ones;
+  logic        s7_special_quiet;
   logic        clk_s7;
 
   mvr_clock_gate u_gate_s7 (
@@ -816,7 +922,17 @@ module mvr_vertex_lane (
     s7_bank <= s6_bank;
     s7_passed <= s6_passed;
     s7_poison <= s6_poison | s6_nan | s6_infinite | (overflow & ~s6_zero);
-    s7_result <= result;
+    s7_result <= {s6_sign, final_exponent, rounded[22:0]};
+    s7_special_sign <= s6_nan ? 1'b0 : (s6_infinite ? s6_infinite_sign : (s6_zero ? s6_zero_sign : s6_sign));
+    s7_special_ones <= s6_nan | s6_infinite | (~s6_zero & overflow);
+    s7_special_quiet <= s6_nan;
+  end
+
+  // a nan, an infinity, an exact zero or a result out of range replaces the rounded value in stage 8
+  for (genvar copy = 0; copy < 2; copy++) begin : g_s7_special
+    (* keep *) always_ff @(posedge clk_s7) begin
+      s7_special[copy] <= s6_nan | s6_infinite | s6_zero | overflow | underflow;
+    end
   end
 
   for (genvar copy = 0; copy < 5; copy++) begin : g_s7_word
@@ -825,15 +941,23 @@ module mvr_vertex_lane (
     end
   end
 
-  // stage 8, plane tests and output registers
+  // stage 8, special values, plane tests and output registers
   logic [31:0] s8_passed;
   logic [31:0] s8_result;
   logic [6:0]  s8_code;
+  logic [31:0] special_value;
+  logic [31:0] result;
   logic [31:0] plane_w;
   logic        result_below;
   logic        result_above;
   logic        passed_below;
   logic        passed_above;
+
+  assign special_value = {s7_special_sign, {8{s7_special_ones}}, s7_special_quiet, 22'd0};
+
+  for (genvar i = 0; i < 32; i++) begin : g_result
+    assign result[i] = s7_special[i/16] ? special_value[i] : s7_result[i];
+  end
 
   // word 1 takes w from word 0, which sits in the output register by then
   for (genvar i = 0; i < 32; i++) begin : g_plane_w
@@ -841,7 +965,7 @@ module mvr_vertex_lane (
   end
 
   mvr_outcode u_outcode (
-    .result      (s7_result),
+    .result      (result),
     .passed      (s7_passed),
     .w           (plane_w),
     .result_below(result_below),
@@ -879,7 +1003,7 @@ module mvr_vertex_lane (
     s8_index <= s7_index;
     s8_bank <= s7_bank;
     s8_passed <= s7_passed;
-    s8_result <= s7_result;
+    s8_result <= result;
     if (s7_word[4]) begin
       s8_code <= {s8_code[6] | s7_poison, passed_above, passed_below, result_above, result_below, s8_code[1:0]};
     end else begin
@@ -896,11 +1020,24 @@ module mvr_vertex_lane (
   assign oc_code = s8_code;
 
   // operand word order
+  // The checks start after the first reset, because state before it is arbitrary.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && s0_valid && s0_word[0]) begin
+    if (reset_seen && reset_n && s0_valid && s0_word[0]) begin
       word1_after_word0 : assert (s1_valid && !s1_word && s1_index == s0_index && s1_bank == s0_bank);
     end
-    if (reset_n && s1_valid && !s1_word) begin
+    if (reset_seen && reset_n && s1_valid && !s1_word) begin
       word0_then_word1 : assert (s0_valid && s0_word[0]);
     end
   end
