@@ -1,0 +1,62 @@
+set_units -time ps -capacitance fF
+
+# clocks, both at 100 MHz for scan shift
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode: every scan flip-flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# shift mode: test mode bypasses the reset synchronizers, so their flip-flops stay off the chains
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM models have one Liberty view for every corner, so they take 10% instead of 5%
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# every port at half the shift period; the ring interface and chain 16 are on ring_clk
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[16]}]
+set ring_outputs [get_ports {ring_out_* scan_out[16]}]
+set core_inputs [get_ports {mesh_valid mesh_first mesh_last mesh_vertex* mesh_triangle* mesh_rect* view*_ready
+  core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {mesh_ready view*_valid view*_kind view*_count* view*_first view*_last view*_meshlet*
+  view*_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 5000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# clock domain crossings
+# No chain mixes clocks, so the paths between the clocks are those of the commit crossing, through
+# two-flop synchronizers. Each direction is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The commit request, bounded like the acknowledge above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
