@@ -58,14 +58,18 @@ The word 0 of pair 2r arrives in the cycle in which row r-1 is completed, before
 lanes 0 and 1 take word 0 through a 128-bit holding register and are loaded whole with word 1. Lanes 2 and
 3 take word 0 directly.
 
-A row is complete with the word 1 of pair 2r+1, or with the word 1 of the meshlet's last pair, which is the
-cycle of ``vend_valid`` after the delay. It is written in the next cycle. A partial last row is written whole,
-and its lanes beyond the vertex count hold values that are not specified. The word 0 of a pair issued in the
-cycle of ``vend_valid`` belongs to the next meshlet. A meshlet without vertices writes no row and is marked
-done at its ``vend_valid``.
+The end of a meshlet's vertices (``vend_valid`` after the delay) comes in the cycle of its last word 1 or
+any number of cycles later, and no later than the next meshlet's first word 0. A row is complete with the
+word 1 of pair 2r+1. A row that holds only pair 2r stays open until the next pair of its meshlet completes
+it or the end arrives, and it is written as the last row when both its word 1 and the end have arrived. The
+row address and count are taken at every word 1, so they still hold the open row when a late end comes. A
+row is written in the cycle after it is complete. A partial last row is written whole, and its lanes beyond
+the vertex count hold values that are not specified. The word 0 of a pair issued in the cycle of the end
+belongs to the next meshlet. An end that arrives after a full row was written marks the slot done with a
+last row of four vertices. A meshlet without vertices writes no row and is marked done at its end.
 
 For each slot the back end keeps the number of rows written, a done flag and the vertex count of the last
-row. These are cleared at allocation.
+row. These are cleared at allocation, and have no reset.
 
 Triangle store
 --------------
@@ -145,8 +149,10 @@ stream is set back to the cancelled beat, so beats reach the port in offer order
 repeats reads instead of buffering them.
 
 A vertex beat of meshlet m is offered when its row is written, the vertex slices are not written in that
-cycle and the triangle stream is at m or m-1, a meshlet whose last triangle beat is landing counting as
-done. A triangle group of m is offered when every vertex beat of m has been offered and the group is
+cycle and the triangle stream is at m, or at m-1 when the view passed meshlet m-1 (``adm_follow``), a
+meshlet whose last triangle beat is landing counting as done. When the view dropped m-1, the vertex beats
+of m wait for every triangle beat of the meshlet before it. The newest row of a slot is offered only once a
+later row is written or the slot is done, because only then is it known whether the row is the last. A triangle group of m is offered when every vertex beat of m has been offered and the group is
 assembled. When both are possible the vertex beat is offered. These rules give the order of the interface:
 each stream in meshlet order, every vertex beat of m before every triangle beat of m, and every triangle
 beat of m before any vertex beat of m+2.
@@ -154,8 +160,9 @@ beat of m before any vertex beat of m+2.
 A triangle group is 16 records, four rows of both primitive slices. Rows 0 to 2 of the group are read into
 an assembly register in consecutive cycles, and row 3 is read in the cycle of the offer and goes straight to
 the port register. In the cycle in which a group lands, row 0 of the next group is read, and it is kept only
-if the landing is committed. A group can start once its last record and one record after it are written,
-or, for the meshlet's last group, once the survivor count is known. A meshlet with no surviving triangle
+if the landing is committed. A group can start once its last record and one record after it are written (a count compared in
+eight bits, since group 7 ends at record 128), or, for the meshlet's last group, once the survivor count is
+known. A meshlet with no surviving triangle
 sends one triangle beat with a count of 0, whose data are not specified.
 
 With full meshlets and every port ready, the vertex slices are written every other cycle and read in the
@@ -196,31 +203,57 @@ at L = 26 and 27.
 Shared resources
 ----------------
 
-==========================  ================================  ============================================
-resource                    requests that meet                outcome
-==========================  ================================  ============================================
-vertex slice port           row write and vertex read          the write goes first; the read waits for a
-                                                              cycle without a write, and a tile is never
-                                                              stalled
-primitive slice row         write and read of one row          does not occur: a row is read only in a
-                                                              cycle after the write of every record it
-                                                              is read for; the model returns the old word
-port register               vertex beat and triangle beat      one offer a cycle, the vertex beat first
-assembly register           held group and next group's row 0  row 0 is kept only if the held group is
-                                                              committed in that cycle, else read again
-descriptor RAM port         writes and reads of four views     writes first, each kind in rotating view
-                                                              order, one access a cycle
-descriptor entry            write and read of one entry        the read waits for the queued write
-==========================  ================================  ============================================
+==========================  ==================================  ============================================
+resource                    requests that meet                  outcome
+==========================  ==================================  ============================================
+vertex slice port           row write and vertex read           the write goes first; the read waits for a
+                                                                cycle without a write, and a tile is never
+                                                                stalled
+primitive slice row         write and read of one row           does not occur: a row is read only in a
+                                                                cycle after the write of every record it
+                                                                is read for; the model returns the old word
+port register               vertex beat and triangle beat       one offer a cycle, the vertex beat first
+assembly register           held group and next group's row 0   row 0 is kept only if the held group is
+                                                                committed in that cycle, else read again
+descriptor RAM port         writes and reads of four views      writes first, each kind in rotating view
+                                                                order, one access a cycle
+descriptor entry            write and read of one entry         the read waits for the queued write
+==========================  ==================================  ============================================
 
 Reset
 -----
 
-``rst_n`` resets every valid bit of the delay lines, the slot, region and stream pointers, the landing stage,
-the port register's valid and side fields and the descriptor queues. Row, record, assembly and port data
-registers have no reset. Every clock gate whose registers have a reset has the reset ORed into its enable.
-After a reset ``port_valid`` stays low until a beat of a meshlet admitted after the reset lands, and
-``room`` is 0 during the reset and returns one cycle after it.
+``mvr_view`` takes two resets. ``port_rst_n``, the core synchronizer's output, resets ``port_valid`` alone,
+so the port is quiet from the edge after the synchronizer asserts. ``rst_n``, a registered copy from the top's
+reset tree, is registered once more in each unit: once in the vertex and triangle stores and in
+``mvr_desc``, twice in the sequencer (the vertex stream, landing stage and port side fields, and the slot
+table and triangle stream). These local copies reset the slot, region and stream pointers, the landing
+stage, the port side fields, the compaction counters and held lane selects, and the descriptor queues, two
+edges after the port valid bits.
+
+The metadata delay lines have no reset: the issue bits that enter them are low during a reset, which is
+longer than the lines. Rows written, done flags, compacted flags and the written-record count need none
+either, because allocation clears the first three and the count follows the reset counters. Row, record,
+assembly and port data registers have no reset. Every clock gate whose registers have a reset has the reset
+ORed into its enable. After a reset ``port_valid`` stays low until a beat of a meshlet admitted after the
+reset lands, and ``room`` is 0 during the reset and returns one cycle after it. The checks in the back end
+start after eight cycles in reset, since the power-up state is arbitrary.
+
+Registers with many loads are copied and kept apart in synthesis, so none drives more than 32:
+
+=====================================  ======  ==================================================================
+register                               copies  loads of each copy
+=====================================  ======  ==================================================================
+output beat select                     32      16 bits of the port register's data mux
+held lane select (triangle store)      3 per   16 data bits of the store mux each, and the lane's write
+                                       lane
+landing kind (sequencer)               4       port kind; sequence rewind; triangle stream; row and slot rewind
+vertex slot number (sequencer)         3       stream pointers; read address and landing fields; slot tables
+=====================================  ======  ==================================================================
+
+The metadata delays hold their odd stages inverted, and the vertex row and port data registers hold their
+data inverted, so that the kit's flip-flop, which has an inverted output only, drives the next stage, the
+slice inputs and the port without an inverter.
 
 Requirements on the issue pattern
 ---------------------------------
@@ -229,8 +262,8 @@ The back end relies on these properties of the control's issue, and asserts them
 
 * the word 0s issued in one cycle are vertices 2b and, if present, 2b+1 of one beat, on adjacent slots;
 * the word 1 of a vertex is issued on its slot in the cycle after its word 0;
-* ``vend_valid`` of a meshlet without vertices comes after the last word of the meshlet before and no later
-  than the first word 0 of the meshlet after;
+* ``vend_valid`` comes in or after the cycle of the meshlet's last word 1 (after the last word of the
+  meshlet before, for a meshlet without vertices) and no later than the first word 0 of the meshlet after;
 * the triangles issued in one cycle belong to one input beat;
 * ``vend_count`` equals the number of vertices issued, and ``vend_meshlet`` and ``tend_meshlet`` follow the
   order of ``adm_valid``.

@@ -41,7 +41,9 @@ taken. The header (``mesh_rect``) is loaded only on admission and held until the
 A view sees its own admission (``adm_valid``) in cycle *a* + 3 (view 2 in *a* + 4). The next admission is
 decided from ``room`` in cycle *a* + ``MIN_ADMIT_INTERVAL`` - 1 at the earliest, so with the interval of 8 a
 view's ``room`` must reflect the allocation no later than four cycles after its ``adm_valid`` (three for
-view 2).
+view 2). The back end counts an ``adm_valid`` in ``room`` one cycle after it, so every view meets this with
+three cycles to spare. With ``adm_valid`` comes ``adm_follow``, set when the view also passed the meshlet
+admitted before, which the back end needs for the order of its port.
 
 Header test
 -----------
@@ -51,6 +53,10 @@ active windows and the results are registered: four ordered comparisons per view
 and a NaN flag per eye. Stage two is folded into the registers that take the result in cycle *a* + 2: view V
 passes when its eye's NaN flag is set or all four of its comparisons hold. A comparison with a NaN operand is
 false, so a window with a NaN bound fails every rectangle without one.
+
+From a core reset to the first commit the test uses the full NDC window. The window registers have no reset:
+a flag, set by the reset and cleared by the first commit, selects a per-eye test against -1.0 and 1.0 in
+place of the four comparisons with the window registers.
 
 The comparisons avoid an adder. A value with a zero exponent field is taken as +0, and
 ``a <= b`` is decided from the two signs and one 31-bit magnitude comparison.
@@ -84,6 +90,16 @@ the meshlet number modulo 4. An entry is overwritten three admissions later, whi
 least six cycles after the last triangle beat that reads it (2 x ``MIN_ADMIT_INTERVAL`` - L - 2 in general). The triangles offered with the first meshlet after a core reset are
 dropped here.
 
+The triangle delay line has no reset. Its input is invalid while the core is in reset, which lasts longer
+than the line. Even stages hold their data inverted, so no stage needs an inverter at its input. The group
+register holds the beat's vertices and triangle indices inverted for the same reason, and the operand,
+triangle and constant registers hold their tile inputs inverted, so the flip-flop's inverted output drives
+the tile pins of views 0, 1 and 3 directly.
+
+Each slot keeps its position in the triangle dealing as a one-hot register in two copies, one for the 18
+index bits and one for the mask bit and the number, and the word 1 select of each operand register is copied
+eight times, once for every 16 data bits.
+
 Each tile of view V receives, from the dealing registers or, for view 2, from the added stage:
 
 ==================  ==========================  =============================================================
@@ -111,6 +127,7 @@ pass bit, so they are aligned with the tile ports by construction.
 signal            cycle (views 0, 1, 3; view 2 one later)
 ================  =====================================================================================
 ``adm_valid``     *a* + 3 of the first beat, the cycle of the meshlet's first word 0
+``adm_follow``    with ``adm_valid``: the view passed the meshlet admitted before
 ``iss_*``         with each operand word
 ``vend_valid``    *a* + 4 of the beat at which the vertex input is known to end (see below)
 ``tiss_*``        with each triangle
@@ -122,8 +139,9 @@ last beat. When that beat holds the last vertex (a one-vertex beat, or a full la
 falls in the cycle of the last word 1. When the last vertex sits in a full beat that is not the meshlet's last
 beat, the end is known only at the following beat, which may come any number of cycles later, and
 ``vend_valid`` falls in the word 1 cycle of that following beat. In every case it comes after the meshlet's
-last ``iss_valid`` and before the next meshlet's first. A meshlet with no vertices gets ``vend_valid`` with a
-count of 0 in the word 1 cycle of its first beat.
+last ``iss_valid`` and no later than the next meshlet's first word 0, with which it can share a cycle. A
+meshlet with no vertices gets ``vend_valid`` with a count of 0 in the word 1 cycle of its first beat. The
+back end writes a partial last row when both its last result and the delayed end have arrived.
 
 Gearbox
 ~~~~~~~
@@ -136,6 +154,8 @@ register and the issue groups must keep these rules:
 * a triangle of meshlet m - 1 reaches its tiles at least L + 3 cycles after word 0 of the last vertex of
   m - 1, and at most L + 2 cycles after word 0 of the first vertex of m + 1.
 
+The gearbox (``mvr_dist_gearbox``) is not yet written, so the top elaborates only with ``SLOTS`` = 4.
+
 Commit
 ------
 
@@ -147,7 +167,8 @@ a state that follows the synchronized request).
    raises ``request``.
 2. The core sees the request after its two-stage synchronizer. At least 32 cycles after the previous commit
    took effect it loads sx, ox, sy and oy of every view into the inactive constant set of that view's four
-   tiles, one constant per cycle on each view's ``k_*`` bus (``k_set`` is the inactive set). The 32 cycles
+   tiles, one constant per cycle on each view's ``k_*`` bus (``k_set`` is the inactive set). Each view has
+   its own one-hot word select, whose bits drive 32 data bits each. The 32 cycles
    cover the last vertex that used that set before it became inactive.
 3. At the next admission the core inverts the active set bit, copies the staging windows into the active
    windows, records the meshlet number and raises the acknowledge. The meshlet admitted in that cycle and
@@ -176,7 +197,8 @@ acknowledge          core      crossing (core side)  no               handshake 
 commit spacing       core      core                  no               cycles since the last commit took effect
 recorded meshlet     core      none                  no               read by the ring only after the acknowledge
 active set bit       core      core (0)              no               constant set of new vertices
-active windows       core      core (full NDC)       per view, flip   header test windows
+default window flag  core      core (1)              no               full NDC window until the first commit
+active windows       core      none                  per view, flip   header test windows, held inverted
 ``k_*`` registers    core      valid: crossing       load state       constant load buses
 ===================  ========  ====================  ===============  ===============================================
 
@@ -219,14 +241,25 @@ Resets
 
 Each reset pin feeds a synchronizer of two flip-flops of its own clock for assertion and release alike, and a
 second synchronizer of the other clock for the other side of the commit crossing. ``test_mode`` selects the
-pin in place of every synchronizer's output. The synchronizer output changes two or three edges after the pin,
-and every register behind it takes its reset value at the following edge. Clock gates of registers with a
-reset have the reset ORed into their enable, so gated registers see that edge.
+pin in place of every synchronizer's output. The synchronizer output changes two or three edges after the pin.
 
-The control needs the pin low for at least four edges of each clock: three for the slower of the two
-synchronizer paths to assert, and one edge of reset at the registers. That also makes both sides of the
-crossing be in reset together for at least one edge of each clock. The interface's minimum of 16 cycles and
-8 ring cycles for each reset covers this with margin.
+The core reset reaches its registers through a tree, so that no register drives more than 32 loads. The
+synchronizer output resets ``mvr_input`` and the four port valid bits directly, so ``mesh_ready`` and every
+``view<V>_valid`` are low from the next edge. It also feeds eleven registered copies in ``mvr_top``, one for
+each of the distribution, the core side of the commit, the descriptor unit, the four views and the tiles of
+each view. Every unit except the tiles registers its copy once more, in as many kept copies as its loads need
+(three in ``mvr_dist``, two in the commit and in each sequencer, one in each vertex and triangle store and in
+the descriptor unit). These registers take the reset two edges after the ports, and the tiles one edge after
+them, before the tile's own two stages. ``test_mode`` bypasses every copy. The core side of the commit
+crossing is reset by its local copy ANDed with the ring reset synchronized to ``core_clk``, so constant loads
+never start before the tiles leave reset.
+
+Delay lines of valid bits (the triangle delay, the view 2 stage and the back end's metadata delays) have no
+reset. Their inputs are invalid during a reset, and a reset of the minimum length clears them.
+
+The control needs the pin low for at least six edges of ``core_clk`` and four of ``ring_clk``: up to three
+for a synchronizer to assert, two for the tree and one edge of reset at the registers. Clearing the delay
+lines needs L + 4 cycles. The interface's minimum of 16 cycles and 8 ring cycles covers both.
 
 =================  ========================================================================================
 reset alone        effect on the control

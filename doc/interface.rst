@@ -225,17 +225,20 @@ Resets
 ~~~~~~
 
 Each reset pin passes through a synchronizer of two flip-flops of its own clock, for assertion and release
-alike, and everything behind it is reset synchronously. ``test_mode`` takes the pin in place of the
-synchronizer's output.
+alike, and everything behind it is reset synchronously. In the core domain the synchronizer output resets
+the meshlet input and the view port valid bits directly and the rest of the domain through two registered
+stages of a reset tree. ``test_mode`` takes the pin in place of the synchronizer's output and of every
+stage of the tree.
 
-================  =========================================  =====================================
+================  =========================================  ===========================================
 reset             minimum low time, both clocks running       takes effect
-================  =========================================  =====================================
-``core_rst_n``    16 cycles and 8 ring cycles                  from the 2nd or 3rd ``core_clk`` edge
-``ring_rst_n``    16 cycles and 8 ring cycles                  from the 2nd or 3rd ``ring_clk`` edge
-================  =========================================  =====================================
+================  =========================================  ===========================================
+``core_rst_n``    16 cycles and 8 ring cycles                ports from the 2nd or 3rd ``core_clk``
+                                                             edge, the rest from the 4th or 5th
+``ring_rst_n``    16 cycles and 8 ring cycles                from the 2nd or 3rd ``ring_clk`` edge
+================  =========================================  ===========================================
 
-A reset takes effect, and ends, two to three edges of its clock after the pin changes. While the core domain
+A reset takes effect, and ends, the number of edges in the table after the pin changes. While the core domain
 is in reset, ``mesh_ready`` and every ``view<V>_valid`` are low. A beat taken in the cycles between the pin's
 fall and the reset taking effect is lost. While the ring domain is in reset, no packet is taken or passed,
 ``ring_out_valid`` is low, and the other ring outputs hold values that are not specified.

@@ -3,7 +3,7 @@ module mvr_commit_core
 (
   input  logic                 core_clk,
   input  logic                 rst_n,
-  input  logic                 cross_rst_n,
+  input  logic                 ring_rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
 
@@ -17,6 +17,7 @@ module mvr_commit_core
 
   output logic                 active_set,
   output logic [VIEWS*128-1:0] window,
+  output logic                 window_default,
   output logic [VIEWS-1:0]     k_valid,
   output logic [VIEWS-1:0]     k_set,
   output logic [2*VIEWS-1:0]   k_select,
@@ -35,7 +36,6 @@ module mvr_commit_core
 
   state_t     state;
   logic [1:0] load_count;
-  logic [1:0] load_select [VIEWS];
   logic [5:0] spacing_q;
   logic       request_sync;
   logic       flip;
@@ -43,6 +43,24 @@ module mvr_commit_core
   logic       load_clk;
 
   assign test_enable = scan_en | test_mode;
+
+  // local reset copies; the crossing side also resets with the ring
+  logic       local_rst_n;
+  logic       cross_rst_n;
+  logic [1:0] reset_copy_n;
+
+  logic [2-1:0] reset_copy_n_q;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      reset_copy_n_q[copy] <= rst_n;
+    end
+  end
+
+  assign reset_copy_n = test_mode ? {2{rst_n}} : reset_copy_n_q;
+
+  assign local_rst_n = reset_copy_n[0];
+  assign cross_rst_n = reset_copy_n[1] & ring_rst_n;
 
   mvr_sync u_request_sync (
     .clk  (core_clk),
@@ -92,7 +110,7 @@ module mvr_commit_core
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       spacing_q <= COMMIT_SPACING;
     end else if (flip) begin
       spacing_q <= 6'd0;
@@ -123,54 +141,72 @@ module mvr_commit_core
     .gated_clk  (load_clk)
   );
 
-  // one copy of the word select per view, so that none drives more than its view's 32 bits
-  always_ff @(posedge core_clk) begin
-    for (int view = 0; view < VIEWS; view++) begin
-      if (!cross_rst_n | (state == IDLE)) begin
-        load_select[view] <= 2'd0;
-      end else if (state == LOAD) begin
-        load_select[view] <= load_select[view] + 2'd1;
+  // the word select is one-hot and copied per view, so that each bit drives its view's 32 data bits
+  logic [1:0] next_word;
+  logic [4*VIEWS-1:0] word_select;
+
+  assign next_word = (state == LOAD) ? load_count + 2'd1 : 2'd0;
+
+  for (genvar view = 0; view < VIEWS; view++) begin : g_load
+    logic [31:0] data_n;
+    logic [31:0] word;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      word_select[4*view +: 4] <= 4'd1 << next_word;
+    end
+
+    always_comb begin
+      word = '0;
+      for (int index = 0; index < 4; index++) begin
+        word = word | ({32{word_select[4*view+index]}} & staging[256*view+32*index +: 32]);
       end
     end
-  end
 
-  always_ff @(posedge load_clk) begin
-    for (int view = 0; view < VIEWS; view++) begin
+    // held inverted, so the tile pins of the near views need no inverter
+    always_ff @(posedge load_clk) begin
       k_set[view] <= !active_set;
-      k_select[2*view +: 2] <= load_select[view];
-      k_data[32*view +: 32] <= staging[256*view+32*load_select[view] +: 32];
+      k_select[2*view +: 2] <= load_count;
+      data_n <= ~word;
     end
+
+    assign k_data[32*view +: 32] = ~data_n;
   end
 
   // active set, switched with the admission that the commit applies to
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       active_set <= 1'b0;
     end else if (flip) begin
       active_set <= !active_set;
     end
   end
 
+  // After a core reset the header test uses the full NDC window until the first commit, so the
+  // window registers need no reset.
+  always_ff @(posedge core_clk) begin
+    if (!local_rst_n) begin
+      window_default <= 1'b1;
+    end else if (flip) begin
+      window_default <= 1'b0;
+    end
+  end
+
   for (genvar view = 0; view < VIEWS; view++) begin : gen_window
     logic         window_clk;
-    logic [127:0] window_q;
+    logic [127:0] window_n;
 
     mvr_clock_gate u_window_gate (
       .clk        (core_clk),
-      .enable     (flip | !rst_n),
+      .enable     (flip),
       .test_enable(test_enable),
       .gated_clk  (window_clk)
     );
 
     always_ff @(posedge window_clk) begin
-      if (!rst_n) begin
-        window_q <= {FP_ONE, FP_ONE, FP_MINUS_ONE, FP_MINUS_ONE};
-      end else begin
-        window_q <= staging[256*view+128 +: 128];
-      end
+      window_n <= ~staging[256*view+128 +: 128];
     end
 
-    assign window[128*view +: 128] = window_q;
+    assign window[128*view +: 128] = ~window_n;
   end
 
 endmodule

@@ -17,6 +17,16 @@ module mvr_desc
 
   assign test_enable = scan_en | test_mode;
 
+  logic local_rst_n;
+
+  logic local_copy_n;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    local_copy_n <= rst_n;
+  end
+
+  assign local_rst_n = test_mode ? rst_n : local_copy_n;
+
   // write queues, two entries per view
   logic [VIEWS-1:0] queue_head;
   logic [VIEWS-1:0] queue_tail;
@@ -45,7 +55,7 @@ module mvr_desc
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         queue_head[view] <= 1'b0;
         queue_tail[view] <= 1'b0;
         queue_count[view] <= '0;
@@ -77,7 +87,7 @@ module mvr_desc
   logic [1:0] turn;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       turn <= '0;
     end else begin
       turn <= turn + 2'd1;
@@ -130,7 +140,7 @@ module mvr_desc
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_done <= '0;
     end else begin
       read_done <= read_grant;
@@ -140,8 +150,25 @@ module mvr_desc
   assign read_data = ram_read_data[20:0];
 
   // checks
+  // checks start after eight cycles in reset, since the power-up state is arbitrary
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (local_rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (local_rst_n && checks_on) begin
       for (int view = 0; view < VIEWS; view++) begin
         assert (!(write_valid[view] && queue_count[view] == 2'd2 && !write_grant[view]))
           else $error("descriptor write queue overflow");

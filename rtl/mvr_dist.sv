@@ -38,6 +38,7 @@ module mvr_dist
 
   output logic [VIEWS-1:0]        adm_valid,
   output logic [7:0]              adm_meshlet,
+  output logic [VIEWS-1:0]        adm_follow,
   output logic [VIEWS*SLOTS-1:0]  iss_valid,
   output logic [VIEWS-1:0]        vend_valid,
   output logic [7:0]              vend_meshlet,
@@ -53,6 +54,26 @@ module mvr_dist
   logic test_enable;
 
   assign test_enable = scan_en | test_mode;
+
+  // local reset copies: issue side, triangle side, triangle slot positions
+  logic [2:0] reset_copy_n;
+  logic       issue_rst_n;
+  logic       tri_rst_n;
+  logic       position_rst_n;
+
+  logic [3-1:0] reset_copy_n_q;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      reset_copy_n_q[copy] <= rst_n;
+    end
+  end
+
+  assign reset_copy_n = test_mode ? {3{rst_n}} : reset_copy_n_q;
+
+  assign issue_rst_n = reset_copy_n[0];
+  assign tri_rst_n = reset_copy_n[1];
+  assign position_rst_n = reset_copy_n[2];
 
   // issue group: the vertices and triangles dealt in one cycle
   logic                   group_valid;
@@ -72,8 +93,10 @@ module mvr_dist
   logic [6:0]             group_tri_number;
 
   if (SLOTS == 4) begin : gen_direct
-    logic             group_clk;
-    logic [VIEWS-1:0] pass_q;
+    logic                group_clk;
+    logic [VIEWS-1:0]    pass_q;
+    logic [511:0]        vertex_n;
+    logic [18*SLOTS-1:0] tri_index_n;
 
     assign take_ok = 1'b1;
 
@@ -85,7 +108,7 @@ module mvr_dist
     );
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!issue_rst_n) begin
         group_valid <= 1'b0;
       end else begin
         group_valid <= beat_valid;
@@ -99,14 +122,17 @@ module mvr_dist
       group_set <= active_set;
       group_vertex_valid <= beat_vertex_valid;
       group_vertex_index <= {beat_index, 1'b0};
-      group_vertex <= beat_vertex;
+      vertex_n <= ~beat_vertex;
       group_tri_new <= beat_first;
       group_tri_end <= beat_last;
       group_tri_mask <= beat_triangle_valid;
-      group_tri_index <= beat_triangle;
+      tri_index_n <= ~beat_triangle;
       group_tri_number <= {beat_index, 2'b00};
     end
 
+    // the wide fields are held inverted, so that a register feeds a register without an inverter
+    assign group_vertex = ~vertex_n;
+    assign group_tri_index = ~tri_index_n;
     assign group_tri_valid = group_valid;
 
     // the header result of a meshlet is ready when its first beat is dealt
@@ -166,7 +192,7 @@ module mvr_dist
   assign vertex_slot_next = 2'((int'(vertex_slot_q) + 1) % SLOTS);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!issue_rst_n) begin
       vertex_slot_q <= 2'd0;
     end else if (group_valid) begin
       vertex_slot_q <= 2'((int'(vertex_slot_q) + int'(vertex_step)) % SLOTS);
@@ -186,7 +212,7 @@ module mvr_dist
   assign vertex_end = group_valid & (group_first | !ended_q) & (group_last | (group_vertex_valid != 2'b11));
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!issue_rst_n) begin
       ended_q <= 1'b0;
     end else if (group_valid) begin
       ended_q <= (ended_q & !group_first) | vertex_end;
@@ -235,10 +261,27 @@ module mvr_dist
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!issue_rst_n) begin
       upper_valid <= 1'b0;
     end else begin
       upper_valid <= group_valid;
+    end
+  end
+
+  // checks start after eight cycles in reset, since the power-up state is arbitrary
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if (issue_rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
     end
   end
 
@@ -251,13 +294,14 @@ module mvr_dist
     logic             meta_clk;
     logic             data_clk;
     logic             take_first;
-    logic [3:0]       which_q;
-    logic [5:0]       index_q;
-    logic             bank_q;
-    logic             set_q;
+    logic [7:0]       which_q;
+    logic [5:0]       index_n;
+    logic             bank_n;
+    logic             set_n;
     logic [VIEWS-1:0] pass_q;
-    logic [63:0]      eye0_q;
-    logic [63:0]      eye1_q;
+    logic [63:0]      eye0_n;
+    logic [63:0]      eye1_n;
+    logic [127:0]     word_one_data;
 
     assign take_first = group_valid & group_vertex_valid[0] & (int'(vertex_slot_q) == slot);
     assign take_second[slot] = group_valid & group_vertex_valid[1] & (int'(vertex_slot_next) == slot);
@@ -265,7 +309,7 @@ module mvr_dist
     assign word_one[slot] = op_valid[slot] & !op_word[slot];
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!issue_rst_n) begin
         op_valid[slot] <= 1'b0;
         op_word[slot] <= 1'b0;
       end else begin
@@ -281,18 +325,24 @@ module mvr_dist
       .gated_clk  (meta_clk)
     );
 
-    // the word 1 select is copied four times, 32 operand bits each
+    // the word 1 select is copied eight times, 16 operand bits each
+    for (genvar copy = 0; copy < 8; copy++) begin : g_which
+      (* keep *) always_ff @(posedge meta_clk) begin
+        which_q[copy] <= take_second[slot];
+      end
+    end
+
+    // the tile inputs are held inverted, so the tile pins need no inverter
     always_ff @(posedge meta_clk) begin
-      which_q <= {4{take_second[slot]}};
-      index_q <= group_vertex_index | {5'd0, take_second[slot]};
-      bank_q <= group_meshlet[0];
-      set_q <= group_set;
+      index_n <= ~(group_vertex_index | {5'd0, take_second[slot]});
+      bank_n <= !group_meshlet[0];
+      set_n <= !group_set;
       pass_q <= group_pass;
     end
 
-    assign op_index[6*slot +: 6] = index_q;
-    assign op_bank[slot] = bank_q;
-    assign op_set[slot] = set_q;
+    assign op_index[6*slot +: 6] = ~index_n;
+    assign op_bank[slot] = !bank_n;
+    assign op_set[slot] = !set_n;
 
     mvr_clock_gate u_data_gate (
       .clk        (core_clk),
@@ -301,44 +351,56 @@ module mvr_dist
       .gated_clk  (data_clk)
     );
 
+    for (genvar part = 0; part < 8; part++) begin : g_part
+      assign word_one_data[16*part +: 16] = upper_q[128*which_q[part]+16*part +: 16];
+    end
+
     // word 0 is {w, x}, word 1 is {z, y}
     always_ff @(posedge data_clk) begin
       if (take[slot]) begin
         if (take_second[slot]) begin
-          eye0_q <= {group_vertex[256+96 +: 32], group_vertex[256 +: 32]};
-          eye1_q <= {group_vertex[256+224 +: 32], group_vertex[256+128 +: 32]};
+          eye0_n <= ~{group_vertex[256+96 +: 32], group_vertex[256 +: 32]};
+          eye1_n <= ~{group_vertex[256+224 +: 32], group_vertex[256+128 +: 32]};
         end else begin
-          eye0_q <= {group_vertex[96 +: 32], group_vertex[0 +: 32]};
-          eye1_q <= {group_vertex[224 +: 32], group_vertex[128 +: 32]};
+          eye0_n <= ~{group_vertex[96 +: 32], group_vertex[0 +: 32]};
+          eye1_n <= ~{group_vertex[224 +: 32], group_vertex[128 +: 32]};
         end
       end else begin
-        eye0_q[31:0] <= upper_q[128*which_q[0] +: 32];
-        eye0_q[63:32] <= upper_q[128*which_q[1]+32 +: 32];
-        eye1_q[31:0] <= upper_q[128*which_q[2]+64 +: 32];
-        eye1_q[63:32] <= upper_q[128*which_q[3]+96 +: 32];
+        eye0_n <= ~word_one_data[63:0];
+        eye1_n <= ~word_one_data[127:64];
       end
     end
 
-    assign op_data_eye0[64*slot +: 64] = eye0_q;
-    assign op_data_eye1[64*slot +: 64] = eye1_q;
+    assign op_data_eye0[64*slot +: 64] = ~eye0_n;
+    assign op_data_eye1[64*slot +: 64] = ~eye1_n;
 
     for (genvar view = 0; view < VIEWS; view++) begin : gen_view
       assign iss_valid[SLOTS*view+slot] = op_valid[slot] & pass_q[view];
     end
 
     // a slot never gets a new vertex in the cycle of its word 1
-    word_order : assert property (@(posedge core_clk) disable iff (!rst_n) !(take[slot] & word_one[slot]));
+    word_order : assert property (@(posedge core_clk) disable iff (!issue_rst_n || !checks_on) !(take[slot] & word_one[slot]));
   end
 
-  // admission and vertex end to the views
+  // admission and vertex end to the views; a view is told whether it passed the meshlet before
+  logic [VIEWS-1:0] passed_q;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!issue_rst_n) begin
       adm_valid <= '0;
       vend_valid <= '0;
+      passed_q <= '0;
     end else begin
       adm_valid <= {VIEWS{group_valid & group_first}} & group_pass;
       vend_valid <= {VIEWS{upper_valid & upper_end}} & upper_pass;
+      if (group_valid & group_first) begin
+        passed_q <= group_pass;
+      end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    adm_follow <= passed_q;
   end
 
   always_ff @(posedge core_clk) begin
@@ -364,21 +426,27 @@ module mvr_dist
       .gated_clk  (stage_clk)
     );
 
+    // The line has no reset of its own: its input is invalid during a reset, which is longer than the line.
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        delay_valid[stage] <= 1'b0;
-      end else begin
-        delay_valid[stage] <= delay_valid[stage-1];
-      end
+      delay_valid[stage] <= delay_valid[stage-1];
     end
 
+    // even stages hold the data inverted, so that no stage needs an inverter at its input
     logic [TRI_WIDTH-1:0] data_q;
 
-    always_ff @(posedge stage_clk) begin
-      data_q <= delay_data[stage-1];
-    end
+    if (stage % 2 == 1) begin : g_true
+      always_ff @(posedge stage_clk) begin
+        data_q <= delay_data[stage-1];
+      end
 
-    assign delay_data[stage] = data_q;
+      assign delay_data[stage] = data_q;
+    end else begin : g_inverted
+      always_ff @(posedge stage_clk) begin
+        data_q <= ~delay_data[stage-1];
+      end
+
+      assign delay_data[stage] = ~data_q;
+    end
   end
 
   // triangle dealing
@@ -394,6 +462,7 @@ module mvr_dist
   logic                live_q;
   logic                live;
   logic [1:0]          tri_slot_q;
+  logic [1:0]          tri_slot_next;
   logic [2:0]          tri_step;
   logic [VIEWS-1:0]    tri_pass_q;
   logic                tri_clk;
@@ -412,18 +481,20 @@ module mvr_dist
     end
   end
 
+  assign tri_slot_next = (out_valid & live) ? 2'((int'(tri_slot_q) + int'(tri_step)) % SLOTS) : tri_slot_q;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!tri_rst_n) begin
       tri_meshlet_q <= 8'hfe;
       seen_q <= 1'b0;
       live_q <= 1'b0;
       tri_slot_q <= 2'd0;
-    end else if (out_valid) begin
-      tri_meshlet_q <= tri_meshlet;
-      seen_q <= seen_q | out_new;
-      live_q <= live;
-      if (live) begin
-        tri_slot_q <= 2'((int'(tri_slot_q) + int'(tri_step)) % SLOTS);
+    end else begin
+      tri_slot_q <= tri_slot_next;
+      if (out_valid) begin
+        tri_meshlet_q <= tri_meshlet;
+        seen_q <= seen_q | out_new;
+        live_q <= live;
       end
     end
   end
@@ -435,34 +506,59 @@ module mvr_dist
     .gated_clk  (tri_clk)
   );
 
+  // Each slot keeps its position in the beat one-hot, in two copies: one selects the slot's 18 index
+  // bits, the other its mask bit and number.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_tri
-    int          position;
-    logic [17:0] index_q;
-    logic [6:0]  number_q;
-    logic [6:0]  tri_count_q;
-    logic        bank_q;
+    logic [2*SLOTS-1:0] position_copy;
+    logic [SLOTS-1:0]   position_q;
+    logic [SLOTS-1:0]   position_aux;
+    logic [17:0]      index_select;
+    logic [1:0]       position;
+    logic [17:0]      index_n;
+    logic [6:0]       number_n;
+    logic [6:0]       tri_count_n;
+    logic             bank_n;
 
-    assign position = (slot - int'(tri_slot_q) + SLOTS) % SLOTS;
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        tri_valid[slot] <= 1'b0;
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!position_rst_n) begin
+        position_copy <= {2{SLOTS'(1) << slot}};
       end else begin
-        tri_valid[slot] <= out_valid & live & out_mask[position];
+        position_copy <= {2{SLOTS'(1) << ((slot - int'(tri_slot_next) + SLOTS) % SLOTS)}};
       end
     end
 
-    always_ff @(posedge tri_clk) begin
-      index_q <= out_index[18*position +: 18];
-      number_q <= out_number + 7'(position);
-      tri_count_q <= table_count[tri_meshlet[1:0]];
-      bank_q <= tri_meshlet[0];
+    assign position_q = position_copy[SLOTS-1:0];
+    assign position_aux = position_copy[2*SLOTS-1:SLOTS];
+
+    always_comb begin
+      index_select = '0;
+      position = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        index_select = index_select | ({18{position_q[k]}} & out_index[18*k +: 18]);
+        position = position | ({2{position_aux[k]}} & 2'(k));
+      end
     end
 
-    assign tri_index[18*slot +: 18] = index_q;
-    assign tri_number[7*slot +: 7] = number_q;
-    assign tri_count[7*slot +: 7] = tri_count_q;
-    assign tri_bank[slot] = bank_q;
+    always_ff @(posedge core_clk) begin
+      if (!tri_rst_n) begin
+        tri_valid[slot] <= 1'b0;
+      end else begin
+        tri_valid[slot] <= out_valid & live & (|(out_mask & position_aux));
+      end
+    end
+
+    // held inverted, so the tile pins need no inverter
+    always_ff @(posedge tri_clk) begin
+      index_n <= ~index_select;
+      number_n <= ~(out_number + 7'(position));
+      tri_count_n <= ~table_count[tri_meshlet[1:0]];
+      bank_n <= !tri_meshlet[0];
+    end
+
+    assign tri_index[18*slot +: 18] = ~index_n;
+    assign tri_number[7*slot +: 7] = ~number_n;
+    assign tri_count[7*slot +: 7] = ~tri_count_n;
+    assign tri_bank[slot] = !bank_n;
 
     for (genvar view = 0; view < VIEWS; view++) begin : gen_view
       assign tiss_valid[SLOTS*view+slot] = tri_valid[slot] & tri_pass_q[view];
@@ -476,12 +572,12 @@ module mvr_dist
 
   // a triangle reaches its tiles L + 3 cycles after word 0 of its own group
   /* verilator lint_off TICKCOUNT */
-  triangle_delay : assert property (@(posedge core_clk) disable iff (!rst_n)
+  triangle_delay : assert property (@(posedge core_clk) disable iff (!tri_rst_n || !checks_on)
     (|tri_valid) |-> $past(group_tri_valid, TRI_DELAY + 1));
   /* verilator lint_on TICKCOUNT */
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!tri_rst_n) begin
       tend_valid <= '0;
     end else begin
       tend_valid <= {VIEWS{out_valid & out_end & live}} & table_pass[tri_meshlet[1:0]];

@@ -2,7 +2,6 @@ module mvr_dist_stage
   import mvr_pkg::*;
 (
   input  logic                core_clk,
-  input  logic                rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
 
@@ -23,6 +22,7 @@ module mvr_dist_stage
   input  logic [31:0]         k_data_in,
   input  logic                adm_valid_in,
   input  logic [7:0]          adm_meshlet_in,
+  input  logic                adm_follow_in,
   input  logic [SLOTS-1:0]    iss_valid_in,
   input  logic                vend_valid_in,
   input  logic [7:0]          vend_meshlet_in,
@@ -48,6 +48,7 @@ module mvr_dist_stage
   output logic [31:0]         k_data,
   output logic                adm_valid,
   output logic [7:0]          adm_meshlet,
+  output logic                adm_follow,
   output logic [SLOTS-1:0]    iss_valid,
   output logic                vend_valid,
   output logic [7:0]          vend_meshlet,
@@ -62,30 +63,22 @@ module mvr_dist_stage
 
   assign test_enable = scan_en | test_mode;
 
+  // The valid bits need no reset of their own: their sources are reset, and a reset lasts long enough
+  // to clear this stage.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      op_valid <= '0;
-      tri_valid <= '0;
-      k_valid <= 1'b0;
-      adm_valid <= 1'b0;
-      iss_valid <= '0;
-      vend_valid <= 1'b0;
-      tiss_valid <= '0;
-      tend_valid <= 1'b0;
-    end else begin
-      op_valid <= op_valid_in;
-      tri_valid <= tri_valid_in;
-      k_valid <= k_valid_in;
-      adm_valid <= adm_valid_in;
-      iss_valid <= iss_valid_in;
-      vend_valid <= vend_valid_in;
-      tiss_valid <= tiss_valid_in;
-      tend_valid <= tend_valid_in;
-    end
+    op_valid <= op_valid_in;
+    tri_valid <= tri_valid_in;
+    k_valid <= k_valid_in;
+    adm_valid <= adm_valid_in;
+    iss_valid <= iss_valid_in;
+    vend_valid <= vend_valid_in;
+    tiss_valid <= tiss_valid_in;
+    tend_valid <= tend_valid_in;
   end
 
   always_ff @(posedge core_clk) begin
     adm_meshlet <= adm_meshlet_in;
+    adm_follow <= adm_follow_in;
     vend_meshlet <= vend_meshlet_in;
     vend_count <= vend_count_in;
     tend_meshlet <= tend_meshlet_in;

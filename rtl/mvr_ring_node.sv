@@ -59,14 +59,11 @@ module mvr_ring_node
     assign staging[32*word +: 32] = word_q;
   end
 
-  // read data
+  // read data, an AND-OR over the decoded address
   always_comb begin
-    if (!ring_in_addr[5]) begin
-      read_value = staging[32*ring_in_addr[4:0] +: 32];
-    end else if (ring_in_addr[5:0] == 6'd33) begin
-      read_value = status;
-    end else begin
-      read_value = 32'd0;
+    read_value = (ring_in_addr[5:0] == 6'd33) ? status : 32'd0;
+    for (int word = 0; word < 32; word++) begin
+      read_value = read_value | ({32{ring_in_addr[5:0] == 6'(word)}} & staging[32*word +: 32]);
     end
   end
 

@@ -73,7 +73,6 @@ module mvr_top
   logic ring_rst_sync_n;
   logic core_rst_ring_n;
   logic ring_rst_core_n;
-  logic core_cross_rst_n;
   logic ring_cross_rst_n;
 
   mvr_reset_sync u_core_reset (
@@ -104,8 +103,28 @@ module mvr_top
     .rst_n    (ring_rst_core_n)
   );
 
-  assign core_cross_rst_n = core_rst_sync_n & ring_rst_core_n;
   assign ring_cross_rst_n = ring_rst_sync_n & core_rst_ring_n;
+
+  // core reset tree: the input and the port valid bits take the synchronizer output, every other unit
+  // a copy of its own and then local copies, so no register drives more than 32 loads
+  localparam int RESET_DIST = 0;
+  localparam int RESET_COMMIT = 1;
+  localparam int RESET_DESC = 2;
+  localparam int RESET_VIEW = 3;
+  localparam int RESET_TILE = 7;
+  localparam int RESET_COPIES = 11;
+
+  logic [RESET_COPIES-1:0] core_unit_rst_n;
+
+  logic [RESET_COPIES-1:0] core_unit_copy_n;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      core_unit_copy_n[copy] <= core_rst_sync_n;
+    end
+  end
+
+  assign core_unit_rst_n = test_mode ? {RESET_COPIES{core_rst_sync_n}} : core_unit_copy_n;
 
   // ring node and commit, ring side
   logic          pending;
@@ -158,6 +177,7 @@ module mvr_top
   logic [7:0]           admit_meshlet;
   logic                 active_set;
   logic [VIEWS*128-1:0] window;
+  logic                 window_default;
   logic [VIEWS-1:0]     k_valid;
   logic [VIEWS-1:0]     k_set;
   logic [2*VIEWS-1:0]   k_select;
@@ -165,8 +185,8 @@ module mvr_top
 
   mvr_commit_core u_commit_core (
     .core_clk       (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .cross_rst_n    (core_cross_rst_n),
+    .rst_n          (core_unit_rst_n[RESET_COMMIT]),
+    .ring_rst_n     (ring_rst_core_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .request        (commit_request),
@@ -177,6 +197,7 @@ module mvr_top
     .admit_meshlet  (admit_meshlet),
     .active_set     (active_set),
     .window         (window),
+    .window_default (window_default),
     .k_valid        (k_valid),
     .k_set          (k_set),
     .k_select       (k_select),
@@ -237,6 +258,7 @@ module mvr_top
     .test_valid(beat_valid & beat_first),
     .rect      (beat_rect),
     .window    (window),
+    .window_default(window_default),
     .pass      (header_pass)
   );
 
@@ -255,6 +277,7 @@ module mvr_top
   logic [SLOTS-1:0]       tri_bank;
   logic [VIEWS-1:0]       adm_valid;
   logic [7:0]             adm_meshlet;
+  logic [VIEWS-1:0]       adm_follow;
   logic [VIEWS*SLOTS-1:0] iss_valid;
   logic [VIEWS-1:0]       vend_valid;
   logic [7:0]             vend_meshlet;
@@ -265,7 +288,7 @@ module mvr_top
 
   mvr_dist u_dist (
     .core_clk           (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (core_unit_rst_n[RESET_DIST]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .accept             (accept),
@@ -295,6 +318,7 @@ module mvr_top
     .tri_bank           (tri_bank),
     .adm_valid          (adm_valid),
     .adm_meshlet        (adm_meshlet),
+    .adm_follow         (adm_follow),
     .iss_valid          (iss_valid),
     .vend_valid         (vend_valid),
     .vend_meshlet       (vend_meshlet),
@@ -322,6 +346,7 @@ module mvr_top
   logic [31:0]         view_k_data [VIEWS];
   logic                view_adm_valid [VIEWS];
   logic [7:0]          view_adm_meshlet [VIEWS];
+  logic                view_adm_follow [VIEWS];
   logic [SLOTS-1:0]    view_iss_valid [VIEWS];
   logic                view_vend_valid [VIEWS];
   logic [7:0]          view_vend_meshlet [VIEWS];
@@ -349,6 +374,7 @@ module mvr_top
       assign view_k_data[view] = k_data[32*view +: 32];
       assign view_adm_valid[view] = adm_valid[view];
       assign view_adm_meshlet[view] = adm_meshlet;
+      assign view_adm_follow[view] = adm_follow[view];
       assign view_iss_valid[view] = iss_valid[SLOTS*view +: SLOTS];
       assign view_vend_valid[view] = vend_valid[view];
       assign view_vend_meshlet[view] = vend_meshlet;
@@ -362,7 +388,6 @@ module mvr_top
   // view 2, the far quad, gets one added stage on everything it takes
   mvr_dist_stage u_far_stage (
     .core_clk       (core_clk),
-    .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .op_valid_in    (op_valid),
@@ -382,6 +407,7 @@ module mvr_top
     .k_data_in      (k_data[95:64]),
     .adm_valid_in   (adm_valid[2]),
     .adm_meshlet_in (adm_meshlet),
+    .adm_follow_in  (adm_follow[2]),
     .iss_valid_in   (iss_valid[2*SLOTS +: SLOTS]),
     .vend_valid_in  (vend_valid[2]),
     .vend_meshlet_in(vend_meshlet),
@@ -406,6 +432,7 @@ module mvr_top
     .k_data         (view_k_data[2]),
     .adm_valid      (view_adm_valid[2]),
     .adm_meshlet    (view_adm_meshlet[2]),
+    .adm_follow     (view_adm_follow[2]),
     .iss_valid      (view_iss_valid[2]),
     .vend_valid     (view_vend_valid[2]),
     .vend_meshlet   (view_vend_meshlet[2]),
@@ -431,7 +458,7 @@ module mvr_top
   // tiles; the outcode outputs of a view go to every tile of that view with no register
   mvr_tile u_tile_v0_s0 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+0]),
     .in_valid     (view_op_valid[0][0]),
     .in_word      (view_op_word[0][0]),
     .in_set       (view_op_set[0][0]),
@@ -469,7 +496,7 @@ module mvr_top
 
   mvr_tile u_tile_v0_s1 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+0]),
     .in_valid     (view_op_valid[0][1]),
     .in_word      (view_op_word[0][1]),
     .in_set       (view_op_set[0][1]),
@@ -507,7 +534,7 @@ module mvr_top
 
   mvr_tile u_tile_v0_s2 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+0]),
     .in_valid     (view_op_valid[0][2]),
     .in_word      (view_op_word[0][2]),
     .in_set       (view_op_set[0][2]),
@@ -545,7 +572,7 @@ module mvr_top
 
   mvr_tile u_tile_v1_s0 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+1]),
     .in_valid     (view_op_valid[1][0]),
     .in_word      (view_op_word[1][0]),
     .in_set       (view_op_set[1][0]),
@@ -583,7 +610,7 @@ module mvr_top
 
   mvr_tile u_tile_v1_s1 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+1]),
     .in_valid     (view_op_valid[1][1]),
     .in_word      (view_op_word[1][1]),
     .in_set       (view_op_set[1][1]),
@@ -621,7 +648,7 @@ module mvr_top
 
   mvr_tile u_tile_v1_s2 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+1]),
     .in_valid     (view_op_valid[1][2]),
     .in_word      (view_op_word[1][2]),
     .in_set       (view_op_set[1][2]),
@@ -659,7 +686,7 @@ module mvr_top
 
   mvr_tile u_tile_v2_s0 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+2]),
     .in_valid     (view_op_valid[2][0]),
     .in_word      (view_op_word[2][0]),
     .in_set       (view_op_set[2][0]),
@@ -697,7 +724,7 @@ module mvr_top
 
   mvr_tile u_tile_v2_s1 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+2]),
     .in_valid     (view_op_valid[2][1]),
     .in_word      (view_op_word[2][1]),
     .in_set       (view_op_set[2][1]),
@@ -735,7 +762,7 @@ module mvr_top
 
   mvr_tile u_tile_v2_s2 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+2]),
     .in_valid     (view_op_valid[2][2]),
     .in_word      (view_op_word[2][2]),
     .in_set       (view_op_set[2][2]),
@@ -773,7 +800,7 @@ module mvr_top
 
   mvr_tile u_tile_v3_s0 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+3]),
     .in_valid     (view_op_valid[3][0]),
     .in_word      (view_op_word[3][0]),
     .in_set       (view_op_set[3][0]),
@@ -811,7 +838,7 @@ module mvr_top
 
   mvr_tile u_tile_v3_s1 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+3]),
     .in_valid     (view_op_valid[3][1]),
     .in_word      (view_op_word[3][1]),
     .in_set       (view_op_set[3][1]),
@@ -849,7 +876,7 @@ module mvr_top
 
   mvr_tile u_tile_v3_s2 (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_unit_rst_n[RESET_TILE+3]),
     .in_valid     (view_op_valid[3][2]),
     .in_word      (view_op_word[3][2]),
     .in_set       (view_op_set[3][2]),
@@ -889,7 +916,7 @@ module mvr_top
   if (SLOTS > 3) begin : gen_slot3
     mvr_tile u_tile_v0_s3 (
       .core_clk     (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (core_unit_rst_n[RESET_TILE+0]),
       .in_valid     (view_op_valid[0][3]),
       .in_word      (view_op_word[0][3]),
       .in_set       (view_op_set[0][3]),
@@ -927,7 +954,7 @@ module mvr_top
 
     mvr_tile u_tile_v1_s3 (
       .core_clk     (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (core_unit_rst_n[RESET_TILE+1]),
       .in_valid     (view_op_valid[1][3]),
       .in_word      (view_op_word[1][3]),
       .in_set       (view_op_set[1][3]),
@@ -965,7 +992,7 @@ module mvr_top
 
     mvr_tile u_tile_v2_s3 (
       .core_clk     (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (core_unit_rst_n[RESET_TILE+2]),
       .in_valid     (view_op_valid[2][3]),
       .in_word      (view_op_word[2][3]),
       .in_set       (view_op_set[2][3]),
@@ -1003,7 +1030,7 @@ module mvr_top
 
     mvr_tile u_tile_v3_s3 (
       .core_clk     (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (core_unit_rst_n[RESET_TILE+3]),
       .in_valid     (view_op_valid[3][3]),
       .in_word      (view_op_word[3][3]),
       .in_set       (view_op_set[3][3]),
@@ -1065,7 +1092,7 @@ module mvr_top
 
   mvr_desc u_desc_unit (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_unit_rst_n[RESET_DESC]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .write_valid(desc_write_valid),
@@ -1078,12 +1105,14 @@ module mvr_top
 
   mvr_view u_view0 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_unit_rst_n[RESET_VIEW+0]),
+    .port_rst_n  (core_rst_sync_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .room        (room[0]),
     .adm_valid   (view_adm_valid[0]),
     .adm_meshlet (view_adm_meshlet[0]),
+    .adm_follow  (view_adm_follow[0]),
     .iss_valid   (view_iss_valid[0]),
     .iss_word    (view_op_word[0]),
     .iss_index   (view_op_index[0]),
@@ -1118,12 +1147,14 @@ module mvr_top
 
   mvr_view u_view1 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_unit_rst_n[RESET_VIEW+1]),
+    .port_rst_n  (core_rst_sync_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .room        (room[1]),
     .adm_valid   (view_adm_valid[1]),
     .adm_meshlet (view_adm_meshlet[1]),
+    .adm_follow  (view_adm_follow[1]),
     .iss_valid   (view_iss_valid[1]),
     .iss_word    (view_op_word[1]),
     .iss_index   (view_op_index[1]),
@@ -1158,12 +1189,14 @@ module mvr_top
 
   mvr_view u_view2 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_unit_rst_n[RESET_VIEW+2]),
+    .port_rst_n  (core_rst_sync_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .room        (room[2]),
     .adm_valid   (view_adm_valid[2]),
     .adm_meshlet (view_adm_meshlet[2]),
+    .adm_follow  (view_adm_follow[2]),
     .iss_valid   (view_iss_valid[2]),
     .iss_word    (view_op_word[2]),
     .iss_index   (view_op_index[2]),
@@ -1198,12 +1231,14 @@ module mvr_top
 
   mvr_view u_view3 (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_unit_rst_n[RESET_VIEW+3]),
+    .port_rst_n  (core_rst_sync_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .room        (room[3]),
     .adm_valid   (view_adm_valid[3]),
     .adm_meshlet (view_adm_meshlet[3]),
+    .adm_follow  (view_adm_follow[3]),
     .iss_valid   (view_iss_valid[3]),
     .iss_word    (view_op_word[3]),
     .iss_index   (view_op_index[3]),

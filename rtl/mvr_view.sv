@@ -3,11 +3,13 @@ module mvr_view
 (
   input  logic                 core_clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
   output logic                 room,
   input  logic                 adm_valid,
   input  logic [7:0]           adm_meshlet,
+  input  logic                 adm_follow,
   input  logic [SLOTS-1:0]     iss_valid,
   input  logic [SLOTS-1:0]     iss_word,
   input  logic [6*SLOTS-1:0]   iss_index,
@@ -59,6 +61,7 @@ module mvr_view
   mvr_view_vertex u_vertex (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .test_enable    (test_enable),
     .iss_valid      (iss_valid),
     .iss_word       (iss_word),
@@ -94,6 +97,7 @@ module mvr_view
   mvr_view_triangle u_triangle (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .test_enable     (test_enable),
     .tiss_valid      (tiss_valid),
     .tiss_number     (tiss_number),
@@ -131,8 +135,11 @@ module mvr_view
   mvr_view_sequencer u_sequencer (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+    .port_rst_n         (port_rst_n),
+    .test_mode          (test_mode),
     .adm_valid          (adm_valid),
     .adm_meshlet        (adm_meshlet),
+    .adm_follow         (adm_follow),
     .room               (room),
     .clear_valid        (clear_valid),
     .clear_slot         (clear_slot),

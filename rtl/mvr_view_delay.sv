@@ -1,29 +1,41 @@
 module mvr_view_delay #(
   parameter int WIDTH = 1,
-  parameter int VALID_WIDTH = 1,
   parameter int DEPTH = 1
 ) (
   input  logic             core_clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] bits_in,
   output logic [WIDTH-1:0] bits_out
 );
 
+  // No stage is reset: the valid bits that enter are low during a reset, which outlasts the line.
+  // Odd stages hold the bits inverted, so that no stage needs an inverter at its input.
   logic [WIDTH-1:0] stage [DEPTH];
+  logic [WIDTH-1:0] value [DEPTH];
 
-  // only the low VALID_WIDTH bits are reset
-  always_ff @(posedge core_clk) begin
-    stage[0] <= bits_in;
-    for (int index = 1; index < DEPTH; index++) begin
-      stage[index] <= stage[index-1];
+  for (genvar index = 0; index < DEPTH; index++) begin : g_stage
+    logic [WIDTH-1:0] previous;
+
+    if (index == 0) begin : g_first
+      assign previous = bits_in;
+    end else begin : g_next
+      assign previous = value[index-1];
     end
-    if (!rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        stage[index][VALID_WIDTH-1:0] <= '0;
+
+    if (index % 2 == 0) begin : g_true
+      always_ff @(posedge core_clk) begin
+        stage[index] <= previous;
       end
+
+      assign value[index] = stage[index];
+    end else begin : g_inverted
+      always_ff @(posedge core_clk) begin
+        stage[index] <= ~previous;
+      end
+
+      assign value[index] = ~stage[index];
     end
   end
 
-  assign bits_out = stage[DEPTH-1];
+  assign bits_out = value[DEPTH-1];
 
 endmodule

@@ -9,10 +9,13 @@ module mvr_view_output (
   output logic [511:0] port_data
 );
 
-  logic select_triangle;
+  // the beat select is copied 32 times, each for 16 data bits
+  logic [31:0] select_triangle;
 
-  always_ff @(posedge core_clk) begin
-    select_triangle <= offer_kind;
+  for (genvar copy = 0; copy < 32; copy++) begin : g_select
+    (* keep *) always_ff @(posedge core_clk) begin
+      select_triangle[copy] <= offer_kind;
+    end
   end
 
   // triangle assembly: quarters 0 to 2 are held, quarter 3 comes straight from the store read
@@ -43,7 +46,10 @@ module mvr_view_output (
 
   assign triangle_beat = {store_read_data, assembly[2], assembly[1], assembly[0]};
 
-  assign next_data = select_triangle ? triangle_beat : vertex_read_data;
+  for (genvar part = 0; part < 32; part++) begin : g_next
+    assign next_data[16*part +: 16] = select_triangle[part] ? triangle_beat[16*part +: 16]
+                                                            : vertex_read_data[16*part +: 16];
+  end
 
   // The data is held inverted: the kit's flip-flop has an inverted output only, so the port then
   // needs no inverter after it.

@@ -1,8 +1,11 @@
 module mvr_view_sequencer (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
+  input  logic        test_mode,
   input  logic        adm_valid,
   input  logic [7:0]  adm_meshlet,
+  input  logic        adm_follow,
   output logic        room,
   output logic        clear_valid,
   output logic [1:0]  clear_slot,
@@ -36,6 +39,24 @@ module mvr_view_sequencer (
   output logic [7:0]  port_meshlet
 );
 
+  // local reset copies: the vertex stream and landing stage, and the rest
+  logic [1:0] reset_copy_n;
+  logic       stream_rst_n;
+  logic       table_rst_n;
+
+  logic [2-1:0] reset_copy_n_q;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      reset_copy_n_q[copy] <= rst_n;
+    end
+  end
+
+  assign reset_copy_n = test_mode ? {2{rst_n}} : reset_copy_n_q;
+
+  assign stream_rst_n = reset_copy_n[0];
+  assign table_rst_n = reset_copy_n[1];
+
   // slot and region table, allocated in ring order; sequence numbers count this view's meshlets
   logic [5:0] allocate_sequence;
   logic [2:0] live;
@@ -52,7 +73,7 @@ module mvr_view_sequencer (
   assign ahead_allocated = live > 3'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!table_rst_n) begin
       allocate_sequence <= '0;
       live <= '0;
       room <= 1'b0;
@@ -65,9 +86,12 @@ module mvr_view_sequencer (
     end
   end
 
+  logic [3:0] follows;
+
   always_ff @(posedge core_clk) begin
     if (adm_valid) begin
       meshlet[allocate_sequence[1:0]] <= adm_meshlet;
+      follows[allocate_sequence[1:0]] <= adm_follow;
     end
   end
 
@@ -81,6 +105,9 @@ module mvr_view_sequencer (
   // landing register: the beat offered in the cycle before
   logic       land_valid;
   logic       land_kind;
+  logic       land_triangle;
+  logic       land_rewind;
+  logic       land_sequence_kind;
   logic [5:0] land_sequence;
   logic [3:0] land_row;
   logic       land_first;
@@ -94,7 +121,9 @@ module mvr_view_sequencer (
 
   // vertex stream
   logic [5:0] vertex_sequence;
-  logic [1:0] vertex_slot;
+  logic [3:0] vertex_slot_copy;
+  logic [1:0] vertex_slot_table;
+  logic [5:0] vertex_sequence_next;
   logic       vertex_allocated;
   logic [3:0] vertex_row;
   logic [4:0] vertex_rows;
@@ -104,20 +133,28 @@ module mvr_view_sequencer (
   logic       vertex_skip;
   logic [1:0] vertex_last_count;
 
-  assign vertex_rows = slot_rows[5*vertex_slot +: 5];
-  assign vertex_last_count = slot_last_count[2*vertex_slot +: 2];
+  assign vertex_rows = slot_rows[5*vertex_slot_table +: 5];
+  assign vertex_last_count = slot_last_count[2*vertex_slot_copy[1:0] +: 2];
   // the triangle stream counts as past its region once the region's last beat is landing
   logic       triangle_landing;
   logic [5:0] triangle_sequence;
 
-  assign triangle_landing = land_valid && land_kind;
+  assign triangle_landing = land_valid && land_triangle;
   assign triangle_sequence = fill_sequence + 6'(triangle_landing && land_last);
-  assign vertex_slot = vertex_sequence[1:0];
   assign vertex_allocated = vertex_sequence != allocate_sequence;
   assign vertex_distance = vertex_sequence - triangle_sequence;
-  assign vertex_ready = vertex_allocated && {1'b0, vertex_row} < vertex_rows && vertex_distance <= 6'd1 && !row_write;
-  assign vertex_last = slot_done[vertex_slot] && {1'b0, vertex_row} + 5'd1 == vertex_rows;
-  assign vertex_skip = vertex_allocated && slot_done[vertex_slot] && vertex_rows == 5'd0;
+
+  // vertex beats of m wait for the triangle beats of every meshlet before m - 1, also of m - 1 when
+  // the view dropped it
+  logic vertex_order;
+
+  assign vertex_order = vertex_distance == 6'd0 || (vertex_distance == 6'd1 && follows[vertex_slot_table]);
+  // a slot's newest row waits for the end of its meshlet, which can come later, to know whether it is the last
+  assign vertex_ready = vertex_allocated && {1'b0, vertex_row} < vertex_rows
+                        && ({1'b0, vertex_row} + 5'd1 < vertex_rows || slot_done[vertex_slot_table])
+                        && vertex_order && !row_write;
+  assign vertex_last = slot_done[vertex_slot_table] && {1'b0, vertex_row} + 5'd1 == vertex_rows;
+  assign vertex_skip = vertex_allocated && slot_done[vertex_slot_table] && vertex_rows == 5'd0;
 
   // triangle stream: quarters 0 to 2 are assembled, quarter 3 is read in the cycle of the offer
   logic       fill_have;
@@ -142,33 +179,80 @@ module mvr_view_sequencer (
   assign offer_kind = offer_triangle;
 
   assign vertex_read = offer_vertex;
-  assign vertex_read_address = {vertex_slot, vertex_row};
+  assign vertex_read_address = {vertex_slot_copy[1:0], vertex_row};
+
+  always_comb begin
+    if (fail && !land_sequence_kind) begin
+      vertex_sequence_next = land_sequence;
+    end else if (!fail && ((offer_vertex && vertex_last) || vertex_skip)) begin
+      vertex_sequence_next = vertex_sequence + 6'd1;
+    end else begin
+      vertex_sequence_next = vertex_sequence;
+    end
+  end
 
   // A failed landing cancels the offer of the same cycle and rewinds the vertex stream, so every
   // beat reaches the port in offer order.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       vertex_sequence <= '0;
       vertex_row <= '0;
       land_valid <= 1'b0;
     end else begin
       land_valid <= offer_valid && !fail;
-      if (fail && !land_kind) begin
-        vertex_sequence <= land_sequence;
+      vertex_sequence <= vertex_sequence_next;
+      if (fail && !land_rewind) begin
         vertex_row <= land_row;
       end else if (!fail && offer_vertex && vertex_last) begin
-        vertex_sequence <= vertex_sequence + 6'd1;
         vertex_row <= '0;
       end else if (!fail && offer_vertex) begin
         vertex_row <= vertex_row + 4'd1;
-      end else if (!fail && vertex_skip) begin
-        vertex_sequence <= vertex_sequence + 6'd1;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Two copies of the slot number: for the landing fields and the read address, and for the slot tables.
+  // They count on their own, from the rewind copy of the landing kind, to keep loads off the pointer.
+  logic [1:0] slot_next;
+
+  always_comb begin
+    if (fail && !land_rewind) begin
+      slot_next = land_sequence[1:0];
+    end else if (!fail && ((offer_vertex && vertex_last) || vertex_skip)) begin
+      slot_next = vertex_slot_copy[1:0] + 2'd1;
+    end else begin
+      slot_next = vertex_slot_copy[1:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (!stream_rst_n) begin
+      vertex_slot_copy <= '0;
+    end else begin
+      vertex_slot_copy <= {2{slot_next}};
+    end
+  end
+
+  assign vertex_slot_table = vertex_slot_copy[3:2];
+
+  (* keep *) always_ff @(posedge core_clk) begin
     land_kind <= offer_triangle;
+  end
+
+  // copies of the landing kind for the triangle stream, the sequence rewind and the row rewind
+  (* keep *) always_ff @(posedge core_clk) begin
+    land_triangle <= offer_triangle;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    land_sequence_kind <= offer_triangle;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    land_rewind <= offer_triangle;
+  end
+
+  always_ff @(posedge core_clk) begin
     land_sequence <= vertex_sequence;
     land_row <= vertex_row;
     if (offer_triangle) begin
@@ -180,13 +264,14 @@ module mvr_view_sequencer (
       land_first <= vertex_row == 4'd0;
       land_last <= vertex_last;
       land_count <= (vertex_last && vertex_last_count != 2'd0) ? {3'd0, vertex_last_count} : 5'd4;
-      land_meshlet <= meshlet[vertex_slot];
+      land_meshlet <= meshlet[vertex_slot_copy[1:0]];
     end
   end
 
-  // port register
+  // port register; its valid bit takes the reset two stages ahead of the rest, so the port is quiet as
+  // soon as the core reset takes effect
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= commit || (port_valid && !port_ready);
@@ -194,7 +279,7 @@ module mvr_view_sequencer (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!stream_rst_n) begin
       port_kind <= 1'b0;
       port_count <= '0;
       port_first <= 1'b0;
@@ -237,14 +322,15 @@ module mvr_view_sequencer (
   assign start_available = fill_allocated
                            && (count_known ? {1'b0, fill_group} < count_groups
                                            : compact_sequence == fill_sequence
-                                             && compact_written >= {fill_group, 4'd0} + 7'd17);
+                                             && {1'b0, compact_written} >= {1'b0, fill_group, 4'd0} + 8'd17);
   assign start_last = count_known && {1'b0, fill_group} + 4'd1 == count_groups;
   assign start_count = start_last ? 5'(count_value - {fill_group, 4'd0}) : 5'd16;
 
   assign next_group = fill_last ? 3'd0 : fill_group + 3'd1;
   assign next_sequence = fill_last ? ahead_sequence : fill_sequence;
   assign ahead_early = compact_sequence == ahead_sequence && compact_written >= 7'd17;
-  assign same_early = compact_sequence == fill_sequence && compact_written >= {next_group, 4'd0} + 7'd17;
+  assign same_early = compact_sequence == fill_sequence
+                      && {1'b0, compact_written} >= {1'b0, next_group, 4'd0} + 8'd17;
 
   always_comb begin
     if (fill_last) begin
@@ -294,7 +380,7 @@ module mvr_view_sequencer (
   assign take_count_value = desc_to_count ? desc_read_data[14:8] : finished_count;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!table_rst_n) begin
       fill_sequence <= '0;
       fill_group <= '0;
       fill_have <= 1'b0;
@@ -358,7 +444,7 @@ module mvr_view_sequencer (
   assign desc_need_ahead = ahead_allocated && compacted[ahead_sequence[1:0]] && !ahead_known;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!table_rst_n) begin
       desc_read_valid <= 1'b0;
     end else if (desc_read_done) begin
       desc_read_valid <= 1'b0;
@@ -374,8 +460,25 @@ module mvr_view_sequencer (
   end
 
   // checks
+  // checks start after eight cycles in reset, since the power-up state is arbitrary
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (table_rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (table_rst_n && checks_on) begin
       assert (!adm_valid || live != 3'd4)
         else $error("meshlet admitted without room");
       assert (!desc_read_done || desc_read_data[7:0] == meshlet[desc_read_index[1:0]])

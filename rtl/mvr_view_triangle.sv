@@ -3,6 +3,7 @@ module mvr_view_triangle
 (
   input  logic                 core_clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 test_enable,
   input  logic [SLOTS-1:0]     tiss_valid,
   input  logic [7*SLOTS-1:0]   tiss_number,
@@ -28,17 +29,25 @@ module mvr_view_triangle
   output logic [20:0]          desc_write_entry
 );
 
+  logic local_rst_n;
+
+  logic local_copy_n;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    local_copy_n <= rst_n;
+  end
+
+  assign local_rst_n = test_mode ? rst_n : local_copy_n;
+
   // issue metadata delayed to the tile results
   logic [SLOTS-1:0] result_valid;
   logic             result_end;
 
   mvr_view_delay #(
     .WIDTH      (SLOTS + 1),
-    .VALID_WIDTH(SLOTS + 1),
     .DEPTH      (TILE_LATENCY + 1)
   ) u_delay (
     .core_clk(core_clk),
-    .rst_n   (rst_n),
     .bits_in ({tiss_valid, tend_valid}),
     .bits_out({result_valid, result_end})
   );
@@ -56,7 +65,9 @@ module mvr_view_triangle
   // compaction state
   logic [6:0] place;
   logic [6:0] final_count;
-  logic [2:0] held_count;
+  logic       held_any;
+  logic       held_full;
+  logic [11:0] held_select;
   logic [4:0] held_row;
   logic       held_end;
   logic [5:0] sequence_number;
@@ -83,7 +94,6 @@ module mvr_view_triangle
   // end of the row being written is held for the next row
   logic [6:0]  base;
   logic [4:0]  write_row;
-  logic        held_full;
   logic [1:0]  target [SLOTS];
   logic [SLOTS-1:0] wrap;
   logic [3:0]  lane_in_row;
@@ -93,8 +103,7 @@ module mvr_view_triangle
   logic [2:0]  wrapped;
 
   assign base = held_end ? 7'd0 : place;
-  assign held_full = held_count == 3'd4;
-  assign write_row = (held_count != 3'd0 || held_end) ? held_row : place[6:2];
+  assign write_row = (held_any || held_end) ? held_row : place[6:2];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -121,7 +130,7 @@ module mvr_view_triangle
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_held_mask
-    assign held_mask[lane] = 3'(lane) < held_count;
+    assign held_mask[lane] = held_select[8+lane];
   end
 
   // held records, the start of the next row
@@ -155,7 +164,10 @@ module mvr_view_triangle
   assign store_address = {write_region, write_row};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_store
-    assign store_data[32*lane +: 32] = held_mask[lane] ? held_record[lane] : lane_data[lane];
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign store_data[32*lane+16*half +: 16] = held_select[2*lane+half] ? held_record[lane][16*half +: 16]
+                                                                       : lane_data[lane][16*half +: 16];
+    end
     assign store_mask[32*lane +: 32] = {32{lane_write[lane]}};
   end
 
@@ -164,24 +176,44 @@ module mvr_view_triangle
 
   assign placed = base + 7'(taken);
 
+  // The held lane selects are copied three times per lane: two select 16 data bits each, one enables
+  // the lane's write.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       place <= '0;
-      written <= '0;
-      held_count <= '0;
+      held_any <= 1'b0;
+      held_full <= 1'b0;
       held_end <= 1'b0;
       sequence_number <= '0;
     end else begin
-      held_count <= wrapped;
+      held_any <= wrapped != 3'd0;
+      held_full <= wrapped == 3'd4;
       held_end <= result_end;
       if (result_end) begin
         place <= '0;
-        written <= '0;
         sequence_number <= sequence_number + 6'd1;
       end else begin
         place <= placed;
-        written <= placed - 7'(wrapped);
       end
+    end
+  end
+
+  for (genvar copy = 0; copy < 12; copy++) begin : g_held_select
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!local_rst_n) begin
+        held_select[copy] <= 1'b0;
+      end else begin
+        held_select[copy] <= 3'((copy < 8) ? copy / 2 : copy - 8) < wrapped;
+      end
+    end
+  end
+
+  // follows place, and is 0 by the end of a reset
+  always_ff @(posedge core_clk) begin
+    if (result_end) begin
+      written <= '0;
+    end else begin
+      written <= placed - 7'(wrapped);
     end
   end
 
@@ -202,16 +234,13 @@ module mvr_view_triangle
   assign desc_write_valid = held_end;
   assign desc_write_entry = {done_sequence, final_count, slot_meshlet[8*done_region +: 8]};
 
+  // cleared at allocation, so no reset
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      compacted <= '0;
-    end else begin
-      if (clear_valid) begin
-        compacted[clear_slot] <= 1'b0;
-      end
-      if (held_end) begin
-        compacted[done_region] <= 1'b1;
-      end
+    if (clear_valid) begin
+      compacted[clear_slot] <= 1'b0;
+    end
+    if (held_end) begin
+      compacted[done_region] <= 1'b1;
     end
   end
 
@@ -225,7 +254,7 @@ module mvr_view_triangle
   logic [4:0] issue_beat;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       tend_pointer <= '0;
     end else if (tend_valid) begin
       tend_pointer <= tend_pointer + 2'd1;
@@ -241,8 +270,25 @@ module mvr_view_triangle
     end
   end
 
+  // checks start after eight cycles in reset, since the power-up state is arbitrary
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (local_rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (local_rst_n && checks_on) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         assert (!tiss_valid[slot] || tiss_number[7*slot+2 +: 5] == issue_beat)
           else $error("triangles of two beats issued in one cycle");

@@ -3,6 +3,7 @@ module mvr_view_vertex
 (
   input  logic                 core_clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 test_enable,
   input  logic [SLOTS-1:0]     iss_valid,
   input  logic [SLOTS-1:0]     iss_word,
@@ -23,6 +24,16 @@ module mvr_view_vertex
   output logic [3:0]           slot_done,
   output logic [7:0]           slot_last_count
 );
+
+  logic local_rst_n;
+
+  logic local_copy_n;
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    local_copy_n <= rst_n;
+  end
+
+  assign local_rst_n = test_mode ? rst_n : local_copy_n;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     next_slot = (32'(slot) == SLOTS - 1) ? 2'd0 : slot + 2'd1;
@@ -64,11 +75,9 @@ module mvr_view_vertex
 
   mvr_view_delay #(
     .WIDTH      (11),
-    .VALID_WIDTH(2),
     .DEPTH      (TILE_LATENCY + 1)
   ) u_delay (
     .core_clk(core_clk),
-    .rst_n   (rst_n),
     .bits_in ({issue_pair, issue_lead, issue_pair_index, vend_count == 7'd0, issue_any, vend_valid}),
     .bits_out({pair_second, pair_lead, pair_index, vend_empty, pair_valid, vend_now})
   );
@@ -96,7 +105,7 @@ module mvr_view_vertex
   assign pair_slot = vend_now ? write_slot + 2'd1 : write_slot;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_slot <= '0;
     end else if (vend_now) begin
       write_slot <= write_slot + 2'd1;
@@ -112,7 +121,7 @@ module mvr_view_vertex
   logic [1:0] finish_slot;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       finish_valid <= 1'b0;
     end else begin
       finish_valid <= pair_valid;
@@ -221,24 +230,38 @@ module mvr_view_vertex
   end
 
   // row write, the cycle after the row is complete
+  // The end of a meshlet can come after its last result, so a row that holds only lanes 0 and 1
+  // stays open until the next pair of its meshlet or the end. The row address and count are taken
+  // at every word 1 and hold the open row's meanwhile.
+  logic       row_open;
+  logic       late_end;
   logic       row_complete;
   logic       write_last;
   logic [1:0] write_count;
 
-  assign row_complete = finish_valid && (finish_half || vend_now);
+  assign late_end = vend_now && !finish_valid;
+  assign row_complete = (finish_valid && (finish_half || vend_now)) || (late_end && row_open);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       row_write <= 1'b0;
+      row_open <= 1'b0;
     end else begin
       row_write <= row_complete;
+      if (finish_valid) begin
+        row_open <= !finish_half && !vend_now;
+      end else if (vend_now) begin
+        row_open <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    row_address <= {finish_slot, finish_row};
     write_last <= vend_now;
-    write_count <= {finish_half, 1'b0} + {1'b0, finish_second} + 2'd1;
+    if (finish_valid) begin
+      row_address <= {finish_slot, finish_row};
+      write_count <= {finish_half, 1'b0} + {1'b0, finish_second} + 2'd1;
+    end
   end
 
   // progress of every slot
@@ -246,32 +269,29 @@ module mvr_view_vertex
   logic [3:0] done;
   logic [1:0] last_count [4];
 
+  // cleared at allocation, before the sequencer looks at a slot, so no reset
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        rows[slot] <= '0;
-      end
-      done <= '0;
-    end else begin
-      if (clear_valid) begin
-        rows[clear_slot] <= '0;
-        done[clear_slot] <= 1'b0;
-      end
-      if (row_write) begin
-        rows[row_address[5:4]] <= rows[row_address[5:4]] + 5'd1;
-      end
-      if (row_write && write_last) begin
-        done[row_address[5:4]] <= 1'b1;
-      end
-      if (vend_now && vend_empty) begin
-        done[write_slot] <= 1'b1;
-      end
+    if (clear_valid) begin
+      rows[clear_slot] <= '0;
+      done[clear_slot] <= 1'b0;
+    end
+    if (row_write) begin
+      rows[row_address[5:4]] <= rows[row_address[5:4]] + 5'd1;
+    end
+    if (row_write && write_last) begin
+      done[row_address[5:4]] <= 1'b1;
+    end
+    if (late_end && !row_open) begin
+      done[write_slot] <= 1'b1;
     end
   end
 
+  // a meshlet that ends after a full row has 4 in its last row, recorded as 0
   always_ff @(posedge core_clk) begin
     if (row_write && write_last) begin
       last_count[row_address[5:4]] <= write_count;
+    end else if (late_end && !row_open) begin
+      last_count[write_slot] <= 2'd0;
     end
   end
 
@@ -290,7 +310,7 @@ module mvr_view_vertex
   logic [1:0]       vend_pointer;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       previous_first <= '0;
       previous_any <= 1'b0;
       vend_pointer <= '0;
@@ -303,13 +323,43 @@ module mvr_view_vertex
     end
   end
 
+  // results of the current meshlet so far, for the end check
+  logic result_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!local_rst_n) begin
+      result_seen <= 1'b0;
+    end else if (vend_now) begin
+      result_seen <= 1'b0;
+    end else if (finish_valid) begin
+      result_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     previous_pair <= issue_pair;
     previous_pair_index <= issue_pair_index;
   end
 
+  // checks start after eight cycles in reset, since the power-up state is arbitrary
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (local_rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (local_rst_n && checks_on) begin
       assert ($countones(issue_first) <= 2)
         else $error("more than two vertices issued in one cycle");
       assert (!issue_any || !iss_index[6*issue_lead])
@@ -327,8 +377,8 @@ module mvr_view_vertex
         else $error("tile result missing for word 0");
       assert (!finish_valid || (vtx_valid[finish_lead] && vtx_word[finish_lead]))
         else $error("tile result missing for word 1");
-      assert (!vend_now || (finish_valid != vend_empty))
-        else $error("vertex end does not match the last result");
+      assert (!vend_now || vend_empty == !(finish_valid || result_seen))
+        else $error("vertex end does not match the results of its meshlet");
       assert (!(row_complete && upper_lead_load))
         else $error("row register overwritten before its write");
       assert (!row_write || rows[row_address[5:4]] == 5'(row_address[3:0]))
