@@ -708,7 +708,8 @@ module mvr_top_tb;
     mesh_triangle_valid = beat[845:842];
     mesh_first = beat[846];
     mesh_last = beat[847];
-    if (!beat[846] && mesh_ready !== 1'b1 && core_cycle - core_rise_cycle > 3) begin
+    // with three slots the gearbox takes at most three beats in four cycles
+    if (mvr_pkg::SLOTS == 4 && !beat[846] && mesh_ready !== 1'b1 && core_cycle - core_rise_cycle > 3) begin
       fail($sformatf("mesh_ready low for a later beat of admitted meshlet %0d", offered_seq - 1));
     end
     if (mesh_ready === 1'b1) begin
@@ -724,7 +725,7 @@ module mvr_top_tb;
 
   task automatic steady_step();
     int unsigned taken;
-    if (!steady_armed) return;
+    if (!steady_armed || mvr_pkg::SLOTS != 4) return;
     if (admitted <= steady_from || admitted > steady_to) return;
     if (mesh_ready !== 1'b1) fail($sformatf("mesh_ready low in the steady state, after meshlet %0d", admitted - 1));
     if (core_cycle < admit_cycle[steady_from] + 32) return;
@@ -1117,7 +1118,7 @@ module mvr_top_tb;
     if (steady_armed) begin
       real interval;
       int unsigned longest;
-      if (steady_windows == 0 || admitted <= steady_to) begin
+      if ((mvr_pkg::SLOTS == 4 && steady_windows == 0) || admitted <= steady_to) begin
         fail("the steady state was never reached");
       end else begin
         interval = real'(admit_cycle[steady_to] - admit_cycle[steady_from]) / real'(steady_to - steady_from);
@@ -1128,6 +1129,9 @@ module mvr_top_tb;
         $display("steady state: meshlets %0d to %0d, mean interval %0.2f cycles, longest %0d, %0d windows of 32 cycles checked",
                  steady_from, steady_to, interval, longest, steady_windows);
         $display("FIGURE meshlet_interval_cycles %0.2f", interval);
+        if (interval > ((mvr_pkg::SLOTS == 4) ? 32.0 : 43.0)) begin
+          fail($sformatf("meshlet interval %0.2f cycles is over the target", interval));
+        end
       end
     end
     for (int v = 0; v < VIEWS; v++) $display("view %0d: %0d beats taken", v, beats_taken[v]);
