@@ -2,9 +2,9 @@ include = "signoff/mvr_tile.limits.toml"
 design = "designs/mvr_tile.json"
 
 [files]
-synth = "build/mvr_tile/1_synth.v"
-odb = "build/mvr_tile/6_final.odb"
-gds = "build/mvr_tile/6_final.gds"
+synth = "build/mvr_tile/synth.v"
+odb = "build/mvr_tile/final.odb"
+gds = "build/mvr_tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/mvr_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mvr_top/1_synth.v"
-odb = "build/mvr_top/6_final.odb"
-gds = "build/mvr_top/6_final.gds"
+synth = "build/mvr_top/synth.v"
+odb = "build/mvr_top/final.odb"
+gds = "build/mvr_top/final.gds"
 
 [[mode]]
 name = "func"
