@@ -33,7 +33,9 @@
     "rtl/mvr_view_sequencer.sv",
     "rtl/mvr_view_triangle.sv",
     "rtl/mvr_view_vertex.sv",
-    "rtl/mvr_vslice.sv"
+    "rtl/mvr_vslice.sv",
+    "rtl/mvr_dist_gearbox.sv",
+    "rtl/mvr_view_vertex_three.sv"
   ],
   "inc": [],
   "clocks": [

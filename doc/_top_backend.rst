@@ -71,11 +71,26 @@ last row of four vertices. A meshlet without vertices writes no row and is marke
 For each slot the back end keeps the number of rows written, a done flag and the vertex count of the last
 row. These are cleared at allocation, and have no reset.
 
+With three slots the vertex store is ``mvr_view_vertex_three``. The gearbox issues one or two consecutive
+vertices of a meshlet in a cycle, and a pair can start at an odd index, so a pair can end one row and start
+the next. The summary delayed per cycle is the lead slot, the index of the lead vertex and whether a second
+vertex follows on the next slot. Word 0 of both vertices is held for a cycle, and each vertex is written
+whole into lane ``index mod 4`` of a row register with its word 1. Two row registers take turns, one per
+row, and every row of every meshlet starts in the register that the row before did not use. A row is
+complete when its lane 3 is loaded or the end arrives, and it is written from its register in the next
+cycle, while the other register fills. A pair that ends a row and whose second vertex is the meshlet's last
+completes two rows in one cycle. The second of them waits one cycle in a spare write register. The first
+row of the next meshlet goes to the other row register, so neither is loaded before its write. The spare
+write register can hold one row only, which is enough because a meshlet's end can complete two rows only in
+its last cycle and the next meshlet starts at least one cycle later. Progress, late ends and the done flags
+behave as with four slots.
+
 Triangle store
 --------------
 
-The triangles of one cycle belong to one input beat, so the low two bits of ``number`` (record bits 19:18)
-give their order. A kept triangle of rank k among the kept triangles of its cycle gets position p + k, where
+With four slots the triangles of one cycle belong to one input beat, so the low two bits of ``number``
+(record bits 19:18) give their order. With three slots a cycle's triangles are up to three consecutive
+triangles of one meshlet and can span two beats, so the whole number is compared. A kept triangle of rank k among the kept triangles of its cycle gets position p + k, where
 p counts the records of its meshlet so far. Position n lies in lane n mod 4 of row n/4:
 
 =========  =================  ===============================================================
@@ -200,6 +215,12 @@ control's admission decision precedes the acceptance of the first beat. The larg
 the control and the tiles (a = 0) gave these cycles at L = 8, 9, 10, 23, 24 and 25, and a stall on ``room``
 at L = 26 and 27.
 
+With three slots full meshlets come one per 43 cycles. Beat 31 of m+1 is then taken about 85 cycles after
+t in place of 63, so the region is counted free about 22 cycles later than in the table, near
+t + 2L + 101 plus the few cycles by which the gearbox can hold a triangle, while meshlet m+4 needs it only
+at t + 172. The workload run with ``SLOTS`` = 3 shows no stall on ``room`` (its meshlet interval is the
+43 cycles of the vertex rate).
+
 Shared resources
 ----------------
 
@@ -260,17 +281,18 @@ Requirements on the issue pattern
 
 The back end relies on these properties of the control's issue, and asserts them:
 
-* the word 0s issued in one cycle are vertices 2b and, if present, 2b+1 of one beat, on adjacent slots;
+* with four slots, the word 0s issued in one cycle are vertices 2b and, if present, 2b+1 of one beat, on
+  adjacent slots;
+* with three slots, they are one vertex or two consecutive vertices of one meshlet, on adjacent slots;
 * the word 1 of a vertex is issued on its slot in the cycle after its word 0;
 * ``vend_valid`` comes in or after the cycle of the meshlet's last word 1 (after the last word of the
   meshlet before, for a meshlet without vertices) and no later than the first word 0 of the meshlet after;
-* the triangles issued in one cycle belong to one input beat;
+* with four slots, the triangles issued in one cycle belong to one input beat, and with three, they are
+  consecutive triangles of one meshlet;
 * ``vend_count`` equals the number of vertices issued, and ``vend_meshlet`` and ``tend_meshlet`` follow the
   order of ``adm_valid``.
 
-Distribution with four slots has all of them. The dealing of a three-slot gearbox, in which the two
-vertices or the four triangles of a beat are split across cycles, does not, and the back end does not
-support ``SLOTS`` = 3.
+The distribution has all of them with either number of slots.
 
 Interface of the descriptor unit
 --------------------------------

@@ -14,6 +14,7 @@ module                 function
 ``mvr_dist``           issue groups, vertex dealing, operand registers, triangle delay and dealing,
                        metadata for the views
 ``mvr_dist_stage``     the added pipeline stage in front of view 2
+``mvr_dist_gearbox``   beat queue and issue groups with three slots
 ``mvr_commit_core``    core side of the commit: constant loads, active set bit, active windows
 ``mvr_ring_node``      ring register stage, staging set, register reads
 ``mvr_commit_ring``    ring side of the commit: ``pending``, ``overrun``, status, request
@@ -28,8 +29,9 @@ Input and admission
 -------------------
 
 ``mesh_ready`` is a register. Its next value is computed from the state after the current cycle, so a beat is
-taken exactly when ``mesh_ready`` is high and needs no skid register with four slots. Inside a meshlet
-(after a first beat and up to its last beat) ``mesh_ready`` stays high. At a meshlet boundary it is high in
+taken exactly when ``mesh_ready`` is high and needs no skid register. With four slots ``mesh_ready`` stays
+high inside a meshlet (after a first beat and up to its last beat). With three it also follows the gearbox
+(see Gearbox). At a meshlet boundary it is high in
 cycle *c* only if, in cycle *c* - 1, every view's ``room`` was high and at least ``MIN_ADMIT_INTERVAL``
 cycles will have passed since the previous admission by cycle *c*. It is low while the core domain is in
 reset and in the cycle after the reset ends.
@@ -64,15 +66,16 @@ The comparisons avoid an adder. A value with a zero exponent field is taken as +
 Distribution
 ------------
 
-Each taken beat becomes one issue group in cycle *a* + 2. The group holds the beat's vertices, its triangles,
+With four slots each taken beat becomes one issue group in cycle *a* + 2. With three the gearbox forms the
+groups, and the cycles below count from the group's cycle in place of *a* + 2. The group holds the beat's vertices, its triangles,
 the meshlet's number, pass bits and constant set. The set bit is sampled in cycle *a* + 1, so the first beat
 of a meshlet that applies a commit already carries the new set.
 
 Vertices are dealt by a running count that is cleared only by a core reset. Vertex j of a group goes to slot
 (count + j) mod ``SLOTS``, and the count advances by the number of vertices in the group. The operand
-register of a slot sends word 0 ({w, x}) in cycle *a* + 3 and word 1 ({z, y}) in cycle *a* + 4. Because
-the count advances by at most two per cycle, a slot gets a new vertex no sooner than two cycles after its last
-one, and an assertion checks that no slot is given word 0 in a word 1 cycle. The operand registers carry
+register of a slot sends word 0 ({w, x}) in cycle *a* + 3 and word 1 ({z, y}) in cycle *a* + 4. With four
+slots the count advances by at most two per cycle, and with three the gearbox issues at most three vertices
+in two cycles, so a slot gets a new vertex no sooner than two cycles after its last one, and an assertion checks that no slot is given word 0 in a word 1 cycle. The operand registers carry
 both eyes. Views 0 and 2 take eye 0, views 1 and 3 eye 1.
 
 Triangles enter a delay line of L + 3 stages with their group and leave it in cycle *a* + L + 5. There they
@@ -146,15 +149,51 @@ back end writes a partial last row when both its last result and the delayed end
 Gearbox
 ~~~~~~~
 
-With three slots the input is limited to three beats in every four cycles, and a gearbox between the beat
-register and the issue groups must keep these rules:
+With three slots a slot can take one vertex every two cycles, so the tiles take at most three vertices in
+two cycles, and a cycle carries at most three triangles. The gearbox (``mvr_dist_gearbox``) takes the place
+of the issue group register and deals the beats at that rate. It keeps these rules:
 
 * a slot gets a new vertex no sooner than two cycles after its last one;
 * every triangle of a beat gets a slot, at most one triangle per slot per cycle;
 * a triangle of meshlet m - 1 reaches its tiles at least L + 3 cycles after word 0 of the last vertex of
   m - 1, and at most L + 2 cycles after word 0 of the first vertex of m + 1.
 
-The gearbox (``mvr_dist_gearbox``) is not yet written, so the top elaborates only with ``SLOTS`` = 4.
+The beat register is written into a queue of three beats, so a beat is in the queue in cycle *a* + 2, the
+cycle of its issue group with four slots. A vertex side and a triangle side walk the queue, each at its own
+position, and an entry is freed when both have left it. In every cycle each side forms one group from the
+entry that it is on and, within the same meshlet, the entry after it.
+
+* A vertex group holds the next one or two vertices of one meshlet, and only one after a cycle that issued
+  two. The vertex dealing, operand registers and word 1 source behave as with four slots. Because a group
+  can start at an odd vertex, the second vertex takes the index of the first plus one, and the gearbox
+  marks the group at which the meshlet's vertex input ends.
+* A triangle group holds the next one to three triangles of one meshlet, so a beat's four triangles take two
+  cycles. Its number is that of its first triangle, and it carries the first-beat and last-beat marks of
+  the beats that it starts and ends.
+
+The timing rules of the triangles hold at the meshlet boundaries. The vertex side takes the first beat of a
+meshlet only when the triangle side has left every older entry in an earlier cycle, and the triangle side
+takes the first beat of a meshlet only when the vertex side has left every older entry in an earlier
+cycle. A group dealt in cycle *g* reaches the tiles in *g* + L + 4, and the outcode of a vertex group dealt
+in *h* is seen from *h* + L + 4. The triangles of m - 1 are therefore dealt no earlier than the last vertex
+of m - 1 and before the first vertex of m + 1, which is the rule above. The delay line, the triangle
+dealing and the meshlet table behave as with four slots.
+
+The header result of a meshlet is taken when its first vertex group is dealt. That group waits only for the
+older entries of the queue, at most two beats of the meshlet before, whose four vertices and eight
+triangles take at most three cycles, so the result is taken by *a* + 5. The header test of the next
+meshlet changes the result in *a* + 10 at the earliest.
+
+A beat that is taken in cycle *c* + 1 reaches the queue at the end of *c* + 2, and the beat taken in cycle
+*c* may be on its way too. ``mesh_ready`` for cycle *c* + 1 is therefore high only if the entries kept
+after cycle *c*, the beat in the beat register and a beat taken in *c* come to two or fewer, which leaves
+room for the new beat with nothing freed. It is also low after three beats taken in a row, so the input
+takes at most three beats in every four cycles.
+
+A full meshlet has 64 vertices, which take 43 cycles at three vertices in two cycles when the meshlet starts
+with a two-vertex group. Its 32 beats carry 126 triangles, which take 42 cycles, and they are taken at three
+beats in four cycles, so the vertex side sets the rate. The workload run measures a mean meshlet interval of
+43.0 cycles with ``SLOTS`` = 3.
 
 Commit
 ------
@@ -248,7 +287,7 @@ synchronizer output resets ``mvr_input`` and the four port valid bits directly, 
 ``view<V>_valid`` are low from the next edge. It also feeds eleven registered copies in ``mvr_top``, one for
 each of the distribution, the core side of the commit, the descriptor unit, the four views and the tiles of
 each view. Every unit except the tiles registers its copy once more, in as many kept copies as its loads need
-(three in ``mvr_dist``, two in the commit and in each sequencer, one in each vertex and triangle store and in
+(three in ``mvr_dist`` and one more in its gearbox with three slots, two in the commit and in each sequencer, one in each vertex and triangle store and in
 the descriptor unit). These registers take the reset two edges after the ports, and the tiles one edge after
 them, before the tile's own two stages. ``test_mode`` bypasses every copy. The core side of the commit
 crossing is reset by its local copy ANDed with the ring reset synchronized to ``core_clk``, so constant loads
@@ -275,6 +314,6 @@ Clock gating
 
 Every register group that holds its value for a cycle or more is clocked through ``mvr_clock_gate``, whose
 test enable is ``scan_en`` or ``test_mode``: the beat register and the header, the header comparison results,
-the issue groups, the word 1 source, each slot's operand registers, each triangle delay stage, the triangle
-registers, the view 2 stage, the constant load registers, the active windows of each view, each staging word
-and the ring output stage. The staging words have no reset, and their gate enable is the write alone.
+the issue groups (with three slots, each entry of the gearbox queue), the word 1 source, each slot's operand
+registers, each triangle delay stage, the triangle registers, the view 2 stage, the constant load registers,
+the active windows of each view, each staging word and the ring output stage. The staging words have no reset, and their gate enable is the write alone.

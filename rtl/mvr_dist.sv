@@ -78,7 +78,7 @@ module mvr_dist
   // issue group: the vertices and triangles dealt in one cycle
   logic                   group_valid;
   logic                   group_first;
-  logic                   group_last;
+  logic                   group_vertex_end;
   logic [7:0]             group_meshlet;
   logic                   group_set;
   logic [VIEWS-1:0]       group_pass;
@@ -94,6 +94,7 @@ module mvr_dist
 
   if (SLOTS == 4) begin : gen_direct
     logic                group_clk;
+    logic                group_last;
     logic [VIEWS-1:0]    pass_q;
     logic [511:0]        vertex_n;
     logic [18*SLOTS-1:0] tri_index_n;
@@ -134,6 +135,7 @@ module mvr_dist
     assign group_vertex = ~vertex_n;
     assign group_tri_index = ~tri_index_n;
     assign group_tri_valid = group_valid;
+    assign group_vertex_end = group_last | (group_vertex_valid != 2'b11);
 
     // the header result of a meshlet is ready when its first beat is dealt
     always_ff @(posedge core_clk) begin
@@ -164,7 +166,7 @@ module mvr_dist
       .header_pass       (header_pass),
       .group_valid       (group_valid),
       .group_first       (group_first),
-      .group_last        (group_last),
+      .group_vertex_end  (group_vertex_end),
       .group_meshlet     (group_meshlet),
       .group_set         (group_set),
       .group_pass        (group_pass),
@@ -209,7 +211,7 @@ module mvr_dist
   logic vertex_end;
   logic ended_q;
 
-  assign vertex_end = group_valid & (group_first | !ended_q) & (group_last | (group_vertex_valid != 2'b11));
+  assign vertex_end = group_valid & (group_first | !ended_q) & group_vertex_end;
 
   always_ff @(posedge core_clk) begin
     if (!issue_rst_n) begin
@@ -302,10 +304,19 @@ module mvr_dist
     logic [63:0]      eye0_n;
     logic [63:0]      eye1_n;
     logic [127:0]     word_one_data;
+    logic [5:0]       vertex_index;
 
     assign take_first = group_valid & group_vertex_valid[0] & (int'(vertex_slot_q) == slot);
     assign take_second[slot] = group_valid & group_vertex_valid[1] & (int'(vertex_slot_next) == slot);
     assign take[slot] = take_first | take_second[slot];
+
+    // with three slots a group can start at an odd vertex
+    if (SLOTS == 4) begin : g_pair_index
+      assign vertex_index = group_vertex_index | {5'd0, take_second[slot]};
+    end else begin : g_next_index
+      assign vertex_index = group_vertex_index + {5'd0, take_second[slot]};
+    end
+
     assign word_one[slot] = op_valid[slot] & !op_word[slot];
 
     always_ff @(posedge core_clk) begin
@@ -334,7 +345,7 @@ module mvr_dist
 
     // the tile inputs are held inverted, so the tile pins need no inverter
     always_ff @(posedge meta_clk) begin
-      index_n <= ~(group_vertex_index | {5'd0, take_second[slot]});
+      index_n <= ~vertex_index;
       bank_n <= !group_meshlet[0];
       set_n <= !group_set;
       pass_q <= group_pass;

@@ -58,30 +58,58 @@ module mvr_view
   logic [5:0]   row_address;
   logic [511:0] row_data;
 
-  mvr_view_vertex u_vertex (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .test_enable    (test_enable),
-    .iss_valid      (iss_valid),
-    .iss_word       (iss_word),
-    .iss_index      (iss_index),
-    .vend_valid     (vend_valid),
-    .vend_meshlet   (vend_meshlet),
-    .vend_count     (vend_count),
-    .vtx_valid      (vtx_valid),
-    .vtx_word       (vtx_word),
-    .vtx_data       (vtx_data),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
-    .slot_meshlet   (slot_meshlet),
-    .row_write      (row_write),
-    .row_address    (row_address),
-    .row_data       (row_data),
-    .slot_rows      (slot_rows),
-    .slot_done      (slot_done),
-    .slot_last_count(slot_last_count)
-  );
+  // with three slots a cycle's vertices need not start a pair, so rows are assembled vertex by vertex
+  if (SLOTS == 4) begin : g_vertex_pairs
+    mvr_view_vertex u_vertex (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .test_enable    (test_enable),
+      .iss_valid      (iss_valid),
+      .iss_word       (iss_word),
+      .iss_index      (iss_index),
+      .vend_valid     (vend_valid),
+      .vend_meshlet   (vend_meshlet),
+      .vend_count     (vend_count),
+      .vtx_valid      (vtx_valid),
+      .vtx_word       (vtx_word),
+      .vtx_data       (vtx_data),
+      .clear_valid    (clear_valid),
+      .clear_slot     (clear_slot),
+      .slot_meshlet   (slot_meshlet),
+      .row_write      (row_write),
+      .row_address    (row_address),
+      .row_data       (row_data),
+      .slot_rows      (slot_rows),
+      .slot_done      (slot_done),
+      .slot_last_count(slot_last_count)
+    );
+  end else begin : g_vertex_single
+    mvr_view_vertex_three u_vertex (
+      .core_clk       (core_clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .test_enable    (test_enable),
+      .iss_valid      (iss_valid),
+      .iss_word       (iss_word),
+      .iss_index      (iss_index),
+      .vend_valid     (vend_valid),
+      .vend_meshlet   (vend_meshlet),
+      .vend_count     (vend_count),
+      .vtx_valid      (vtx_valid),
+      .vtx_word       (vtx_word),
+      .vtx_data       (vtx_data),
+      .clear_valid    (clear_valid),
+      .clear_slot     (clear_slot),
+      .slot_meshlet   (slot_meshlet),
+      .row_write      (row_write),
+      .row_address    (row_address),
+      .row_data       (row_data),
+      .slot_rows      (slot_rows),
+      .slot_done      (slot_done),
+      .slot_last_count(slot_last_count)
+    );
+  end
 
   // triangle records
   logic [1:0]   store_write;

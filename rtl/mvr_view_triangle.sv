@@ -73,7 +73,11 @@ module mvr_view_triangle
   logic [5:0] sequence_number;
   logic [6:0] written;
 
-  // rank of every kept record among the kept records of its beat
+  // Rank of every kept record among the kept records of its cycle. With four slots the records of a
+  // cycle come from one beat, so the low two bits of the number order them. With three they can span
+  // two beats, and the whole number is compared.
+  localparam int RANK_BITS = (SLOTS == 4) ? 2 : 7;
+
   logic [1:0] rank [SLOTS];
   logic [2:0] taken;
 
@@ -83,7 +87,7 @@ module mvr_view_triangle
       taken = taken + 3'(result_kept[slot]);
       rank[slot] = '0;
       for (int other = 0; other < SLOTS; other++) begin
-        if (result_kept[other] && result_record[other][19:18] < result_record[slot][19:18]) begin
+        if (result_kept[other] && result_record[other][18 +: RANK_BITS] < result_record[slot][18 +: RANK_BITS]) begin
           rank[slot] = rank[slot] + 2'd1;
         end
       end
@@ -290,8 +294,14 @@ module mvr_view_triangle
   always_ff @(posedge core_clk) begin
     if (local_rst_n && checks_on) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        assert (!tiss_valid[slot] || tiss_number[7*slot+2 +: 5] == issue_beat)
+        assert (SLOTS != 4 || !tiss_valid[slot] || tiss_number[7*slot+2 +: 5] == issue_beat)
           else $error("triangles of two beats issued in one cycle");
+        for (int other = 0; other < SLOTS; other++) begin
+          assert (SLOTS == 4 || !tiss_valid[slot] || !tiss_valid[other]
+                  || tiss_number[7*slot +: 7] - tiss_number[7*other +: 7] < 7'(SLOTS)
+                  || tiss_number[7*other +: 7] - tiss_number[7*slot +: 7] < 7'(SLOTS))
+            else $error("triangles of one cycle are not consecutive");
+        end
         assert (!result_valid[slot] || tri_valid[slot])
           else $error("tile triangle result missing");
       end

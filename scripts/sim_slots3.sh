@@ -1,9 +1,10 @@
 #!/bin/bash
-# Builds the top testbench with SLOTS = 3 in a copy of rtl/ and runs the runs whose expected port streams
-# do not depend on the input rate. Prints PASS only when every run ends with BENCH PASS.
+# Builds the top testbench with SLOTS = 3 in a copy of rtl/ and runs every run of the top bench there.
+# The expected port streams do not depend on SLOTS. Prints PASS only when every run ends with BENCH PASS
+# and the workload run reports a meshlet interval of at most 43 cycles.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${SLOTS3_DIR:-$root/build/slots3}
+out=${SLOTS3_DIR:-$root/build/slots3/sim}
 rtl=${SLOTS3_RTL:-$root/rtl}
 
 rm -rf "$out"
@@ -28,7 +29,7 @@ if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 fi
 
 status=0
-for run in "stalls +seed=3" "culling" "shapes" "ring +ring_ps=10037" "resets +ring_ps=10037" "reset_commit +ring_ps=9973"; do
+for run in "workload" "stalls +seed=3" "culling" "shapes" "ring +ring_ps=10037" "resets +ring_ps=10037 +verilator+rand+reset+2" "reset_commit +ring_ps=9973"; do
   name=${run%% *}
   timeout 600 "$out/obj/bench" +test=$run +period_ns=1 > "$out/run.$name.log" 2>&1
   if grep -q '^BENCH PASS$' "$out/run.$name.log" && ! grep -q -e '%Error' -e 'BENCH FAIL' "$out/run.$name.log"; then
@@ -38,6 +39,18 @@ for run in "stalls +seed=3" "culling" "shapes" "ring +ring_ps=10037" "resets +ri
     status=1
   fi
 done
+
+# the requirements' figure for three slots
+interval=$(sed -n 's/^FIGURE meshlet_interval_cycles //p' "$out/run.workload.log")
+if [ -z "$interval" ]; then
+  echo "workload: no meshlet interval reported"
+  status=1
+elif awk -v value="$interval" 'BEGIN { exit !(value <= 43.0) }'; then
+  echo "workload: meshlet interval $interval cycles, limit 43"
+else
+  echo "workload: meshlet interval $interval cycles, over the limit of 43"
+  status=1
+fi
 
 if [ $status -eq 0 ]; then
   echo "PASS"
