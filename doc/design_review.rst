@@ -4,7 +4,7 @@ Paua-MVR design review
 The plan was reviewed before design work by reading it against the requirements with concrete cases. Each row
 gives the failing case, its severity, the fix taken into the design, and the test or run that covers it. Rows
 R11 to R15 come from a second reading of the plan. The status column says whether that test or run has been
-carried out on the design as it stands.
+carried out on the design as it stands, and with what result.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ carried out on the design as it stands.
        beats of m+1, under the order rules of the interface. A passing view with every triangle culled sends one
        triangle beat with a count of 0.
      - top bench run ``workload``: 24 beats per view in every 32-cycle window, ``mesh_ready`` high after fill
-     - open
+     - passed (top bench workload: 24 beats per view in each of 255 windows, interval 32)
    * - R2
      - A 62-vertex meshlet after one of 124 triangles: with dealing restarted at each meshlet, a tile gets two
        operand words in one cycle. With 3 slots, slot 0 gets 22 vertices.
@@ -32,7 +32,7 @@ carried out on the design as it stands.
      - Vertices and triangles are dealt by running counts that carry across meshlets. The stores put results
        back in order by index and number.
      - top bench run ``shapes``; tile assertion on the word order; a 3-slot simulation
-     - open
+     - passed (top bench shapes; SLOTS = 3 simulation at 43 cycles a meshlet)
    * - R3
      - Vertex beats held until triangles are compacted keep a vertex slot for about 109 + 2L cycles, more than
        the 127 that four slots allow at L = 10.
@@ -40,7 +40,7 @@ carried out on the design as it stands.
      - Vertex beats go out as soon as their row is written, and a slot is freed after its last vertex beat. The
        specification derives every lifetime and bounds L.
      - top bench run ``workload``: ``mesh_ready`` high after fill, interval figure
-     - open
+     - passed (top bench workload); lifetimes derived in the specification
    * - R4
      - Views write the descriptors of m in one cycle on a single-ported RAM, and a read can overtake the write
        of its own entry.
@@ -48,14 +48,14 @@ carried out on the design as it stands.
      - A write queue per view, a read that waits for its own entry, and a minimum admission interval derived
        from the accesses per meshlet.
      - top bench runs ``workload`` and ``shapes`` (one-beat meshlets), with the descriptor read assertion
-     - open
+     - passed (top bench workload and shapes, with the read assertion)
    * - R5
      - A clock-gated register with a synchronous reset sees no edge in reset, so constants and a stalled view's
        output register keep old values after a core reset.
      - medium
      - The reset is ORed into the enable of every clock gate whose registers have a reset.
      - four-state reset simulation; top bench run ``resets`` (core reset during a view 0 stall)
-     - open
+     - bench part passed (top bench resets); four-state simulation not yet run
    * - R6
      - A core reset leaves the ring side of the commit crossing in reset while the ring runs, so a commit in the
        first ring cycles is lost. A ring reset clears the staging set under a pending copy.
@@ -64,34 +64,34 @@ carried out on the design as it stands.
        is out of reset. The staging registers have no reset.
      - top bench run ``resets``: commits in each of the first four ring cycles after release, resets in each
        cycle of a commit
-     - open
+     - passed (top bench resets and reset_commit)
    * - R7
      - A meshlet with no vertices has triangles that look up the outcodes of meshlet m-2.
      - medium
      - The vertex count of a triangle's meshlet travels with the triangle, and an index at or above it culls the
        triangle.
      - top bench run ``culling`` (stale outcodes inside and outside); tile bench ``triangles``
-     - open
+     - passed (top bench culling; tile bench triangles)
    * - R8
      - View 2's inputs fill 85% of the two lower-band channels before straps.
      - medium
      - Each tile holds two constant sets loaded over a narrow bus, and view 2's inputs run over the SRAM row on
        M6 and north on M7.
      - the top's global route reports the overflow of every channel
-     - open
+     - run, open: overflow remains (see the runs table)
    * - R9
      - The SRAM inputs need 50 ps of hold at FF, more than a flip-flop's clock-to-output, which would take 3,300
        to 6,600 delay cells.
      - medium
      - The SRAM clock pins are clocked about 40 ps ahead of the top's registers.
      - the top's FF hold report and hold-cell count with and without the early SRAM clocks
-     - open
+     - not run: no clock tree yet
    * - R10
      - M6 and M8 both run east to west, so some tile rows get no M8 to M6 vias.
      - medium
      - M7 strap pairs cross every tile's M6 supply pins.
      - the unconnected-supply check and the via count per tile
-     - open
+     - via count run (105 per tile and net); supply check passes at the floorplan; drop analysis not yet run
    * - R11
      - A commit changes view 2's window and transform. The window applies at the boundary, but the tiles are
        reloaded after it, so the meshlet is tested with the new window and transformed with the old constants.
@@ -102,21 +102,21 @@ carried out on the design as it stands.
        slot needs a swap of its own. A new load waits 32 cycles after the last switch.
      - top bench run ``ring``: commits around meshlet boundaries, a single switch meshlet for all views, checked
        against the status register
-     - open
+     - passed (top bench ring)
    * - R12
      - The reset ORed into the enable of the staging set's clock gate loads the ring data bus into all 32 staging
        words during a ring reset.
      - high
      - The staging gate's enable leaves the reset out, and staging writes are held off during a ring reset.
      - top bench run ``resets``: a ring reset during a pending commit, then read-back of the staging set
-     - open
+     - passed (top bench resets)
    * - R13
      - The top's IR-drop check has a power figure for the SRAMs but none for the 16 tiles.
      - medium
      - The top's power analysis takes each tile's power from the tile's own sign-off run, and the top's reported
        total is checked to include all 16.
      - the top's power and IR-drop run
-     - open
+     - not run: no routed top yet
    * - R14
      - An asynchronously asserted reset drives synchronous reset logic, clock gate enables and handshake
        outputs inside their setup windows.
@@ -124,7 +124,7 @@ carried out on the design as it stands.
      - Each reset pin passes through two flip-flops for assertion and release alike, and the minimum reset
        length counts those cycles.
      - top bench run ``resets``; the crossing check
-     - open
+     - bench part passed (top bench resets); crossing check not yet run
    * - R15
      - Two flush rules were open: underflow before or after rounding, and whether z and w are flushed. The
        examples 3f7fffff times 00800000 and z = 80000001 with w = 0 give different results under each reading.
@@ -132,4 +132,4 @@ carried out on the design as it stands.
      - Underflow is judged after rounding to 24 bits with an unbounded exponent, and z and w are flushed for the
        plane tests and the output.
      - tile bench run ``arith`` with both examples
-     - open
+     - passed (tile bench arith)
