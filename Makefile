@@ -4,7 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 RTL_DIR ?= rtl
-BUILD_DIR ?= build/$(LEVEL)
+# The build folder follows LEVEL unless it is named on the command line. A value exported by the make
+# that called this one belongs to another level.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := build/$(LEVEL)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export LEVEL NUM_THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR
 
@@ -21,44 +25,51 @@ export CORNER
 SYNTH_VTS ?= LVT RVT
 FLOW_VTS ?= LVT RVT SLVT
 LIB_DIR := $(BUILD_DIR)/lib
-kit_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(CORNER)_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(CORNER)_nldm_220122.lib \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(CORNER)_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(CORNER)_nldm_211120.lib \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(CORNER)_nldm_220123.lib)
+kit_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(or $(2),$(CORNER))_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(or $(2),$(CORNER))_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(or $(2),$(CORNER))_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(or $(2),$(CORNER))_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(or $(2),$(CORNER))_nldm_220123.lib)
 SYNTH_LIBS := $(call kit_libs,$(SYNTH_VTS))
 FLOW_LIBS := $(call kit_libs,$(FLOW_VTS))
 export SYNTH_LIBS FLOW_LIBS
 
-RTL_FILES := $(shell scripts/rtl_files $(LEVEL) --rtl $(RTL_DIR) $(addprefix --blackbox ,$(BLACKBOXES)))
+RTL_FILES := $(shell scripts/rtl_files $(LEVEL) --rtl $(RTL_DIR))
 export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 
 REPAIR_SLVT ?= 0
-export REPAIR_SLVT
-STAGE_SETTINGS = $(LEVEL) $(CORNER) $(SYNTH_VTS) $(FLOW_VTS) $(CLOCK_PERIOD) $(BLACKBOXES) $(REPAIR_SLVT)
+PLACE_REGIONS ?= 0
+export REPAIR_SLVT PLACE_REGIONS
+STAGE_SETTINGS = $(LEVEL) $(CORNER) $(SYNTH_VTS) $(FLOW_VTS) $(CLOCK_PERIOD) $(BLACKBOXES) $(REPAIR_SLVT) $(PLACE_REGIONS)
 export STAMP_SETTINGS := $(STAGE_SETTINGS)
 stamp = @scripts/stamp $@ $(filter-out FORCE,$^)
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth floorplan pdn global_place place report views checks \
-	tile-place top-place ci-flow check-selftest model lint clean-level
+.PHONY: FORCE synth floorplan pdn global_place place global_route report views checks \
+	tile-place top-place top-early ci-flow check-selftest model lint clean-level
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
-views: $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_$(CORNER).lib
+global_route: $(BUILD_DIR)/global_route.odb
+VIEW_CORNERS ?= SS
+views: $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
 
 tile-place:
 	$(MAKE) LEVEL=mvr_tile place views report
 
 top-place:
 	$(MAKE) LEVEL=mvr_top place report
+
+# top netlist for the early sign-off run: signoff run signoff/mvr_top.toml --early build/mvr_top/synth.v
+top-early:
+	$(MAKE) LEVEL=mvr_top synth
 
 $(LIB_DIR)/%.lib:
 	@mkdir -p $(@D)
@@ -93,8 +104,14 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl
 
 # placement
+# The top places with the tile's own views, written by the tile's flow.
+ifneq ($(TILE_DIR),)
+$(TILE_DIR)/mvr_tile.lef $(TILE_DIR)/mvr_tile_$(CORNER).lib &: FORCE
+	$(MAKE) LEVEL=mvr_tile BUILD_DIR=$(TILE_DIR) VIEW_CORNERS=$(CORNER) views
+endif
+
 $(BUILD_DIR)/global_place.stamp: FORCE flow/common.tcl flow/global_place.tcl $(SDC_FUNC) \
-		$(BUILD_DIR)/pdn.odb
+		$(wildcard flow/$(LEVEL)/global_place.tcl) $(BUILD_DIR)/pdn.odb
 	$(stamp)
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.stamp
@@ -106,25 +123,43 @@ $(BUILD_DIR)/place.stamp: FORCE flow/common.tcl flow/place.tcl $(SDC_FUNC) $(BUI
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/place.log flow/place.tcl
 
+# global route of the level, with the top's channel report
+$(BUILD_DIR)/global_route.stamp: FORCE flow/common.tcl flow/$(LEVEL)/global_route.tcl $(SDC_FUNC) \
+		$(wildcard flow/$(LEVEL)/channel_report.tcl) $(BUILD_DIR)/place.odb
+	$(stamp)
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/logs/global_route.log flow/$(LEVEL)/global_route.tcl
+
 # reports and project checks on the placed database
 report: $(BUILD_DIR)/place.odb
 	MODE=func $(OPENROAD) -log $(BUILD_DIR)/logs/place_report_func.log flow/report.tcl
 	MODE=shift $(OPENROAD) -log $(BUILD_DIR)/logs/place_report_shift.log flow/report.tcl
 	$(PYTHON) scripts/layout_image.py $(BUILD_DIR)/place.def $(BUILD_DIR)/place.png \
-	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 	$(MAKE) checks
 
 CHECK_DB ?= $(BUILD_DIR)/place.odb
-CHECKS ?= floorplan slvt fanout $(if $(filter mvr_tile,$(LEVEL)),stages)
+CHECKS ?= $(if $(filter mvr_top,$(LEVEL)),top_floorplan,floorplan) slvt fanout $(if $(filter mvr_tile,$(LEVEL)),stages)
 checks: $(CHECK_DB)
 	@for check in $(CHECKS); do \
+	  script=scripts/check_$$check.tcl; \
+	  [ $$check = top_floorplan ] && script=scripts/top_floorplan_check.tcl; \
 	  echo "check $$check: $(CHECK_DB)"; \
-	  DB=$(CHECK_DB) $(OPENROAD) scripts/check_$$check.tcl || exit 1; \
+	  DB=$(CHECK_DB) $(OPENROAD) $$script || exit 1; \
 	done
 
-# abstract and slow-corner timing model for the level above
-$(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_$(CORNER).lib &: $(BUILD_DIR)/place.odb flow/common.tcl flow/views.tcl $(SDC_FUNC)
-	$(OPENROAD) -log $(BUILD_DIR)/logs/views_$(CORNER).log flow/views.tcl
+# abstract and timing models for the level above
+# Each corner's model is written in an OpenROAD session that has read only that corner's Liberty.
+# The abstract comes from the slow corner's session.
+VIEW_INPUTS := $(BUILD_DIR)/place.odb flow/common.tcl flow/views.tcl $(SDC_FUNC)
+$(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib &: $(VIEW_INPUTS) $(call kit_libs,$(FLOW_VTS),SS)
+	CORNER=SS FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),SS)" \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/views_SS.log flow/views.tcl
+
+$(BUILD_DIR)/$(LEVEL)_%.lib: $(VIEW_INPUTS) $(call kit_libs,$(FLOW_VTS),%)
+	CORNER=$* FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),$*)" \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/views_$*.log flow/views.tcl
 
 # continuous integration: the tile through global placement with the flow's own checks
 ci-flow:

@@ -17,8 +17,8 @@ target             checkpoint                   content
 ``pdn``            ``pdn.odb``                  power grid
 ``global_place``   ``global_place.odb``         timing-driven global placement
 ``place``          ``place.odb``                electrical repair, timing repair, detailed placement
-``views``          ``mvr_tile.lef``,            abstract and slow-corner timing model for the top
-                   ``mvr_tile_SS.lib``
+``views``          ``mvr_tile.lef``,            abstract and timing models for the top
+                   ``mvr_tile_<corner>.lib``
 ``report``         ``reports/``, ``place.png``  setup in both modes, power and static drop, project checks
 =================  ===========================  ===============================================================
 
@@ -141,11 +141,48 @@ Inputs are driven by ``BUFx4_ASAP7_75t_L``, which stands for the top's last repe
 drive 8 fF: about 30 um of top wire at 0.18 fF/um to the top's first repeater, and its input. The abstract's
 timing model is written without the driving cell, so that the top does not count it twice.
 
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``flow/views.tcl`` writes the tile's abstract and timing model from the placed database. The top reads
+them from ``build/mvr_tile/`` and depends on them, so a ``make`` of the top brings the tile up to date
+first.
+
+The timing model comes from ``write_timing_model`` with the functional constraints, less
+``set_driving_cell``, so that the top does not count the driving cell into every arc. Each corner is
+written in an OpenROAD session that has read only that corner's Liberty (``VIEW_CORNERS``, SS by
+default, ``mvr_tile_<corner>.lib``), because with several corners loaded every model takes the slow
+clock-to-output. The tile's netlist has bit ports with escaped names (``in_data\[0\]``), which the
+writers copy. Both views rename them to ``in_data[0]``, and the Liberty groups the bits into buses, so
+that the top's netlist, Yosys and OpenROAD all see the tile's ports as buses. The supply pins become
+``pg_pin`` groups. An output that the tile ties to a constant through buffers (``scan_out`` until the
+chains are stitched) gets the tie cell's ``function``, so that the top sees a constant and not an
+unclocked pin.
+
+The abstract keeps the pins and replaces the writer's obstructions. M1 to M5 are blocked over the whole
+die. On M6 the blockage leaves the supply straps free with 0.072 um (the layer's wide-metal spacing) on
+each side, so the top's M7 vias reach every strap. Nothing is blocked on M7 and above, so the top may
+route over a tile on M7 only.
+
+==========================  ==========================================
+figure                      value
+==========================  ==========================================
+abstract                    67.392 x 84.78 um
+signal pins                 M4 (east edge) and M5 (north and south)
+supply pins                 32 M6 straps, 0.288 um
+M6 blockages                19
+buses in the Liberty        17
+constant outputs            4 (``scan_out``)
+==========================  ==========================================
+
 Placement
 ~~~~~~~~~
 
 Global placement is timing-driven and routability-driven at a target density ten points above the floorplan's
-utilization. Repair then buffers every net to at most 32 loads, so that no register drives more than that,
+utilization. Timing is updated at overflows of 64%, 40% and 20%. Nets of more than 1000 loads (the tile's
+``scan_en``) are held out of the placer's virtual repair, whose rebuffering stalls on them, and are
+buffered by the repair that follows. A level may change the mode and add placement regions in its own
+``flow/<level>/global_place.tcl``, which the stage reads before it places. Repair then buffers every net to at most 32 loads, so that no register drives more than that,
 and repairs setup at SS. SLVT cells are not used. Routing layers are M2 to M6.
 
 ==============================  ==============  ==============

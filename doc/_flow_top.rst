@@ -5,7 +5,19 @@ The control top ``mvr_top`` places the sixteen tiles and the seventeen SRAMs, an
 the four per-view back ends and the port logic in standard cells between them. It runs the same stage
 scripts as the tile, with ``LEVEL=mvr_top``. The level's own scripts in ``flow/mvr_top/`` set the outline,
 the macro and pin placement and the power grid, and ``flow/mvr_top/config.mk`` names the constraints, the
-top routing layer (M7) and the views of the tile (``TILE_DIR``, by default ``build/mvr_tile``).
+top routing layer (M7) and the views of the tile (``TILE_DIR``, by default ``build/mvr_tile``). The
+top's stages depend on those views, so ``make`` brings the tile's flow up to date before it reads them.
+Synthesis reads every RTL file under the top, the tile's children included, because the SystemVerilog
+reader parses the tile's body although the tile stays a black box.
+
+==================  ===================================================================================
+target              content
+==================  ===================================================================================
+``top-place``       the top through placement, its reports, image and checks (``top_floorplan``, ``slvt``
+                    and ``fanout``)
+``top-early``       the top's netlist, ``build/mvr_top/synth.v``, for the early sign-off run
+``global_route``    with ``LEVEL=mvr_top``: global route of the placed top and the channel report
+==================  ===================================================================================
 
 =============================  =====================================================================
 script                         content
@@ -16,6 +28,8 @@ script                         content
 ``pdn.tcl``                    supply grid from M1 to M9, then ``tile_vias.tcl`` and ``bumps.tcl``
 ``tile_vias.tcl``              M6 to M7 via count on each tile's supply pins
 ``bumps.tcl``                  bump pins on M9 and the sign-off feed points
+``global_place.tcl``           placement mode and the placement regions of the top's logic
+``report.tcl``                 failing endpoints by group and the SRAM paths that rest on the early SRAM clock
 ``global_route.tcl``           global route of the placed top, setup at SS, ``channel_report.tcl``
 ``channel_report.tcl``         overflow of every channel between tiles and of the band-edge strips
 =============================  =====================================================================
@@ -48,20 +62,20 @@ quad west of it, which holds when
    S + 2h + 2c <= 0.6 H        that is  S <= h + c + 1.5e
    e + 4w + 3c <= 2W/3         that is  e <= 2c
 
-Both hold with S = h + c and e = c. With the tile's abstract of 64.8 by 82.08 um:
+Both hold with S = h + c and e = c. With the tile's abstract of 67.392 by 84.78 um:
 
 ==============================================  ===================
 figure                                          value
 ==============================================  ===================
-tile pitch                                      74.8 x 92.08 um
-bounding box W x H                              458.946 x 471.15 um
-notch                                           152.98 x 188.46 um
-area of the L                                   187,400 um2
-south band S                                    92.34 um
+tile pitch                                      77.392 x 94.78 um
+bounding box W x H                              474.498 x 484.65 um
+notch                                           158.166 x 193.86 um
+area of the L                                   199,300 um2
+south band S                                    95.04 um
 strip between the lower band and the notch      6.21 um
-strip between view 3's quad and the notch       6.76 um
-channels between tiles                          10.0 to 10.06 um
-channels at the SRAM pin edges                  12.906 um
+strip between view 3's quad and the notch       6.80 um
+channels between tiles                          10.0 to 10.05 um
+channels at the SRAM pin edges                  14.634 um
 ==============================================  ===================
 
 Bands and tiles
@@ -89,7 +103,7 @@ and 3 share the middle. Within a view the macros pair up pin edge to pin edge ac
    vslice 0 (MY) | channel | pslice 0 (R0)  pslice 1 (MY) | channel | vslice 1 (R0)
 
 The backs of neighbouring macros abut, and the descriptor RAM (MY) faces a channel of its own. The nine
-channels share the width that the macros leave, 12.906 um each with the tile above. The flow's tap step
+channels share the width that the macros leave, 14.634 um each with the tile above. The flow's tap step
 removes rows within 2 um of every macro, which leaves about 8.9 um of rows in each SRAM channel and 6 um
 in each channel between tiles.
 
@@ -182,17 +196,54 @@ no clock groups and no other false paths.
 Placement and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is placed by the flow's ``global_place`` and ``place`` stages. ``flow/mvr_top/global_route.tcl``
-then routes it globally on M2 to M7, reports setup at SS from the routed parasitics, and writes
-``reports/global_route_channels.rpt``: for each channel between tiles and for each strip at a band edge
-(south band to lower band, under the notch, beside the notch, and the west, east and north edges), the
-number of overflowing gcells and their overflow, taken from the router's congestion report.
+The top is placed by the flow's ``global_place`` and ``place`` stages with the level's settings in
+``flow/mvr_top/global_place.tcl``. Global placement is routability-driven only. In timing-driven mode the
+resizer's virtual rebuffering handled about 45 driver pins a second on the top (54,000 pins, about 20
+minutes for each timing update), so timing is left to the repair of the ``place`` stage.
+
+With ``PLACE_REGIONS=1`` the top's logic is moved into the regions of the plan after global placement.
+The setting is off by default, because in ``top_place_2`` it crowded the control area's east-bound nets
+onto the control area's east edge and the global route failed. Each group's cells are
+mapped linearly from their placed extent into their region, which keeps their order, and the ``place``
+stage legalizes them there. The placer's own regions (a ``dbRegion`` with a group) could not be used:
+global placement counted the whole control region as fixed cells and stopped (GPL-0301, 749%
+utilization).
+
+=======  ================================================  ==============================================
+region   area                                              instances
+=======  ================================================  ==============================================
+control  upper block, west of view 3's quad                ``u_input``, ``u_header``, ``u_dist``,
+                                                           ``u_commit_core``, ``u_commit_ring``,
+                                                           ``u_ring_node``, reset synchronizers,
+                                                           ``mesh_*`` registers
+view V   south band under view V's SRAMs, to the middle    ``u_view<V>``, ``view<V>_*`` registers
+         of the gap to the next segment
+view 2   as view V                                         also ``u_far_stage``, view 2's added stage
+desc     south band between views 1 and 3                  ``u_desc_unit``
+=======  ================================================  ==============================================
+
+``reports/global_place_regions.rpt`` lists the boxes and the cell count of each region. The ``report``
+stage adds ``flow/mvr_top/report.tcl`` to the functional report: the failing endpoints by group, and the
+SRAMs whose write paths have less than 40 ps of slack or whose read paths fail by at most 40 ps. The
+plan clocks the SRAMs about 40 ps early at the clock tree, which takes 40 ps from every write path and
+gives them to every read path, so both counts depend on it.
+
+``make LEVEL=mvr_top global_route`` routes the placed top globally on M2 to M7 with three congestion
+iterations (with 30 the router had not finished after 40 minutes), reports setup at SS from the routed
+parasitics, and writes ``reports/global_route_channels.rpt``: for each channel between tiles and for each
+strip at a band edge (south band to lower band, under the notch, beside the notch, and the west, east and
+north edges), the number of overflowing gcells and their overflow, taken from the router's congestion
+report, and the overflow over the tiles by direction. The router lists at most 20,000 gcells, so a
+congested run is only partly attributed.
 
 The first run with provisional tile views (runs ``top_place_1`` and ``top_groute_1``) did not close.
 Setup at placement was -546 ps, worst at the tiles' ``rst_n`` pins, and global route left an overflow of
-42,006, most of it east-west demand over the tiles and in the channels of columns 2 and 3 at the edge of
-the lower band. That is the failing case of design review R8: the route of view 2's inputs over the SRAM
-row is not yet imposed on the placement.
+42,006, most of it over the tiles and in the channels of columns 2 and 3 at the edge of the lower band,
+the failing case of design review R8. With the tile's own views and the regions (``top_place_2``), the
+``place`` stage's electrical repair ran for more than 15 minutes without a result, and the global route
+from global placement (``top_groute_2``) stopped on a wrapped edge counter at the control area's east
+edge. The placed top has no timing after repair with the tile's own views yet. The run records give the
+figures.
 
 ``scripts/top_floorplan_check.tcl`` holds the placed database and ``flow/mvr_top/config.mk`` to the
 floorplan: no instance, row, supply shape, signal wire, pin or fill in the notch, an obstruction on every

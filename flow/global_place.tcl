@@ -3,7 +3,7 @@ load_checkpoint pdn
 read_constraints $::env(SDC_FUNC)
 load_wire_rc
 
-# timing-driven global placement
+# global placement
 # The target density sits ten points above the floorplan's utilization, so repair buffers and
 # resized cells still find room nearby.
 set block [ord::get_db_block]
@@ -14,7 +14,37 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set density [expr {min(0.9, $cell_area / double([$core dx]) / [$core dy] + 0.10)}]
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# level settings and placement regions
+set timing_driven 1
+if {[file exists flow/$level/global_place.tcl]} {
+  source flow/$level/global_place.tcl
+}
+
+# In timing-driven mode the placer's virtual rebuffering stalls on nets of many thousand loads (scan
+# enable, test mode), so those nets are left to repair_design, and timing is updated at three
+# overflow points instead of six.
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1000} {
+    lappend wide_nets $net
+    $net setDoNotTouch 1
+  }
+}
+puts "global placement: [llength $wide_nets] nets of more than 1000 loads left to repair, density $density"
+set mode {}
+if {$timing_driven} {
+  set mode {-timing_driven -timing_driven_net_reweight_overflow {64 40 20}}
+}
+global_placement -routability_driven {*}$mode -density $density -pad_left 1 -pad_right 1
+foreach net $wide_nets {
+  $net setDoNotTouch 0
+}
+# The regions are applied only on request, since top_place_2 showed the mapping crowding the control
+# area's east edge beyond what the router could handle.
+if {[llength [info procs apply_regions]] && [info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)} {
+  apply_regions
+}
 
 estimate_parasitics -placement
 check_constraints

@@ -27,6 +27,9 @@ if {$mode eq "func"} {
   }
 }
 if {$mode eq "func"} {
+  if {[file exists flow/$level/report.tcl]} {
+    source flow/$level/report.tcl
+  }
   write_def $build/place.def
 }
 puts "report: $path"

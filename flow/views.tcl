@@ -1,9 +1,11 @@
 source flow/common.tcl
 load_checkpoint place
+set corner $::env(CORNER)
 
 # The timing model is written without the driving cell on the ports, so that the level above
-# does not count that cell into every arc a second time.
-set sdc $build/views_$::env(CORNER).sdc
+# does not count that cell into every arc a second time. Each corner is written in a session of
+# its own: with several corners loaded every model gets the slow clock-to-output.
+set sdc $build/views_$corner.sdc
 set input [open $::env(SDC_FUNC)]
 set output [open $sdc w]
 foreach line [split [read $input] \n] {
@@ -17,5 +19,226 @@ read_constraints $sdc
 load_wire_rc
 estimate_parasitics -placement
 
-write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $build/${level}_$::env(CORNER).lib
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {path text} {
+  set file [open $path.tmp w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $path.tmp $path
+}
+
+# The netlist's bit ports carry escaped names (in_data\[0\]), which the writers copy. The level above
+# connects buses, so every bit is renamed to in_data[0] and, in the Liberty, grouped into its bus.
+proc unescape {text} {
+  return [string map [list "\\\[" "\[" "\\\]" "\]"] $text]
+}
+
+# timing model
+set raw $build/${level}_${corner}_bits.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $raw
+set lines [split [unescape [read_text $raw]] \n]
+
+set head {}
+set cell_head {}
+set tail {}
+set pins {}
+set pin {}
+set part head
+foreach line $lines {
+  if {$part eq "head" && [regexp {^  cell\s*\(} $line]} {
+    set part cell
+  }
+  if {$part eq "cell" && [regexp {^    pin\("([^"]+)"\)\s*\{$} $line -> name]} {
+    set part pin
+    set pin [list $name]
+    continue
+  }
+  if {$part eq "pin"} {
+    if {$line eq "    \}"} {
+      lappend pins $pin
+      set part cell
+    } else {
+      lappend pin $line
+    }
+    continue
+  }
+  if {$part eq "cell" && $line eq "  \}"} {
+    set part tail
+  }
+  switch $part {
+    head { lappend head $line }
+    cell { lappend cell_head $line }
+    tail { lappend tail $line }
+  }
+}
+if {$part ne "tail" || ![llength $pins]} {
+  error "views: $raw does not have the expected cell and pin groups"
+}
+
+# Outputs that the level ties to a constant (scan outputs before the chains are stitched) carry
+# the tie cell's function, so that the level above sees a constant and not an unclocked pin.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set constants {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+  set invert 0
+  set iterm [driver [$term getNet]]
+  while {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master] || [string match TIEHI* $master]} {
+      set value [expr {[string match TIEHI* $master] ^ $invert}]
+      dict set constants [unescape [$term getName]] $value
+      break
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} break
+    if {[string match INV* $master]} { set invert [expr {!$invert}] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set iterm [driver [$input getNet]]
+  }
+}
+set pins [lmap pin $pins {
+  set name [lindex $pin 0]
+  if {[dict exists $constants $name]} {
+    linsert $pin 2 "      function : \"[dict get $constants $name]\";"
+  } else {
+    set pin
+  }
+}]
+
+set buses {}
+foreach pin $pins {
+  set name [lindex $pin 0]
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+    dict lappend buses $base $bit
+  }
+}
+
+set voltage [lindex [regexp -inline -line {^\s*nom_voltage\s*:\s*([\d.]+)} [join $head \n]] 1]
+if {$voltage eq ""} { error "views: $raw gives no nominal voltage" }
+set out [lrange $head 0 end]
+lappend out "  voltage_map (VDD, $voltage);" "  voltage_map (VSS, 0.0);"
+dict for {base bits} $buses {
+  set msb [tcl::mathfunc::max {*}$bits]
+  if {[llength $bits] != $msb + 1 || [tcl::mathfunc::min {*}$bits] != 0} {
+    error "views: bus $base has bits [lsort -integer $bits], not $msb down to 0"
+  }
+  lappend out "  type (${base}_bus) {" "    base_type : array;" "    data_type : bit;" \
+    "    bit_width : [expr {$msb + 1}];" "    bit_from : $msb;" "    bit_to : 0;" "    downto : true;" "  }"
+}
+lappend out {*}$cell_head
+set written {}
+foreach pin $pins {
+  set name [lindex $pin 0]
+  set body [lrange $pin 1 end]
+  if {$name in {VDD VSS}} {
+    set type [expr {$name eq "VDD" ? "primary_power" : "primary_ground"}]
+    lappend out "    pg_pin ($name) {" "      voltage_name : $name;" "      pg_type : $type;" "    }"
+    continue
+  }
+  if {![regexp {^(\w+)\[\d+\]$} $name -> base]} {
+    lappend out "    pin(\"$name\") \{" {*}$body "    \}"
+    continue
+  }
+  if {$base in $written} continue
+  lappend written $base
+  set direction [lindex [regexp -inline -line {direction\s*:\s*(\w+)} [join $body \n]] 1]
+  lappend out "    bus($base) \{" "      bus_type : ${base}_bus;" "      direction : $direction;"
+  foreach member $pins {
+    if {[regexp {^(\w+)\[(\d+)\]$} [lindex $member 0] -> member_base] && $member_base eq $base} {
+      lappend out "      pin(\"[lindex $member 0]\") \{"
+      foreach line [lrange $member 1 end] { lappend out "  $line" }
+      lappend out "      \}"
+    }
+  }
+  lappend out "    \}"
+}
+lappend out {*}$tail
+write_text $build/${level}_$corner.lib [join $out \n]
+file delete $raw
+puts "views: $level ${corner} Liberty with [dict size $buses] buses and [dict size $constants] constant outputs"
+
+# abstract, written once, from the session of the slow corner
+if {$corner ne "SS"} return
+
+# The tile routes on M1 to M6, so the abstract blocks the whole die on those layers. On M6 the
+# supply straps are the pins, and the blockage keeps 0.072 um (the layer's wide-metal spacing) clear
+# of them, so that the level above can drop its M7 vias on every strap.
+set raw $build/${level}_raw.lef
+write_abstract_lef $raw
+set text [unescape [read_text $raw]]
+file delete $raw
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set clear [expr {round(0.072 * $units)}]
+set straps {}
+foreach net {VDD VSS} {
+  foreach term [[$block findNet $net] getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          error "views: $net pin on [[$box getTechLayer] getName], expected M6"
+        }
+        lappend straps [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+          [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+      }
+    }
+  }
+}
+if {![llength $straps]} { error "views: no supply pin on M6" }
+
+# M6 blockage: west and east of the straps at full height, and the gaps between straps
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set strap_x0 [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 0}]]
+set strap_x1 [tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 2}]]
+foreach strap $straps {
+  if {[lindex $strap 0] != $strap_x0 || [lindex $strap 2] != $strap_x1} {
+    error "views: the M6 supply straps do not all span the same width"
+  }
+}
+set m6 {}
+if {$strap_x0 > $die_x0} { lappend m6 [list $die_x0 $die_y0 $strap_x0 $die_y1] }
+if {$strap_x1 < $die_x1} { lappend m6 [list $strap_x1 $die_y0 $die_x1 $die_y1] }
+set y $die_y0
+foreach strap [lsort -integer -index 1 $straps] {
+  lassign $strap x0 y0 x1 y1
+  if {$y0 > $y} { lappend m6 [list $strap_x0 $y $strap_x1 $y0] }
+  set y [expr {max($y, $y1)}]
+}
+if {$y < $die_y1} { lappend m6 [list $strap_x0 $y $strap_x1 $die_y1] }
+
+proc lef_rect {box units} {
+  return "      RECT [join [lmap value $box {format %.4f [expr {double($value) / $units}]}] { }] ;"
+}
+set obs [list "  OBS"]
+foreach layer {M1 M2 M3 M4 M5} {
+  lappend obs "    LAYER $layer ;" [lef_rect $die_box $units]
+}
+lappend obs "    LAYER M6 ;"
+foreach box $m6 {
+  lappend obs [lef_rect $box $units]
+}
+lappend obs "  END"
+
+set start [string first "\n  OBS\n" $text]
+set end [string first "\nEND $level\n" $text]
+if {$end < 0} { error "views: the abstract has no END $level" }
+if {$start < 0} { set start $end }
+set text "[string range $text 0 $start][join $obs \n][string range $text $end end]"
+write_text $build/$level.lef $text
+puts "views: $level abstract with [llength $straps] supply straps and [llength $m6] M6 blockages"

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Every run is of ``mvr_tile`` at the SS corner (0.63 V, 100 C) with placement parasitics, in functional
-mode. Clocks are ideal before the clock tree, so hold figures are not yet meaningful. Overflow is the
-routability estimate of global placement. No run has been routed, so there is no DRC count.
+Runs named ``tile_*`` are of ``mvr_tile`` and runs named ``top_*`` of ``mvr_top``. Every run is at the
+SS corner (0.63 V, 100 C) in functional mode, with placement parasitics unless the stage is global route.
+Clocks are ideal before the clock tree, so hold figures are not yet meaningful. For a tile run, overflow
+is the routability estimate of global placement. For a top run it is the global router's total overflow
+(GRT), with the congestion iterations given in the record. No run has been routed in detail, so there is
+no DRC count.
 
 ============  ===========  ========  =========  =========  ==================  =====  ==========
 run           stage        WNS ps    TNS ps     hold ps    overflow            DRC    area um2
@@ -15,6 +18,9 @@ tile_place_4  placement    +52.3     0.0        not run    not recorded        -
 top_grid_1    pdn          --        --         --         --                  --     --
 top_place_1   placement    -546.4    -29,902    not run    not recorded        --     111,131
 top_groute_1  route (GR)   -592.8    -58,669    not run    42,006 (GRT)        --     111,131
+tile_views_1  views        --        --         --         --                  --     --
+top_place_2   global pl.   -3377.1   -2,660,711 not run    not recorded        --     116,912
+top_groute_2  route (GR)   --        --         not run    failed (GRT-0228)   --     116,912
 ============  ===========  ========  =========  =========  ==================  =====  ==========
 
 Records:
@@ -23,6 +29,10 @@ Records:
 * :doc:`tile_place_rtl` (run 3): placement of the tile with its reset registered at the pin.
 * :doc:`top_floorplan_grid` (top_grid_1): the top's outline, notch keep-out and power grid.
 * :doc:`top_place` (top_place_1, top_groute_1): the top placed and routed globally with provisional tile views.
+* :doc:`tile_views` (tile_views_1): the tile's abstract and timing model from the flow.
+* :doc:`top_place_2` (top_place_2, top_groute_2): the top with the tile's own views and placement regions
+  applied after global placement. Repair did not finish and global route failed, so the regions are off
+  by default.
 
 Run tile_place_4 repeated run 3 on a later revision of the tile RTL and decided nothing new. Its stage
 balance still fails, with s7 (106 ps) and s1 (109 ps) the slowest stages and s4 at 361 ps.

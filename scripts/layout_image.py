@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Draw a placed DEF as a small PNG for the run records.
 
-Flip-flops are colored by pipeline stage (s<n>_ in their names), other cells are grey, and ports
-are black marks on the die edge.
+Flip-flops are colored by pipeline stage (s<n>_ in their names), other cells are grey, macros are
+pale blue, and ports are black marks on the die edge.
 """
 import argparse
 import re
@@ -13,6 +13,8 @@ STAGE_COLORS = [(31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40), (1
                 (140, 86, 75), (227, 119, 194), (188, 189, 34), (23, 190, 207), (80, 80, 80)]
 OUTPUT_COLOR = (0, 0, 0)
 CELL_COLOR = (205, 205, 205)
+MACRO_COLOR = (222, 232, 246)
+MACRO_AREA = 100.0
 BACKGROUND = (255, 255, 255)
 
 parser = argparse.ArgumentParser()
@@ -52,6 +54,14 @@ def fill(x0, y0, x1, y1, color):
 
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
 cells = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
+for name, master, x, y, orientation in cells:
+    width, cell_height = sizes.get(master, (0.0, 0.0))
+    if width * cell_height > MACRO_AREA:
+        x, y = float(x) / units, float(y) / units
+        if orientation in ("E", "W", "FE", "FW"):
+            width, cell_height = cell_height, width
+        fill(x, y, x + width, y + cell_height, MACRO_COLOR)
+
 flops = []
 for name, master, x, y, orientation in cells:
     width, cell_height = sizes.get(master, (0.0, 0.0))
@@ -68,7 +78,7 @@ for name, master, x, y, orientation in cells:
         else:
             color = STAGE_COLORS[-1]
         flops.append((x, y, x + width, y + cell_height, color))
-    elif not master.startswith(("TAPCELL", "FILL", "DECAP")):
+    elif width * cell_height <= MACRO_AREA and not master.startswith(("TAPCELL", "FILL", "DECAP")):
         fill(x, y, x + width, y + cell_height, CELL_COLOR)
 for box in flops:
     fill(*box)

@@ -71,9 +71,9 @@ if {[file exists $report]} {
   set file [open $report]
   set text [read $file]
   close $file
-  foreach {match overflow x0 y0 x1 y1} [regexp -all -inline \
-      {overflow:\s*(\d+)[^\n]*\n[^(]*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
-    lappend cells [list $overflow [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  foreach {match direction overflow x0 y0 x1 y1} [regexp -all -inline \
+      {violation type:\s*(\w+)[^\n]*\n[^\n]*\n[^\n]*overflow:\s*(\d+)[^\n]*\n[^(]*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+    lappend cells [list $overflow [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $direction]
   }
   if {$total_overflow > 0 && ![llength $cells]} { error "channel report: $report lists no overflowing gcell" }
 } elseif {$total_overflow > 0} {
@@ -105,6 +105,29 @@ foreach cell $cells {
 }
 set listed 0
 foreach cell $cells { incr listed [lindex $cell 0] }
+
+# overflow over the tiles, where the top has M7 alone
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mvr_tile"} continue
+  set box [$inst getBBox]
+  lappend tile_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {::mvr_top::um $value}]
+}
+set over_tiles {Horizontal {0 0} Vertical {0 0}}
+foreach cell $cells {
+  lassign $cell overflow x y direction
+  foreach box $tile_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      lassign [dict get $over_tiles $direction] count sum
+      dict set over_tiles $direction [list [incr count] [incr sum $overflow]]
+      break
+    }
+  }
+}
+dict for {direction figures} $over_tiles {
+  puts $out [format "%-30s %39s %9d %9d" "over the tiles, [string tolower $direction]" "" {*}$figures]
+}
 # the router lists at most 20,000 gcells, so a congested run is only partly attributed
 puts $out "total overflow $total_overflow, listed by the router $listed, in channels and edge strips $in_channels"
 close $out

@@ -1,4 +1,3 @@
-# run from the project root with the variables that make exports for LEVEL=mvr_top
 source flow/common.tcl
 # the placed checkpoint, or another one named in CHECKPOINT
 set checkpoint place
@@ -9,7 +8,9 @@ load_wire_rc
 
 set report $build/reports/global_route_congestion.rpt
 file delete -force $report
-set iterations 30
+# With 30 congestion iterations the router had not finished after 40 minutes on the first placement,
+# so three are run by default and the overflow is read as a comparison between placements.
+set iterations 3
 if {[info exists ::env(CONGESTION_ITERATIONS)]} { set iterations $::env(CONGESTION_ITERATIONS) }
 tee -variable route_log [list global_route -allow_congestion -congestion_iterations $iterations \
   -congestion_report_file $report -verbose]
