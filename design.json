@@ -111,6 +111,7 @@
   "spec": "doc/specification.rst",
   "model": "model/mvr_model.py",
   "macros": [
+    "mvr_tile",
     "fakeram7_64x256",
     "fakeregfile_128x64",
     "fakeram7_256x32"

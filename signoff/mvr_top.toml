@@ -14,6 +14,12 @@ sdc = ["constraints/mvr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvr_top_shift.sdc"]
 
+# the tile's views from its placement, for the early run
+[[macro]]
+name = "mvr_tile"
+lef = "build/mvr_tile/mvr_tile.lef"
+lib = { slow = "build/mvr_tile/mvr_tile_SS.lib" }
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
