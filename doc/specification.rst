@@ -100,3 +100,1653 @@ beat, overlaps the view's window (xmin, ymin, xmax, ymax):
 All eight numbers are flushed first. A rectangle with a NaN bound passes whatever the window. A window with a
 NaN bound fails every rectangle that has no NaN. A view that fails m still runs its tiles, but nothing of m is
 written or sent for it.
+
+Tile
+----
+
+The tile ``mvr_tile`` holds one vertex lane, one triangle lane, the view's outcode table and two constant
+sets. Both lanes are pipelines of the same length. Every input is captured in a stage 0 register, and every
+output is driven by a stage 8 register, so an item on the inputs in cycle t appears on the outputs in cycle
+t + 9 (``TILE_LATENCY`` + 1). Neither lane stalls, and the latency does not depend on the data. Pipeline
+registers of stage n are named ``s<n>_*``.
+
+Vertex lane
+~~~~~~~~~~~
+
+The lane has one fused multiply-add unit with two multipliers. Word 0 of a vertex computes
+x' = sx * x + ox * w, and word 1 computes y' = sy * y + oy * w in the next cycle, so the unit takes one word
+every cycle. Word 1 carries no w. Its w is read from ``s1_passed``, which holds the flushed w of word 0 in
+that cycle. The coordinate that bypasses the transform (w for word 0, z for word 1) is flushed in stage 1 and
+travels with the word as ``s<n>_passed``.
+
+=====  ===================================================================  ==================================
+stage  logic before the stage's registers                                   main registers
+=====  ===================================================================  ==================================
+0      none                                                                 ``s0_data``, ``s0_word``, ``s0_index``
+1      constant select, flush and classify, exponent sums, trailing zero    ``s1_one*``, ``s1_two*``,
+       counts, radix-4 Booth recoding of x or y and of w                    ``s1_negative*``, ``s1_multiplicand*``,
+                                                                            ``s1_trailing*``
+2      13 partial product rows per product, four carry-save levels,         ``s2_rows``, ``s2_swap``,
+       exponent compare, alignment distance, sum of the trailing zero       ``s2_shift_high``, ``s2_shift_low``,
+       counts and sticky bit                                                ``s2_sticky``
+3      last carry-save level, 48-bit product adders, order the products     ``s3_larger``, ``s3_aligned``
+       by exponent, shift the smaller one right by 32, 16 and 8
+4      shift right by 4, 2 and 1, invert for a subtraction, half sum and    ``s4_half_sum``, ``s4_generate``,
+       the first five carry levels of the addition                          ``s4_propagate``
+5      last carry level of the 54-bit compound adder, magnitude and sign,   ``s5_magnitude``, ``s5_byte_zero``,
+       zero bytes of the magnitude                                          ``s5_sign``
+6      leading zero count, normalize by whole bytes and by 4, exponent,     ``s6_normalized``, ``s6_fine``,
+       sticky bit of the low bits                                           ``s6_sticky``, ``s6_exponent``
+7      normalize by 0 to 3, round to nearest even, exponent plus one,       ``s7_result``, ``s7_special*``,
+       overflow and underflow                                               ``s7_poison``
+8      special values, plane tests, outcode assembly                        ``s8_result``, ``s8_passed``,
+                                                                            ``s8_code``
+=====  ===================================================================  ==================================
+
+The split follows placed timing at the slow corner, so that every stage has about the same worst slack.
+Stage 2 takes the fourth carry-save level and stage 3 the shift by 8, five of the six carry levels of the
+addition are formed in stage 4, and stage 5 flags the zero bytes of its magnitude for stage 6. The
+normalization shift is split across stages 6 and 7, and the special values are applied in stage 8.
+
+Products. The constant is the multiplicand, and the coordinate is recoded into 13 radix-4 digits (one, two,
+negative). A negative row is stored inverted, its sign extension is replaced by constant ones, and the +1 of
+the negation is placed in the next row two places below that row's first bit. The 13 rows of each product
+are reduced by five levels of 3:2 carry-save adders and summed modulo 2^48 by a Kogge-Stone adder, which
+gives the exact 48-bit product. A product with a zero operand gets the exponent sum 0, so it is always the
+smaller one.
+
+Alignment. The product with the larger exponent sum Ep (biased exponents added) is placed in bits 51:4 of a
+54-bit field, with bits 53:52 for the carry and the sign. The other product is shifted right by the exponent
+difference, clamped to 63, by 32, 16 and 8 in stage 3 and by 4, 2 and 1 in stage 4. Bits 3:1 hold the first
+three bits shifted below the larger product, so every result with a difference up to 3 is exact, and the
+smaller product's other bits are ORed into bit 0. That sticky bit is 1 when the difference exceeds the sum of
+the trailing zero counts of the smaller product's significands plus 3, so no wide shifter is needed for it.
+With a difference of 4 or more the smaller product is below a quarter of the larger one, so the result loses
+at most one leading bit and bit 0 only feeds the sticky.
+
+Addition. For a subtraction the aligned operand is inverted in stage 4, which also forms the half sum of the
+two operands and the group generate and propagate terms of the first five levels of a Kogge-Stone carry tree
+(groups of up to 32 bits). The compound adder in stage 5 completes the tree with the last level and gives both
+A + B and A + B + 1 from it. A sum gives A + B. A difference gives A + B + 1 when that is not
+negative, and the complement of A + B when it is, in which case the sign of the larger product is inverted.
+Only differences up to 1 can be negative, and for those the sticky bit is 0.
+
+Normalization and rounding. The leading zero count z of the 53-bit magnitude gives the biased exponent
+Ep - 125 - z before rounding. Stage 5 flags the zero bytes of the magnitude, from the top (bits 52:45, 44:37
+and so on, with bits 4:0 as the last one). It tests each byte of both sums and of the complement of A + B, and
+the sign selects among the three flags, so that the flags are ready with the magnitude. Stage 6 counts the
+leading zero bytes from these flags and takes the leading zero count of the first nonzero byte, which it forms
+for every byte in parallel so that it does not wait for the shift. Stage 6 shifts the magnitude left by the
+whole bytes and then by 4 when the count within the byte is 4 or more, and stage 7 shifts it by the remaining
+0 to 3 places. The top 24 bits are then the significand, the next bit is the round bit, and the rest form the
+sticky bit. Stage 6 forms the sticky bit of its bits 24:0 directly from the magnitude, as the OR of magnitude
+bits 24 - 4q down to 0, where q counts the shifts by 4 (twice the zero bytes, plus 1 for the shift by 4).
+Stage 7 adds its bit 25 + i when the remaining shift is at most 2 - i. Both the exponent and the exponent plus
+one are formed with their range checks, and the carry out of the rounding selects between them. Rounding is to
+nearest, ties to even, and a carry out of the significand adds 1 to the exponent. The range is judged after
+rounding: 255 or more gives the infinity of the result's sign, 0 or less gives its zero.
+
+Special values. A NaN, an infinite product and an exact zero are decided in stage 1 (Arithmetic, Transform).
+Stage 7 registers the rounded value together with a flag and the fields of the special value that replaces
+it: the quiet NaN, an infinity or an overflow, or a zero for an exact zero or an underflow. Stage 8 applies
+the flag, so that the output register and the plane tests see the final result.
+
+Outcode. Stage 8 compares the final result and the passed coordinate with w and -w by value. Word 0 sets bits
+1:0 from x' and the poison bit from x, w and x'. Word 1 reads w from ``s8_passed``, where word 0 is at that
+moment, adds bits 5:2 from y' and z and ORs y, z and y' into the poison bit. ``oc_out_valid`` is raised with
+word 1.
+
+Triangle lane
+~~~~~~~~~~~~~
+
+=====  ================================================================  ==============================
+stage  logic before the stage's registers                                registers
+=====  ================================================================  ==============================
+0      none                                                              ``s0_tri_*``
+1      three reads of a group of eight table entries (bank               ``s1_tri_entries``,
+       ``tri_in_bank``, index bits 5:3), index range check               ``s1_tri_outside_count``
+2      entry select (index bits 2:0), cull decision and record           ``s2_tri_keep``, ``s2_tri_record``
+3-8    none                                                              ``s<n>_tri_keep``, ``s<n>_tri_record``
+=====  ================================================================  ==============================
+
+Outcode table
+~~~~~~~~~~~~~
+
+The table holds 128 entries of 7 bits, bank b at entries 64b to 64b + 63, each entry behind its own clock
+gate. The outcode inputs of the four slots are captured in ``s0_oc_*``, and an entry is written at the next
+edge by the slot whose index and bank select it. A triangle reads the table from its stage 0 register, so an
+outcode on the inputs in cycle u is seen by a triangle on the inputs in cycle u + 1 and by none before. Each
+read port gives the eight entries of the group that the bank and index bits 5:3 select, through a one-hot
+decode and an OR of the selected groups. The bank and group of each port are held in four copies in stage 0,
+and each copy decodes for two of the eight entries, so that no decoded select drives more than 14 gates. The
+group is registered in stage 1 and the entry is selected in stage 2, so every entry is read in the same cycle
+as in a single-stage read. The table has no reset. Two writes to one entry in one cycle are not supported.
+
+Constant sets
+~~~~~~~~~~~~~
+
+A load on ``k_*`` is captured in ``s0_k_*`` and written into constant ``4 * k_set + k_select`` at the next
+edge. Stage 1 selects sx and ox (word 0) or sy and oy (word 1) of the set ``in_set`` from these registers, so
+a load in cycle t is used by operand words from cycle t + 1 on. Reset writes sx = sy = 1.0 and ox = oy = 0.0
+into both sets.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is a ``mvr_clock_gate`` with ``scan_en | test_mode`` on its test enable.
+
+====================================  ==================================  ==============================
+registers                             gate enable                         reset
+====================================  ==================================  ==============================
+constant 4s + k                       load of that constant, or reset     identity transform
+outcode table entry                   a write to that entry               none
+stage n data of each lane             stage n - 1 valid                   none
+``s<n>_valid``, ``s0_*_valid``        not gated                           0
+stage 0 data                          not gated                           none
+====================================  ==================================  ==============================
+
+``rst_n`` lands on one register at its pin (``reset_pin_n``). Each block takes its own registered copies of
+that register, and those copies drive the synchronous resets and the reset term of the clock gate enables:
+
+=====================  ======  ==========================================================
+block                  copies  loads of each copy
+=====================  ======  ==========================================================
+constant sets          16      16 bits of one constant, and its gate enable or the load valid
+vertex lane            1       the nine valid registers and the outcode valid
+triangle lane          1       the nine valid registers
+outcode table          1       the four outcode input valids
+=====================  ======  ==========================================================
+
+The reset therefore acts two edges after the pin: while ``rst_n`` is low at edge t, the tile is reset at
+edge t + 2, and it takes inputs again from the second edge after ``rst_n`` is high. The valid registers are
+cleared at that edge, so every ``*_valid`` output is low after it, and items taken at the two edges before it
+still leave the pipeline. The top holds its core reset for at least 16 cycles and sends nothing to a tile in
+the first three cycles after its own reset ends, so the two cycles are never seen at the top's ports.
+``scan_en`` and ``test_mode`` are the only inputs that do not land on a register. ``scan_out`` is tied low in
+the RTL, and the four chains are stitched after synthesis.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+Registers that select across a wide datapath are replicated so that no copy drives more than about 24 loads,
+counted through buffers and inverters. The copies carry the ``keep`` attribute because synthesis would merge
+them otherwise.
+
+==================================  ======  ===================================================
+register                            copies  loads of each copy
+==================================  ======  ===================================================
+``s0_word_copy``, ``s0_set_copy``   12      6 bits of the sx, sy or ox, oy select
+``s0_word``                         4       8 bits of the w select of word 1
+``s1_multiplicand1``, ``2``         2       partial product rows 0 to 6, or 7 to 12
+``s1_negative1``, ``2``             3       bits 8:0, bits 17:9 and the sign, or bits 24:18 of each partial
+                                            product row
+``s2_swap``                         8       12 bits of the larger or the smaller product
+``s2_shift_high``, ``s3_shift``     5       11 bits of each alignment level
+``s3_subtract``                     5       11 bits of the operand inversion
+``s4_subtract``                     5       11 bits of the magnitude select
+``s5_byte_zero``                    4       a zero byte count for 8 bits of the shift by whole bytes, copy 0
+                                            also for the exponent and the sticky bit
+``s6_fine``                         3       9 bits of the fine normalization
+``s7_special``                      2       16 bits of the special value select
+``s7_word``                         5       8 bits of the w select of the plane tests, or the outcode assembly
+``s0_tri_bank``, ``s0_tri_group``   4       the group decode of two entries of one read port
+``s0_oc_code``                      4       the 32 entries of one half bank
+==================================  ======  ===================================================
+
+Operand order
+~~~~~~~~~~~~~
+
+The vertex lane asserts the operand word rule of the interface (Paua-MVR interface, Tile ports): a word 1 in
+stage 0 must have its word 0, with the same index and bank, in stage 1, and a word 0 in stage 1 must be
+followed by a word 1 in stage 0. They are immediate assertions on the ``s0_*`` and ``s1_*`` registers, for
+simulation only, and synthesis reads the RTL with assertions ignored.
+
+Top control
+-----------
+
+The control part of ``mvr_top`` takes meshlet beats at the west edge, admits meshlets, tests each header
+against the active windows, deals vertices and triangles to the tiles, and keeps the constants that the
+register ring commits. It contains these units, all in the ``core_clk`` domain except the ring node and the
+ring side of the commit crossing.
+
+=====================  ==================================================================================
+module                 function
+=====================  ==================================================================================
+``mvr_input``          beat register, ``mesh_ready``, admission, meshlet numbers
+``mvr_header``         header test, first stage
+``mvr_dist``           issue groups, vertex dealing, operand registers, triangle delay and dealing,
+                       metadata for the views
+``mvr_dist_stage``     the added pipeline stage in front of view 2
+``mvr_dist_gearbox``   beat queue and issue groups with three slots
+``mvr_commit_core``    core side of the commit: constant loads, active set bit, active windows
+``mvr_ring_node``      ring register stage, staging set, register reads
+``mvr_commit_ring``    ring side of the commit: ``pending``, ``overrun``, status, request
+``mvr_sync``           two-stage bit synchronizer with a synchronous clear
+``mvr_reset_sync``     two-stage reset synchronizer, bypassed by ``test_mode``
+=====================  ==================================================================================
+
+Cycle numbers below count ``core_clk`` cycles from the cycle *a* in which a beat is taken at the meshlet port
+(``mesh_valid`` and ``mesh_ready`` both high). L is ``TILE_LATENCY``.
+
+Input and admission
+~~~~~~~~~~~~~~~~~~~
+
+``mesh_ready`` is a register. Its next value is computed from the state after the current cycle, so a beat is
+taken exactly when ``mesh_ready`` is high and needs no skid register. With four slots ``mesh_ready`` stays
+high inside a meshlet (after a first beat and up to its last beat). With three it also follows the gearbox
+(see Gearbox). At a meshlet boundary it is high in
+cycle *c* only if, in cycle *c* - 1, every view's ``room`` was high and at least ``MIN_ADMIT_INTERVAL``
+cycles will have passed since the previous admission by cycle *c*. It is low while the core domain is in
+reset and in the cycle after the reset ends.
+
+A beat with ``mesh_first`` that is taken is an admission. The meshlet number counts admissions from 0 after a
+core reset, modulo 256. The beat register holds the beat in cycle *a* + 1 and is loaded only when a beat is
+taken. The header (``mesh_rect``) is loaded only on admission and held until the next one.
+
+A view sees its own admission (``adm_valid``) in cycle *a* + 3 (view 2 in *a* + 4). The next admission is
+decided from ``room`` in cycle *a* + ``MIN_ADMIT_INTERVAL`` - 1 at the earliest, so with the interval of 8 a
+view's ``room`` must reflect the allocation no later than four cycles after its ``adm_valid`` (three for
+view 2). The back end counts an ``adm_valid`` in ``room`` one cycle after it, so every view meets this with
+three cycles to spare. With ``adm_valid`` comes ``adm_follow``, set when the view also passed the meshlet
+admitted before, which the back end needs for the order of its port.
+
+Header test
+~~~~~~~~~~~
+
+The header test runs in two stages. In cycle *a* + 1 the first beat's rectangles are compared with the
+active windows and the results are registered: four ordered comparisons per view, each on flushed operands,
+and a NaN flag per eye. Stage two is folded into the registers that take the result in cycle *a* + 2: view V
+passes when its eye's NaN flag is set or all four of its comparisons hold. A comparison with a NaN operand is
+false, so a window with a NaN bound fails every rectangle without one.
+
+From a core reset to the first commit the test uses the full NDC window. The window registers have no reset:
+a flag, set by the reset and cleared by the first commit, selects a per-eye test against -1.0 and 1.0 in
+place of the four comparisons with the window registers.
+
+The comparisons avoid an adder. A value with a zero exponent field is taken as +0, and
+``a <= b`` is decided from the two signs and one 31-bit magnitude comparison.
+
+Distribution
+~~~~~~~~~~~~
+
+With four slots each taken beat becomes one issue group in cycle *a* + 2. With three the gearbox forms the
+groups, and the cycles below count from the group's cycle in place of *a* + 2. The group holds the beat's vertices, its triangles,
+the meshlet's number, pass bits and constant set. The set bit is sampled in cycle *a* + 1, so the first beat
+of a meshlet that applies a commit already carries the new set.
+
+Vertices are dealt by a running count that is cleared only by a core reset. Vertex j of a group goes to slot
+(count + j) mod ``SLOTS``, and the count advances by the number of vertices in the group. The operand
+register of a slot sends word 0 ({w, x}) in cycle *a* + 3 and word 1 ({z, y}) in cycle *a* + 4. With four
+slots the count advances by at most two per cycle, and with three the gearbox issues at most three vertices
+in two cycles, so a slot gets a new vertex no sooner than two cycles after its last one, and an assertion checks that no slot is given word 0 in a word 1 cycle. The operand registers carry
+both eyes. Views 0 and 2 take eye 0, views 1 and 3 eye 1.
+
+Triangles enter a delay line of L + 3 stages with their group and leave it in cycle *a* + L + 5. There they
+are dealt by their own running count, triangle k of the group to slot (count + k) mod ``SLOTS``, and reach
+the tiles in cycle *a* + L + 6. A triangle therefore arrives exactly L + 3 cycles after word 0 of the
+vertices of its own beat. The outcode of word 1 issued in cycle *a* + 4 is on ``oc_in`` in cycle *a* + L + 5
+and is seen from cycle *a* + L + 6, so every triangle of meshlet m - 1 reads its own meshlet's last outcode,
+and the first outcode of meshlet m + 1, written into the same bank, lands in the cycle of the last lookup of
+meshlet m - 1, which it does not disturb. Both lanes count from the taken beat, so bubbles in the input do
+not change this.
+
+At the delay line's output the meshlet of the triangles is followed through the first-beat marks, so no
+meshlet number travels with them. Its vertex count and pass bits are read from a four-entry table indexed by
+the meshlet number modulo 4. An entry is overwritten three admissions later, which with an interval of 8 and L = 8 is at
+least six cycles after the last triangle beat that reads it (2 x ``MIN_ADMIT_INTERVAL`` - L - 2 in general). The triangles offered with the first meshlet after a core reset are
+dropped here.
+
+The triangle delay line has no reset. Its input is invalid while the core is in reset, which lasts longer
+than the line. Even stages hold their data inverted, so no stage needs an inverter at its input. The group
+register holds the beat's vertices and triangle indices inverted for the same reason, and the operand,
+triangle and constant registers hold their tile inputs inverted, so the flip-flop's inverted output drives
+the tile pins of views 0, 1 and 3 directly.
+
+Each slot keeps its position in the triangle dealing as a one-hot register in two copies, one for the 18
+index bits and one for the mask bit and the number, and the word 1 select of each operand register is copied
+eight times, once for every 16 data bits.
+
+Each tile of view V receives, from the dealing registers or, for view 2, from the added stage:
+
+==================  ==========================  =============================================================
+tile port           cycle (views 0, 1, 3)       value
+==================  ==========================  =============================================================
+``in_*``            *a* + 3, *a* + 4            word 0, then word 1, index 2k + j, bank m[0], set of m
+``tri_in_*``        *a* + L + 6                 indices, number 4k + position, vertex count of m - 1,
+                                                bank (m - 1)[0]
+``k_*``             see Commit                  one bus per view, shared by its four tiles
+==================  ==========================  =============================================================
+
+View 2, the farthest quad from the input, takes every input of its tiles and of ``u_view2`` (operands,
+triangles, constant loads and the metadata below) one cycle later, through ``mvr_dist_stage``. Its tiles
+exchange outcodes among themselves in the same lockstep, so the added stage changes none of the timing rules
+above.
+
+Metadata for the views
+^^^^^^^^^^^^^^^^^^^^^^
+
+The metadata of a meshlet goes to a view only when the view passes that meshlet (for triangles, the meshlet
+that they belong to). ``iss_valid`` and ``tiss_valid`` are the operand and triangle valid bits ANDed with the
+pass bit, so they are aligned with the tile ports by construction.
+
+================  =====================================================================================
+signal            cycle (views 0, 1, 3; view 2 one later)
+================  =====================================================================================
+``adm_valid``     *a* + 3 of the first beat, the cycle of the meshlet's first word 0
+``adm_follow``    with ``adm_valid``: the view passed the meshlet admitted before
+``iss_*``         with each operand word
+``vend_valid``    *a* + 4 of the beat at which the vertex input is known to end (see below)
+``tiss_*``        with each triangle
+``tend_valid``    *a* + L + 6 of the last beat of meshlet m + 1, for meshlet m
+================  =====================================================================================
+
+The vertex input of a meshlet is known to end at the first beat that holds fewer than two vertices, or at its
+last beat. When that beat holds the last vertex (a one-vertex beat, or a full last beat), ``vend_valid``
+falls in the cycle of the last word 1. When the last vertex sits in a full beat that is not the meshlet's last
+beat, the end is known only at the following beat, which may come any number of cycles later, and
+``vend_valid`` falls in the word 1 cycle of that following beat. In every case it comes after the meshlet's
+last ``iss_valid`` and no later than the next meshlet's first word 0, with which it can share a cycle. A
+meshlet with no vertices gets ``vend_valid`` with a count of 0 in the word 1 cycle of its first beat. The
+back end writes a partial last row when both its last result and the delayed end have arrived.
+
+Gearbox
+^^^^^^^
+
+With three slots a slot can take one vertex every two cycles, so the tiles take at most three vertices in
+two cycles, and a cycle carries at most three triangles. The gearbox (``mvr_dist_gearbox``) takes the place
+of the issue group register and deals the beats at that rate. It keeps these rules:
+
+* a slot gets a new vertex no sooner than two cycles after its last one;
+* every triangle of a beat gets a slot, at most one triangle per slot per cycle;
+* a triangle of meshlet m - 1 reaches its tiles at least L + 3 cycles after word 0 of the last vertex of
+  m - 1, and at most L + 2 cycles after word 0 of the first vertex of m + 1.
+
+The beat register is written into a queue of three beats, so a beat is in the queue in cycle *a* + 2, the
+cycle of its issue group with four slots. A vertex side and a triangle side walk the queue, each at its own
+position, and an entry is freed when both have left it. In every cycle each side forms one group from the
+entry that it is on and, within the same meshlet, the entry after it.
+
+* A vertex group holds the next one or two vertices of one meshlet, and only one after a cycle that issued
+  two. The vertex dealing, operand registers and word 1 source behave as with four slots. Because a group
+  can start at an odd vertex, the second vertex takes the index of the first plus one, and the gearbox
+  marks the group at which the meshlet's vertex input ends.
+* A triangle group holds the next one to three triangles of one meshlet, so a beat's four triangles take two
+  cycles. Its number is that of its first triangle, and it carries the first-beat and last-beat marks of
+  the beats that it starts and ends.
+
+The timing rules of the triangles hold at the meshlet boundaries. The vertex side takes the first beat of a
+meshlet only when the triangle side has left every older entry in an earlier cycle, and the triangle side
+takes the first beat of a meshlet only when the vertex side has left every older entry in an earlier
+cycle. A group dealt in cycle *g* reaches the tiles in *g* + L + 4, and the outcode of a vertex group dealt
+in *h* is seen from *h* + L + 4. The triangles of m - 1 are therefore dealt no earlier than the last vertex
+of m - 1 and before the first vertex of m + 1, which is the rule above. The delay line, the triangle
+dealing and the meshlet table behave as with four slots.
+
+The header result of a meshlet is taken when its first vertex group is dealt. That group waits only for the
+older entries of the queue, at most two beats of the meshlet before, whose four vertices and eight
+triangles take at most three cycles, so the result is taken by *a* + 5. The header test of the next
+meshlet changes the result in *a* + 10 at the earliest.
+
+A beat that is taken in cycle *c* + 1 reaches the queue at the end of *c* + 2, and the beat taken in cycle
+*c* may be on its way too. ``mesh_ready`` for cycle *c* + 1 is therefore high only if the entries kept
+after cycle *c*, the beat in the beat register and a beat taken in *c* come to two or fewer, which leaves
+room for the new beat with nothing freed. It is also low after three beats taken in a row, so the input
+takes at most three beats in every four cycles.
+
+A full meshlet has 64 vertices, which take 43 cycles at three vertices in two cycles when the meshlet starts
+with a two-vertex group. Its 32 beats carry 126 triangles, which take 42 cycles, and they are taken at three
+beats in four cycles, so the vertex side sets the rate. The workload run measures a mean meshlet interval of
+43.0 cycles with ``SLOTS`` = 3.
+
+Commit
+~~~~~~
+
+The commit crosses from the ring domain to the core domain with a four-phase handshake. The staging set holds
+its value while ``pending`` is set, so the core reads it directly (a qualified crossing, each read enabled by
+a state that follows the synchronized request).
+
+1. A ring write to ``commit`` sets ``pending``. In the next ring cycle, with the acknowledge low, the ring
+   raises ``request``.
+2. The core sees the request after its two-stage synchronizer. At least 32 cycles after the previous commit
+   took effect it loads sx, ox, sy and oy of every view into the inactive constant set of that view's four
+   tiles, one constant per cycle on each view's ``k_*`` bus (``k_set`` is the inactive set). Each view has
+   its own one-hot word select, whose bits drive 32 data bits each. The 32 cycles
+   cover the last vertex that used that set before it became inactive.
+3. At the next admission the core inverts the active set bit, copies the staging windows into the active
+   windows, records the meshlet number and raises the acknowledge. The meshlet admitted in that cycle and
+   every later one use the new transform in every tile and the new windows in the header test.
+4. The ring sees the acknowledge, clears ``pending``, copies the recorded meshlet number into ``status`` and
+   lowers ``request``. The core then lowers the acknowledge.
+
+With the ring at 100 MHz the path from the commit write to a loaded transform takes at most one ring cycle,
+three core cycles of synchronizer and five cycles of loads, plus the wait for the previous commit, which is
+well inside the interface's bound of 64 cycles and 6 ring cycles.
+
+Registers
+^^^^^^^^^
+
+===================  ========  ====================  ===============  ===============================================
+register             domain    reset                 gated clock      function
+===================  ========  ====================  ===============  ===============================================
+staging words 0-31   ring      none                  per word, write  constants and windows, ring map 0 to 31
+``pending``          ring      ring                  no               commit flag, kept through a core reset
+``overrun``          ring      ring                  no               a write dropped while pending
+status meshlet       ring      ring                  no               meshlet at which the last commit took effect
+``request``          ring      crossing (ring side)  no               handshake request
+ring output stage    ring      ring                  packet valid     one register stage of the ring
+commit state         core      crossing (core side)  no               idle, load, armed, done
+acknowledge          core      crossing (core side)  no               handshake acknowledge
+commit spacing       core      core                  no               cycles since the last commit took effect
+recorded meshlet     core      none                  no               read by the ring only after the acknowledge
+active set bit       core      core (0)              no               constant set of new vertices
+default window flag  core      core (1)              no               full NDC window until the first commit
+active windows       core      none                  per view, flip   header test windows, held inverted
+``k_*`` registers    core      valid: crossing       load state       constant load buses
+===================  ========  ====================  ===============  ===============================================
+
+The crossing reset of each side is that side's own reset ANDed with the other domain's reset after a
+synchronizer of this side's clock.
+
+Races
+^^^^^
+
+==========================================================  ===========================================================
+case                                                        outcome
+==========================================================  ===========================================================
+staging or ``commit`` write while ``pending``               dropped, ``overrun`` set; ``pending`` is taken as it was
+                                                            before the ring edge
+``commit`` write in the ring cycle in which ``pending``     dropped, ``overrun`` set; software polls ``pending`` first
+clears
+read or ``status`` write while ``pending``                  served; a staging read returns the frozen value
+commit armed in the cycle of an admission                   applies to that meshlet; armed one cycle after it, to the
+                                                            next admission
+commit armed with no input                                  stays pending, constants loaded, until an admission
+core reset before the acknowledge reaches the ring          core side cleared; ``pending`` stays; the request is raised
+                                                            again when the ring side leaves its crossing reset, and
+                                                            the commit applies again after the reset
+core reset after the ring saw the acknowledge               commit complete (status updated); the reset then returns
+                                                            the active constants to their reset values
+ring reset before the commit took effect                    core side cleared through its crossing reset, so the
+                                                            commit is abandoned; active constants unchanged
+ring reset after the commit took effect, before the ring    commit stays in effect; ``pending``, ``overrun`` and the
+saw the acknowledge                                         status meshlet read 0
+commit written within a few ring cycles of a core reset     never completes falsely: completion needs the acknowledge
+                                                            high, which a core in reset never drives
+==========================================================  ===========================================================
+
+A ring reset clears neither the staging set nor a copy in progress. Staging writes are held off while the
+ring is in reset, and the core side enters its crossing reset within three core cycles of the pin falling,
+long before the ring side leaves reset and can accept a write again.
+
+Resets
+~~~~~~
+
+Each reset pin feeds a synchronizer of two flip-flops of its own clock for assertion and release alike, and a
+second synchronizer of the other clock for the other side of the commit crossing. ``test_mode`` selects the
+pin in place of every synchronizer's output. The synchronizer output changes two or three edges after the pin.
+
+The core reset reaches its registers through a tree, so that no register drives more than 32 loads. The
+synchronizer output resets ``mvr_input`` and the four port valid bits directly, so ``mesh_ready`` and every
+``view<V>_valid`` are low from the next edge. It also feeds eleven registered copies in ``mvr_top``, one for
+each of the distribution, the core side of the commit, the descriptor unit, the four views and the tiles of
+each view. Every unit except the tiles registers its copy once more, in as many kept copies as its loads need
+(three in ``mvr_dist`` and one more in its gearbox with three slots, two in the commit and in each sequencer, one in each vertex and triangle store and in
+the descriptor unit). These registers take the reset two edges after the ports, and the tiles one edge after
+them, before the tile's own two stages. ``test_mode`` bypasses every copy. The core side of the commit
+crossing is reset by its local copy ANDed with the ring reset synchronized to ``core_clk``, so constant loads
+never start before the tiles leave reset.
+
+Delay lines of valid bits (the triangle delay, the view 2 stage and the back end's metadata delays) have no
+reset. Their inputs are invalid during a reset, and a reset of the minimum length clears them.
+
+The control needs the pin low for at least six edges of ``core_clk`` and four of ``ring_clk``: up to three
+for a synchronizer to assert, two for the tree and one edge of reset at the registers. Clearing the delay
+lines needs L + 4 cycles. The interface's minimum of 16 cycles and 8 ring cycles covers both.
+
+=================  ========================================================================================
+reset alone        effect on the control
+=================  ========================================================================================
+``core_rst_n``     input, header test, distribution, tiles and core side of the commit cleared; meshlet
+                   numbers restart at 0; active set 0, identity transform, full NDC windows; ring runs on
+``ring_rst_n``     ring output stage, ``pending``, ``overrun`` and the status meshlet cleared; core side of the
+                   commit cleared; meshlet traffic and the active constants unchanged
+=================  ========================================================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group that holds its value for a cycle or more is clocked through ``mvr_clock_gate``, whose
+test enable is ``scan_en`` or ``test_mode``: the beat register and the header, the header comparison results,
+the issue groups (with three slots, each entry of the gearbox queue), the word 1 source, each slot's operand
+registers, each triangle delay stage, the triangle registers, the view 2 stage, the constant load registers,
+the active windows of each view, each staging word and the ring output stage. The staging words have no reset, and their gate enable is the write alone.
+
+Per-view back end
+-----------------
+
+Each view has its own back end, ``mvr_view`` (instances ``u_view0`` to ``u_view3``), which puts the tile
+results back in order, writes them into the view's SRAM slices and sends them on the view port. The four
+back ends share one descriptor unit, ``mvr_desc`` (instance ``u_desc_unit``). Every SRAM sits behind a
+wrapper whose macro instance is ``u_ram``:
+
+=================================  ======================  ==================  =====================================
+instance                           wrapper                 macro               content
+=================================  ======================  ==================  =====================================
+``u_view<V>/u_vslice_<B>``         ``mvr_vslice``          fakeram7_64x256     vertex slice, bank B of view V
+``u_view<V>/u_pslice_<B>``         ``mvr_pslice``          fakeregfile_128x64  primitive slice, bank B of view V
+``u_desc_unit/u_desc``             ``mvr_desc_ram``        fakeram7_256x32     descriptors of all views
+=================================  ======================  ==================  =====================================
+
+Every signal into ``mvr_view`` is aligned with the view's own tiles, so the back end counts tile latency from
+its own inputs. It delays the issue metadata (``iss_*``, ``vend_*``, ``tiss_valid``, ``tend_valid``) by
+``TILE_LATENCY`` + 1 cycles, which pairs it with the results on ``vtx_*`` and ``tri_*``. Results of meshlets
+that the view drops carry no metadata and are ignored.
+
+Slots and regions
+~~~~~~~~~~~~~~~~~
+
+A view numbers the meshlets it passes with a 6-bit sequence number, counted from 0 after reset at every
+``adm_valid``. Meshlet s of the view owns vertex slot s mod 4 and primitive region s mod 4. Both are allocated
+at ``adm_valid`` and, in ring order, freed when the meshlet's last triangle beat is taken into the output
+register. The vertex slot is no longer read after the meshlet's last vertex beat, but it is released
+together with the region, because every vertex beat of a meshlet precedes its triangle beats.
+
+``room`` is registered and is 1 when fewer than four meshlets of the view are live, counting every
+``adm_valid`` up to the cycle before. A meshlet that the control admits while ``room`` is 1 always finds a
+free slot and region, provided the ``adm_valid`` of one admission reaches the view before the control
+samples ``room`` for the next. ``MIN_ADMIT_INTERVAL`` ensures this while ``adm_valid`` follows the admission
+decision by at most six cycles.
+
+Vertex store
+~~~~~~~~~~~~
+
+The two words of a vertex are issued on one slot in consecutive cycles, and the vertices of one input beat
+(2b and 2b+1) issue their word 0 in the same cycle on adjacent slots. The back end therefore delays one
+summary per cycle: whether a pair is present, whether it has a second vertex, the lead slot and b. The
+word 1 cycle of the pair is the cycle after.
+
+Row r of a meshlet holds vertices 4r to 4r+3 and is written to both slices in one cycle at the same address.
+
+=========  ===========  ==================================================================
+slice      address      word
+=========  ===========  ==================================================================
+bank 0     {slot, r}    vertex 4r in bits 127:0, vertex 4r+1 in bits 255:128
+bank 1     {slot, r}    vertex 4r+2 in bits 127:0, vertex 4r+3 in bits 255:128
+=========  ===========  ==================================================================
+
+A vertex is stored as x' (31:0), y' (63:32), z (95:64) and w (127:96), the format of the view port, so a
+slice read goes to the port unchanged. The row register holds the four vertices. Pair 2r (vertices 4r and
+4r+1) fills lanes 0 and 1, pair 2r+1 fills lanes 2 and 3, with the slot-to-lane crossbar set by the lead slot.
+The word 0 of pair 2r arrives in the cycle in which row r-1 is completed, before that row is written, so
+lanes 0 and 1 take word 0 through a 128-bit holding register and are loaded whole with word 1. Lanes 2 and
+3 take word 0 directly.
+
+The end of a meshlet's vertices (``vend_valid`` after the delay) comes in the cycle of its last word 1 or
+any number of cycles later, and no later than the next meshlet's first word 0. A row is complete with the
+word 1 of pair 2r+1. A row that holds only pair 2r stays open until the next pair of its meshlet completes
+it or the end arrives, and it is written as the last row when both its word 1 and the end have arrived. The
+row address and count are taken at every word 1, so they still hold the open row when a late end comes. A
+row is written in the cycle after it is complete. A partial last row is written whole, and its lanes beyond
+the vertex count hold values that are not specified. The word 0 of a pair issued in the cycle of the end
+belongs to the next meshlet. An end that arrives after a full row was written marks the slot done with a
+last row of four vertices. A meshlet without vertices writes no row and is marked done at its end.
+
+For each slot the back end keeps the number of rows written, a done flag and the vertex count of the last
+row. These are cleared at allocation, and have no reset.
+
+With three slots the vertex store is ``mvr_view_vertex_three``. The gearbox issues one or two consecutive
+vertices of a meshlet in a cycle, and a pair can start at an odd index, so a pair can end one row and start
+the next. The summary delayed per cycle is the lead slot, the index of the lead vertex and whether a second
+vertex follows on the next slot. Word 0 of both vertices is held for a cycle, and each vertex is written
+whole into lane ``index mod 4`` of a row register with its word 1. Two row registers take turns, one per
+row, and every row of every meshlet starts in the register that the row before did not use. A row is
+complete when its lane 3 is loaded or the end arrives, and it is written from its register in the next
+cycle, while the other register fills. A pair that ends a row and whose second vertex is the meshlet's last
+completes two rows in one cycle. The second of them waits one cycle in a spare write register. The first
+row of the next meshlet goes to the other row register, so neither is loaded before its write. The spare
+write register can hold one row only, which is enough because a meshlet's end can complete two rows only in
+its last cycle and the next meshlet starts at least one cycle later. Progress, late ends and the done flags
+behave as with four slots.
+
+Triangle store
+~~~~~~~~~~~~~~
+
+With four slots the triangles of one cycle belong to one input beat, so the low two bits of ``number``
+(record bits 19:18) give their order. With three slots a cycle's triangles are up to three consecutive
+triangles of one meshlet and can span two beats, so the whole number is compared. A kept triangle of rank k among the kept triangles of its cycle gets position p + k, where
+p counts the records of its meshlet so far. Position n lies in lane n mod 4 of row n/4:
+
+=========  =================  ===============================================================
+slice      address            word
+=========  =================  ===============================================================
+bank 0     {region, n/4}      lane 0 in bits 31:0, lane 1 in bits 63:32
+bank 1     {region, n/4}      lane 2 in bits 31:0, lane 3 in bits 63:32
+=========  =================  ===============================================================
+
+Records are written with the bit mask in the cycle in which they leave the tiles, straight from the tile
+outputs, so that a row is built by masked writes. Only the records of one row can be written in a cycle.
+Records that fall into the following row are held in a four-record register and written in the next cycle
+together with the new records of that row. At the end of a meshlet (``tend_valid`` after the delay) the held
+records are written in the following cycle, the flush, while the first records of the next meshlet are held.
+Every meshlet therefore ends with a flush cycle, also when nothing is held, and at most one meshlet ends in
+any cycle. The flush writes the meshlet's descriptor and marks its region compacted.
+
+A region has 32 rows, enough for 126 records. The primitive slices have separate read and write ports, and
+a row is read only after it has been written (see Shared resources).
+
+Descriptor RAM
+~~~~~~~~~~~~~~
+
+The descriptor of meshlet sequence number s of view V is entry {V, s} of ``u_desc``. It is written once, at
+the flush of the meshlet, and holds:
+
+=======  ==========  ================================================================
+bits     field       content
+=======  ==========  ================================================================
+7:0      meshlet     meshlet number
+14:8     survivors   number of records, 0 to 126
+20:15    sequence    the view's sequence number s, whose low bits are the region
+22:21    view        V, added by ``mvr_desc``
+23       pass        1 in every written entry
+31:24    (none)      0
+=======  ==========  ================================================================
+
+The triangle stream needs the survivor count of a meshlet before it can mark a group last. When the stream
+is on the meshlet at its flush, the count is taken from the compaction in that cycle. Otherwise the
+sequencer reads the descriptor, for the region it is on and for the region after it, as soon as they are
+compacted. At full rate the stream is always on the meshlet at its flush, so the descriptor read never
+delays a full meshlet. Whenever the port falls behind the compaction, the count comes from the RAM. The
+sequencer asserts that every descriptor it reads carries the meshlet number and sequence number
+of the region it asked for, and ``mvr_desc`` asserts the view, sequence number and pass bit.
+
+The entry is indexed by the view's own sequence number and not by the meshlet number mod 64. A view can
+drop more than 60 meshlets in a row while its port is stalled with an old meshlet still live, and an index
+taken from the meshlet number could then be overwritten before it is read. With the sequence number at
+most four entries of a view are live, and none is reused before its read.
+
+``mvr_desc`` has a two-entry write queue for each view and serves one access a cycle: a write if any queue
+holds one, in rotating view order, otherwise a read, in rotating view order. A read waits while its own
+view's queue holds a write to the same entry, so it never overtakes the write of its entry. Read data
+reaches the view in the cycle after the access, with ``read_done``.
+
+Every meshlet that a view passes costs that view one write and at most one read, so a meshlet costs at most
+eight accesses. The port serves one access a cycle, so admissions at least eight cycles apart keep the
+demand within the port: ``MIN_ADMIT_INTERVAL`` = 8. Two consecutive flushes of a view can be one cycle
+apart, but because admissions are eight cycles apart the third comes at least nine cycles after the first.
+The rotation reaches every view at least once in four cycles, so the head of a queue is served within four
+cycles, and two entries suffice. An assertion checks that no queue overflows.
+
+Output sequencer
+~~~~~~~~~~~~~~~~
+
+The port register is loaded from a landing stage. In each cycle the sequencer offers at most one beat,
+which lands in the next cycle: a vertex row is read from both vertex slices, or the assembled triangle
+group is selected. A landing beat is committed to the port register if the register is empty or taken in
+that cycle. If it is not, the landing beat and the offer of the same cycle are cancelled and the vertex
+stream is set back to the cancelled beat, so beats reach the port in offer order and a stalled port
+repeats reads instead of buffering them.
+
+A vertex beat of meshlet m is offered when its row is written, the vertex slices are not written in that
+cycle and the triangle stream is at m, or at m-1 when the view passed meshlet m-1 (``adm_follow``), a
+meshlet whose last triangle beat is landing counting as done. When the view dropped m-1, the vertex beats
+of m wait for every triangle beat of the meshlet before it. The newest row of a slot is offered only once a
+later row is written or the slot is done, because only then is it known whether the row is the last. A triangle group of m is offered when every vertex beat of m has been offered and the group is
+assembled. When both are possible the vertex beat is offered. These rules give the order of the interface:
+each stream in meshlet order, every vertex beat of m before every triangle beat of m, and every triangle
+beat of m before any vertex beat of m+2.
+
+A triangle group is 16 records, four rows of both primitive slices. Rows 0 to 2 of the group are read into
+an assembly register in consecutive cycles, and row 3 is read in the cycle of the offer and goes straight to
+the port register. In the cycle in which a group lands, row 0 of the next group is read, and it is kept only
+if the landing is committed. A group can start once its last record and one record after it are written (a count compared in
+eight bits, since group 7 ends at record 128), or, for the meshlet's last group, once the survivor count is
+known. A meshlet with no surviving triangle
+sends one triangle beat with a count of 0, whose data are not specified.
+
+With full meshlets and every port ready, the vertex slices are written every other cycle and read in the
+others, and a triangle group is offered every four cycles in cycles without a vertex offer, so each port
+sends 16 vertex beats and 8 triangle beats in every 32 cycles.
+
+Slot and region lifetime
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The region of meshlet m is held from its admission to the commit of its last triangle beat. With full
+meshlets at one per 32 cycles (input beat 0 of m accepted in cycle t, word 0 of beat b issued in cycle
+t+2+b, triangles issued ``TILE_LATENCY`` + 3 cycles after the vertices of their beat, L = ``TILE_LATENCY``):
+
+=====================================================  ================
+event                                                  cycle
+=====================================================  ================
+last triangle of m leaves the tiles (beat 31 of m+1)   t + 2L + 70
+flush of m, descriptor written, count taken            t + 2L + 71
+survivor count of m known to the sequencer             t + 2L + 72
+rows 0 to 2 of the last group read                     t + 2L + 74 to 76
+last triangle beat of m offered, row 3 read            t + 2L + 77
+last triangle beat of m committed, region released     t + 2L + 78
+``room`` counts the free region                        t + 2L + 79
+=====================================================  ================
+
+The last group follows the group before it at the four-cycle spacing of the assembly, since the count is
+known two cycles earlier. Every vertex beat of m precedes its triangle beats, so the vertex slot is never
+the limit. The table is for an even L. With an odd L the region is counted free one cycle earlier, at
+t + 2L + 78.
+
+Meshlet m+4 needs the region at t + 128, so full meshlets never stall on ``room`` while the cycle in which
+``room`` counts the free region, plus a, is at most t + 128, where a is the number of cycles by which the
+control's admission decision precedes the acceptance of the first beat. The largest L is 25 for a = 0 and
+23 for a = 2, well above the specification's 10. A simulation of the four back ends with a cycle model of
+the control and the tiles (a = 0) gave these cycles at L = 8, 9, 10, 23, 24 and 25, and a stall on ``room``
+at L = 26 and 27.
+
+With three slots full meshlets come one per 43 cycles. Beat 31 of m+1 is then taken about 85 cycles after
+t in place of 63, so the region is counted free about 22 cycles later than in the table, near
+t + 2L + 101 plus the few cycles by which the gearbox can hold a triangle, while meshlet m+4 needs it only
+at t + 172. The workload run with ``SLOTS`` = 3 shows no stall on ``room`` (its meshlet interval is the
+43 cycles of the vertex rate).
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+==========================  ==================================  ============================================
+resource                    requests that meet                  outcome
+==========================  ==================================  ============================================
+vertex slice port           row write and vertex read           the write goes first; the read waits for a
+                                                                cycle without a write, and a tile is never
+                                                                stalled
+primitive slice row         write and read of one row           does not occur: a row is read only in a
+                                                                cycle after the write of every record it
+                                                                is read for; the model returns the old word
+port register               vertex beat and triangle beat       one offer a cycle, the vertex beat first
+assembly register           held group and next group's row 0   row 0 is kept only if the held group is
+                                                                committed in that cycle, else read again
+descriptor RAM port         writes and reads of four views      writes first, each kind in rotating view
+                                                                order, one access a cycle
+descriptor entry            write and read of one entry         the read waits for the queued write
+==========================  ==================================  ============================================
+
+Reset
+~~~~~
+
+``mvr_view`` takes two resets. ``port_rst_n``, the core synchronizer's output, resets ``port_valid`` alone,
+so the port is quiet from the edge after the synchronizer asserts. ``rst_n``, a registered copy from the top's
+reset tree, is registered once more in each unit: once in the vertex and triangle stores and in
+``mvr_desc``, twice in the sequencer (the vertex stream, landing stage and port side fields, and the slot
+table and triangle stream). These local copies reset the slot, region and stream pointers, the landing
+stage, the port side fields, the compaction counters and held lane selects, and the descriptor queues, two
+edges after the port valid bits.
+
+The metadata delay lines have no reset: the issue bits that enter them are low during a reset, which is
+longer than the lines. Rows written, done flags, compacted flags and the written-record count need none
+either, because allocation clears the first three and the count follows the reset counters. Row, record,
+assembly and port data registers have no reset. Every clock gate whose registers have a reset has the reset
+ORed into its enable. After a reset ``port_valid`` stays low until a beat of a meshlet admitted after the
+reset lands, and ``room`` is 0 during the reset and returns one cycle after it. The checks in the back end
+start after eight cycles in reset, since the power-up state is arbitrary.
+
+Registers with many loads are copied and kept apart in synthesis, so none drives more than 32:
+
+=====================================  ======  ==================================================================
+register                               copies  loads of each copy
+=====================================  ======  ==================================================================
+output beat select                     32      16 bits of the port register's data mux
+held lane select (triangle store)      3 per   16 data bits of the store mux each, and the lane's write
+                                       lane
+landing kind (sequencer)               4       port kind; sequence rewind; triangle stream; row and slot rewind
+vertex slot number (sequencer)         3       stream pointers; read address and landing fields; slot tables
+=====================================  ======  ==================================================================
+
+The metadata delays hold their odd stages inverted, and the vertex row and port data registers hold their
+data inverted, so that the kit's flip-flop, which has an inverted output only, drives the next stage, the
+slice inputs and the port without an inverter.
+
+Requirements on the issue pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The back end relies on these properties of the control's issue, and asserts them:
+
+* with four slots, the word 0s issued in one cycle are vertices 2b and, if present, 2b+1 of one beat, on
+  adjacent slots;
+* with three slots, they are one vertex or two consecutive vertices of one meshlet, on adjacent slots;
+* the word 1 of a vertex is issued on its slot in the cycle after its word 0;
+* ``vend_valid`` comes in or after the cycle of the meshlet's last word 1 (after the last word of the
+  meshlet before, for a meshlet without vertices) and no later than the first word 0 of the meshlet after;
+* with four slots, the triangles issued in one cycle belong to one input beat, and with three, they are
+  consecutive triangles of one meshlet;
+* ``vend_count`` equals the number of vertices issued, and ``vend_meshlet`` and ``tend_meshlet`` follow the
+  order of ``adm_valid``.
+
+The distribution has all of them with either number of slots.
+
+Interface of the descriptor unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mvr_view`` ports, besides those of the boundary with the control:
+
+=======================  =====  =====  ==========================================================
+port                     dir    bits   function
+=======================  =====  =====  ==========================================================
+``desc_write_valid``     out    1      write a descriptor (one cycle)
+``desc_write_entry``     out    21     bits 20:0 of the entry
+``desc_read_valid``      out    1      read request, held until ``desc_read_done``
+``desc_read_index``      out    6      sequence number of the entry, stable while requested
+``desc_read_done``       in     1      the read data are valid in this cycle
+``desc_read_data``       in     21     bits 20:0 of the entry read
+=======================  =====  =====  ==========================================================
+
+``mvr_desc`` has one of each per view, packed by view: ``write_valid[3:0]``, ``write_entry[84:0]``
+(view V at ``21*V +: 21``), ``read_valid[3:0]``, ``read_index[23:0]`` (``6*V +: 6``), ``read_done[3:0]`` and
+one ``read_data[20:0]`` shared by all views.
+
+SRAM models
+~~~~~~~~~~~
+
+The project's simulation models (``models/<macro>.sv``) have the pins of the kit's LEF and Liberty. Every
+access takes place at the rising clock edge, and read data appear after that edge.
+
+======================  ================================================================================
+macro                   behaviour
+======================  ================================================================================
+fakeram7_64x256,        ``ce_in`` and ``we_in`` high: ``wd_in`` replaces the word at ``addr_in``,
+fakeram7_256x32         ``rd_out`` holds. ``ce_in`` high, ``we_in`` low: ``rd_out`` takes the word.
+                        ``ce_in`` low: nothing changes.
+fakeregfile_128x64      ``wen_in`` high: every bit of ``wmask_in`` that is 1 takes ``wdata_in`` at
+                        ``waddr_in``. ``ren_in`` high: ``rdata_out`` takes the word at ``raddr_in``;
+                        with both ports on one clock, a read of the word written in the same cycle
+                        returns the old word. ``ren_in`` low: ``rdata_out`` holds.
+======================  ================================================================================
+
+Tile implementation
+-------------------
+
+The tile ``mvr_tile`` is hardened once and placed sixteen times by the top. It is built by the project's
+own flow: Yosys for synthesis and one OpenROAD script per stage, each ending in a database checkpoint under
+``build/mvr_tile/``. The flow reads the ASAP7 LEF, Liberty, tracks and wire parasitics from the installed
+kit at run time.
+
+Flow
+~~~~
+
+=================  ===========================  ===============================================================
+target             checkpoint                   content
+=================  ===========================  ===============================================================
+``synth``          ``synth.v``                  flat netlist, LVT and RVT cells at SS, flip-flops DFFHQNx1
+``floorplan``      ``floorplan.odb``            scan flip-flops, die and rows, tracks, pins, well taps, tie cells
+``pdn``            ``pdn.odb``                  power grid
+``global_place``   ``global_place.odb``         timing-driven global placement
+``place``          ``place.odb``                electrical repair, timing repair, detailed placement
+``views``          ``mvr_tile.lef``,            abstract and timing models for the top
+                   ``mvr_tile_<corner>.lib``
+``report``         ``reports/``, ``place.png``  setup in both modes, power and static drop, project checks
+=================  ===========================  ===============================================================
+
+``make tile-place`` runs all of these. ``LEVEL`` selects the level, and the top runs the same scripts with
+its own settings in ``flow/mvr_top/``. ``NUM_THREADS`` (4 by default) sets the thread count of OpenROAD and
+of the SystemVerilog reader in synthesis. A stage is redone when the content of its inputs changes: each stage
+depends on a stamp that holds a hash of its scripts, RTL, constraints, settings and previous checkpoint, and
+the stamp is rewritten only when that hash changes.
+
+Synthesis maps multipliers to radix-4 Booth arrays and carries to a Kogge-Stone network, and maps the
+logic for delay against the 1000 ps clock. Every flip-flop keeps the name of its RTL register, so that
+scripts can group registers by pipeline stage (``s<n>_``). At the floorplan every DFFHQN is replaced by the
+SDFH of the same drive, which also has an inverted output. Its scan enable goes to ``scan_en`` and its scan
+input to a tie cell of its own until the chains are stitched by location after placement.
+
+The flow stops with an error on any of these:
+
+* an endpoint without a constraint, an unclocked register or a timing loop (``check_setup``, after the
+  floorplan, after global placement and after placement);
+* a name in the constraints that matches nothing (a "not found" warning while the SDC is read);
+* a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another;
+* a supply pin on no supply net, or a supply shape or cell that the grid does not reach
+  (``check_power_grid`` on every supply net).
+
+``make ci-flow`` runs the tile through global placement with these checks and the floorplan and SLVT checks
+below. It took 4 minutes 16 seconds on 4 threads from an empty build folder.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The core is sized by the floorplan script from the cell area after scan replacement, for 60% utilization
+at a height of 1.28 times the width (the plan's 60 by 77 um), with the width in steps of 0.432 um and the
+height in steps of two rows. A margin of 1.08 um (four rows) separates the core from the die edge.
+
+==============================================  ==================
+figure                                          value
+==============================================  ==================
+cells after synthesis                           21,322
+cell area after synthesis                       2,794 um2
+flip-flops (all replaced by SDFH)               3,327
+cell area after scan replacement and tie cells  3,182 um2
+core                                            64.800 x 82.080 um
+die                                             66.960 x 84.240 um
+utilization at the floorplan                    59.8%
+well taps and end caps                          914
+==============================================  ==================
+
+Pins
+~~~~
+
+Ports are placed by name from the data flow. Operands, constants and triangles enter on the north edge and
+results leave on the south edge, so the vertex lane runs from north to south. The outcode ports are on the
+east edge. A quad mirrors its east column, so these face the quad's center channel in every tile. The clock,
+reset and test ports are at the center of the north edge, where they stay when the tile is mirrored.
+
+=======  ======  ==================  ==================================================================
+edge     layer   span (of the edge)  ports, in order from west to east or from south to north
+=======  ======  ==================  ==================================================================
+north    M5      0.02 to 0.45        ``in_valid``, ``in_word``, ``in_set``, ``in_bank``, ``in_index``, ``in_data``
+north    M5      0.45 to 0.55        ``scan_in``, ``scan_en``, ``rst_n``, ``core_clk``, ``test_mode``, ``scan_out``
+north    M5      0.55 to 0.73        ``k_valid``, ``k_set``, ``k_select``, ``k_data``
+north    M5      0.73 to 0.98        ``tri_in_valid``, ``tri_in_bank``, ``tri_in_count``, ``tri_in_number``, ``tri_in_index``
+south    M5      0.02 to 0.64        ``vtx_out_valid``, ``vtx_out_word``, ``vtx_out_data``
+south    M5      0.66 to 0.98        ``tri_out_valid``, ``tri_out_keep``, ``tri_out_record``
+east     M4      0.05 to 0.28        ``oc_out_valid``, ``oc_out_bank``, ``oc_out_index``, ``oc_out_code``
+east     M4      0.32 to 0.95        for each slot s: ``oc_in_valid[s]``, ``oc_in_bank[s]``, its index and code bits
+=======  ======  ==================  ==================================================================
+
+Each bus runs from bit 0 up. Within a span the pins are spread evenly on the layer's tracks, at most ten
+tracks (0.48 um) apart, which leaves the top room to reach each pin from its channel on M4 to M6.
+
+Power grid
+~~~~~~~~~~
+
+========  ========  =========  ========  ====================================================
+layer     width um  pitch um   offset    role
+========  ========  =========  ========  ====================================================
+M1        0.018     row        rails     cell rails
+M2        0.018     row        rails     rails doubled over M1, vias to the straps
+M5        0.120     2.7        0.300     vertical straps, a VDD and VSS pair 0.072 um apart
+M6        0.288     5.4        0.513     horizontal straps over the core width, the tile's supply pins
+========  ========  =========  ========  ====================================================
+
+The top connects to the M6 pins from M7 straps that cross them at right angles. The tile's share of the
+static drop is 0.5% of the supply. With M1 rails alone some rails were not joined to the straps, and single
+rows dropped 1.4%. The M2 rails and the M5 pitch of 2.7 um bring the estimate to 0.24% on VDD and on VSS at
+0.63 V, with 14.2 mW from the default switching activity. That figure is an estimate from placement;
+sign-off measures the drop with the workload's activity.
+
+Constraints
+~~~~~~~~~~~
+
+Both modes have one clock, ``core_clk``, at 1000 ps in functional mode (``constraints/mvr_tile_func.sdc``)
+and 10000 ps in shift mode (``constraints/mvr_tile_shift.sdc``). Uncertainty is 30 ps for setup and 8 ps for
+hold, and cells and nets are derated by 5% early and late. Functional mode holds ``scan_en`` and
+``test_mode`` at 0, and shift mode holds both at 1.
+
+Every tile input lands on a register next to its pin and every output leaves a register next to its pin.
+Port delays count from the tile's mean clock arrival at its registers. The tightest path across the
+boundary is the outcode exchange: from the output register of one tile, over top wires with no register, to
+the input register of another tile of the same quad, in one cycle. The cycle is split as follows.
+
+========================================================  ========
+share of the 1000 ps cycle                                ps
+========================================================  ========
+setup uncertainty                                         30
+sender: clock to output register, to its pin              200
+top wires between the pins, including tile-to-tile skew   570
+receiver: pin to input register, with its setup time      200
+========================================================  ========
+
+Each tile input therefore has an input delay of 770 ps (the sender's 200 ps and the top's 570 ps), and each
+output an output delay of 770 ps (the top's 570 ps and the receiver's 200 ps). The paths between the top's
+own registers and the tiles are held to the same split, which gives the top 770 ps from its register clock
+to a tile pin and 770 ps from a tile pin to its register. Minimum delays are 0 ps on both sides, so a tile
+meets hold on its own ports without credit for the top's clock-to-output. In shift mode every port has
+5000 ps, half the shift period.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L``, which stands for the top's last repeater before the pin. Outputs
+drive 8 fF: about 30 um of top wire at 0.18 fF/um to the top's first repeater, and its input. The abstract's
+timing model is written without the driving cell, so that the top does not count it twice.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``flow/views.tcl`` writes the tile's abstract and timing model from the placed database. The top reads
+them from ``build/mvr_tile/`` and depends on them, so a ``make`` of the top brings the tile up to date
+first.
+
+The timing model comes from ``write_timing_model`` with the functional constraints, less
+``set_driving_cell``, so that the top does not count the driving cell into every arc. Each corner is
+written in an OpenROAD session that has read only that corner's Liberty (``VIEW_CORNERS``, SS by
+default, ``mvr_tile_<corner>.lib``), because with several corners loaded every model takes the slow
+clock-to-output. The tile's netlist has bit ports with escaped names (``in_data\[0\]``), which the
+writers copy. Both views rename them to ``in_data[0]``, and the Liberty groups the bits into buses, so
+that the top's netlist, Yosys and OpenROAD all see the tile's ports as buses. The supply pins become
+``pg_pin`` groups. An output that the tile ties to a constant through buffers (``scan_out`` until the
+chains are stitched) gets the tie cell's ``function``, so that the top sees a constant and not an
+unclocked pin.
+
+The abstract keeps the pins and replaces the writer's obstructions. M1 to M5 are blocked over the whole
+die. On M6 the blockage leaves the supply straps free with 0.072 um (the layer's wide-metal spacing) on
+each side, so the top's M7 vias reach every strap. Nothing is blocked on M7 and above, so the top may
+route over a tile on M7 only.
+
+==========================  ==========================================
+figure                      value
+==========================  ==========================================
+abstract                    67.392 x 84.78 um
+signal pins                 M4 (east edge) and M5 (north and south)
+supply pins                 32 M6 straps, 0.288 um
+M6 blockages                19
+buses in the Liberty        17
+constant outputs            4 (``scan_out``)
+==========================  ==========================================
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and routability-driven at a target density ten points above the floorplan's
+utilization. Timing is updated at overflows of 64%, 40% and 20%. Nets of more than 1000 loads (the tile's
+``scan_en``) are held out of the placer's virtual repair, whose rebuffering stalls on them, and are
+buffered by the repair that follows. A level may change the mode and add placement regions in its own
+``flow/<level>/global_place.tcl``, which the stage reads before it places. Repair then buffers every net to at most 32 loads, so that no register drives more than that,
+and repairs setup at SS. SLVT cells are not used. Routing layers are M2 to M6.
+
+==============================  ==============  ==============
+figure (SS, placement)          tile_place_5    limit
+==============================  ==============  ==============
+worst setup slack, func         +55.0 ps        0
+total negative slack, func      0.0 ps          0
+utilization                     59.4%           60% at sizing
+SLVT share                      0%              32%
+largest register fanout         19              32
+stage spread                    158 ps          60 ps
+static drop (estimate)          0.24%           0.5%
+==============================  ==============  ==============
+
+The static drop figure and the shift-mode slack of +4825 ps are from run tile_place_3.
+Stage balance, measured register to register by ``scripts/check_stages.tcl``, does not yet meet the 60 ps
+rule: the slowest stage is s6 (171 ps) and s7 has 158 ps more (run tile_place_5). Hold is judged after the
+clock tree.
+
+Top implementation
+------------------
+
+The control top ``mvr_top`` places the sixteen tiles and the seventeen SRAMs, and holds the control area,
+the four per-view back ends and the port logic in standard cells between them. It runs the same stage
+scripts as the tile, with ``LEVEL=mvr_top``. The level's own scripts in ``flow/mvr_top/`` set the outline,
+the macro and pin placement and the power grid, and ``flow/mvr_top/config.mk`` names the constraints, the
+top routing layer (M7) and the views of the tile (``TILE_DIR``, by default ``build/mvr_tile``). The
+top's stages depend on those views, so ``make`` brings the tile's flow up to date before it reads them.
+Synthesis reads every RTL file under the top, the tile's children included, because the SystemVerilog
+reader parses the tile's body although the tile stays a black box.
+
+==================  ===================================================================================
+target              content
+==================  ===================================================================================
+``top-place``       the top through placement, its reports, image and checks (``top_floorplan``, ``slvt``
+                    and ``fanout``)
+``top-early``       the top's netlist, ``build/mvr_top/synth.v``, for the early sign-off run
+``global_route``    with ``LEVEL=mvr_top``: global route of the placed top and the channel report
+==================  ===================================================================================
+
+=============================  =====================================================================
+script                         content
+=============================  =====================================================================
+``geometry.tcl``               outline, tile pitch, band and notch positions, derived from the tile's LEF
+``floorplan.tcl``              die, rows, tracks, notch keep-out, tiles, SRAM row, then ``pins.tcl``
+``pins.tcl``                   port regions on the edges, placed by the pin placer
+``pdn.tcl``                    supply grid from M1 to M9, then ``tile_vias.tcl`` and ``bumps.tcl``
+``tile_vias.tcl``              M6 to M7 via count on each tile's supply pins
+``bumps.tcl``                  bump pins on M9 and the sign-off feed points
+``global_place.tcl``           placement mode and the placement regions of the top's logic
+``report.tcl``                 failing endpoints by group and the SRAM paths that rest on the early SRAM clock
+``global_route.tcl``           global route of the placed top, setup at SS, ``channel_report.tcl``
+``channel_report.tcl``         overflow of every channel between tiles and of the band-edge strips
+=============================  =====================================================================
+
+Outline
+~~~~~~~
+
+The top is an L inside a bounding box of W by H. The notch for the attribute cache takes the northeast
+corner, from 2W/3 to W and from 0.6H to H. The die is kept as the bounding rectangle, because the pin
+placer fails on a polygonal die. Nothing of the top enters the notch: a routing obstruction on every layer
+from M1 to M9 and a placement blockage cover it, the rows of the upper block end 0.54 um short of it, and
+the row just under it ends there too, so that no rail lies on its edge.
+
+All sizes follow from the tile's abstract (width w, height h) and the channel width c of 10 um, which
+leaves 2 um of margin to the specification's 12 um limit. The tile pitch is w + c by h + c. Six tile
+columns span the lower band, with an edge strip e = c on the east and west sides:
+
+.. code-block:: none
+
+   W = 2e + 6w + 5c
+   H = S + 4h + 4c + e        S = h + c, the south band
+
+The south band is one tile pitch high, which also holds the tallest SRAM (46.8 um) with 15 um or more of
+logic above and below it. W is rounded up to three sites (0.162 um) and H to five rows (1.35 um), so that
+both notch edges fall on the placement grid. The lower tile band must end below the notch and view 3's
+quad west of it, which holds when
+
+.. code-block:: none
+
+   S + 2h + 2c <= 0.6 H        that is  S <= h + c + 1.5e
+   e + 4w + 3c <= 2W/3         that is  e <= 2c
+
+Both hold with S = h + c and e = c. With the tile's abstract of 67.392 by 84.78 um:
+
+==============================================  ===================
+figure                                          value
+==============================================  ===================
+tile pitch                                      77.392 x 94.78 um
+bounding box W x H                              474.498 x 484.65 um
+notch                                           158.166 x 193.86 um
+area of the L                                   199,300 um2
+south band S                                    95.04 um
+strip between the lower band and the notch      6.21 um
+strip between view 3's quad and the notch       6.80 um
+channels between tiles                          10.0 to 10.05 um
+channels at the SRAM pin edges                  14.634 um
+==============================================  ===================
+
+Bands and tiles
+~~~~~~~~~~~~~~~
+
+From south to north the top holds the south band (SRAM row and the per-view back ends), the lower tile
+band with views 0, 1 and 2 as 2 by 2 quads from west to east, and the upper block west of the notch, with
+the control area in its west half and view 3's quad in its east half. Within a quad, slots 0 and 1 take
+the north row and slots 2 and 3 the south row, the even slot to the west. The east column of every quad is
+mirrored (MY), so the outcode pins, on the east edge of an unmirrored tile, face the quad's centre channel
+from both sides. Tile inputs are on the north edge and results on the south edge in every row. Tiles are
+found by their master (``mvr_tile``) and placed by the view and slot in their instance name, on track by
+``place_macro``.
+
+SRAM row
+~~~~~~~~
+
+The 17 SRAMs stand in one row, bottom edges on a row boundary, centred in the south band. Their signal pins
+are all on one vertical edge (M4), the west edge when unmirrored. From west to east the row holds view 0,
+view 1, the descriptor RAM, view 3 and view 2, so every view's slices lie under its own quad, and views 1
+and 3 share the middle. Within a view the macros pair up pin edge to pin edge across a logic channel:
+
+.. code-block:: none
+
+   vslice 0 (MY) | channel | pslice 0 (R0)  pslice 1 (MY) | channel | vslice 1 (R0)
+
+The backs of neighbouring macros abut, and the descriptor RAM (MY) faces a channel of its own. The nine
+channels share the width that the macros leave, 14.634 um each with the tile above. The flow's tap step
+removes rows within 2 um of every macro, which leaves about 8.9 um of rows in each SRAM channel and 6 um
+in each channel between tiles.
+
+Pins
+~~~~
+
+Ports are constrained to regions of the edges and placed by the pin placer on M4 and M6 (west edge)
+or M5 and M7 (south and north edges), at least four tracks apart. No signal pin lies above M7.
+
+==========================================  ==========  ======================================================
+ports                                       edge        region
+==========================================  ==========  ======================================================
+``view<V>_*``                               south       under the SRAMs of view V, view 0 westmost
+``core_clk``, ``ring_clk``, resets,         west        24 um from 5 um below the upper block's first row
+``scan_en``, ``test_mode``, ``scan_*``
+``mesh_*``                                  west        from there to 10 um below the north edge
+``ring_in_*``, ``ring_out_*``               north       from 10 um to 10 um short of the notch
+==========================================  ==========  ======================================================
+
+Power grid
+~~~~~~~~~~
+
+========  =========================  =========  ==========  =============================================
+layer     where                      width um   pitch um    role
+========  =========================  =========  ==========  =============================================
+M1, M2    rows                       0.018      0.54        rails
+M5        logic, SRAMs               0.12       2.16        straps, across the SRAMs' M4 supply pins
+M6        logic                      0.288      4.32        straps
+M7        logic                      0.544      18.0        pairs, to reach the M8 mesh
+M7        SRAMs                      0.544      4.0         pairs, at least two over each primitive slice
+M7        tiles                      0.544      9.0         pairs across the tile's M6 supply pins
+M8        everywhere but the notch   1.6        10.0        mesh, VDD and VSS 5 um apart
+M9        everywhere but the notch   1.6        10.0        mesh, VDD and VSS 5 um apart
+========  =========================  =========  ==========  =============================================
+
+M6 and M8 both run east to west, so the tiles' M6 supply pins would meet an M8 strap only where the two
+happen to line up. The M7 pairs over every tile cross all of its M6 pins at right angles, which gives
+every tile the same number of vias whatever its row phase (12% of M7 over the tiles).
+``reports/pdn_tile_vias.rpt`` lists the count for each tile, and the stage stops if a tile has none on
+either net. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
+0.114 um, since the default arrays break the kit's V6 spacing and the M8 to M9 rules.
+
+The grid is fed at bumps in a regular array of 30 um, VDD and VSS alternating like a checkerboard, each
+with a 16 um pad. A pad is centred between two M9 straps of its net, so it lands on both. Every bump
+becomes a pin of its net on those straps, and ``bumps.tcl`` writes the same points as ``[power]``
+sources to ``build/mvr_top/bumps.toml``.
+
+The specification's 2% static drop per rail is shared as 0.5% in the tile and 1.5% in the top. With every
+SRAM at 5 mW and each tile taken as a 15 mW load at its supply pins, the grid's drop was estimated with
+OpenROAD's analysis at 0.7 V. The worst drop on VDD was 0.94%, at a tile. It rests on a provisional tile
+abstract and on assumed loads, so it is an estimate. Sign-off measures the drop with the workload's
+activity.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/mvr_top_func.sdc`` and ``constraints/mvr_top_shift.sdc`` are in ps and fF.
+
+============================  ================================================================
+item                          value
+============================  ================================================================
+``core_clk`` period           1000 ps in func, 10000 ps in shift
+``ring_clk`` period           10000 ps, asynchronous to ``core_clk``
+uncertainty                   setup 30 ps, hold 8 ps
+derates                       5% early and late on cells and nets, 10% on the SRAMs' single view
+driver, load                  ``BUFx4_ASAP7_75t_L`` on every input, 5 fF on every output
+``scan_en``, ``test_mode``    case analysis, 0 in func and 1 in shift
+============================  ================================================================
+
+Port delays count from the mean clock arrival at the port registers (``at_mean_arrival``).
+
+========================================  ===========  ========  ========  =========================
+ports                                     clock        func ps   shift ps  min
+========================================  ===========  ========  ========  =========================
+``mesh_*`` inputs, ``mesh_ready``         core_clk     450       5000      0
+``view<V>_ready``, view outputs           core_clk     400       5000      0
+``ring_in_*``, ``ring_out_*``,            ring_clk     5000      5000      0
+``ring_rst_n``
+``core_rst_n``, ``scan_en``,              core_clk     450       5000      0
+``test_mode``, ``scan_*[15:0]``
+``scan_in[16]``, ``scan_out[16]``         ring_clk     450       5000      0
+========================================  ===========  ========  ========  =========================
+
+The only timing exceptions are the two clock crossings. The commit request and acknowledge cross through
+two-flop synchronizers, and the staging set and status number they qualify are held until the toggle has
+crossed. Each direction is bounded by ``set_max_delay -ignore_clock_latency`` to one core period of the mode
+(1000 ps in func, 10000 ps in shift), and its hold check is removed with ``set_false_path -hold``. There are
+no clock groups and no other false paths.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is placed by the flow's ``global_place`` and ``place`` stages with the level's settings in
+``flow/mvr_top/global_place.tcl``. Global placement is routability-driven only. In timing-driven mode the
+resizer's virtual rebuffering handled about 45 driver pins a second on the top (54,000 pins, about 20
+minutes for each timing update), so timing is left to the repair of the ``place`` stage.
+
+With ``PLACE_REGIONS=1`` the top's logic is moved into the regions of the plan after global placement.
+The setting is off by default, because in ``top_place_2`` it crowded the control area's east-bound nets
+onto the control area's east edge and the global route failed. Each group's cells are
+mapped linearly from their placed extent into their region, which keeps their order, and the ``place``
+stage legalizes them there. The placer's own regions (a ``dbRegion`` with a group) could not be used:
+global placement counted the whole control region as fixed cells and stopped (GPL-0301, 749%
+utilization).
+
+=======  ================================================  ==============================================
+region   area                                              instances
+=======  ================================================  ==============================================
+control  upper block, west of view 3's quad                ``u_input``, ``u_header``, ``u_dist``,
+                                                           ``u_commit_core``, ``u_commit_ring``,
+                                                           ``u_ring_node``, reset synchronizers,
+                                                           ``mesh_*`` registers
+view V   south band under view V's SRAMs, to the middle    ``u_view<V>``, ``view<V>_*`` registers
+         of the gap to the next segment
+view 2   as view V                                         also ``u_far_stage``, view 2's added stage
+desc     south band between views 1 and 3                  ``u_desc_unit``
+=======  ================================================  ==============================================
+
+``reports/global_place_regions.rpt`` lists the boxes and the cell count of each region. The ``report``
+stage adds ``flow/mvr_top/report.tcl`` to the functional report: the failing endpoints by group, and the
+SRAMs whose write paths have less than 40 ps of slack or whose read paths fail by at most 40 ps. The
+plan clocks the SRAMs about 40 ps early at the clock tree, which takes 40 ps from every write path and
+gives them to every read path, so both counts depend on it.
+
+``make LEVEL=mvr_top global_route`` routes the placed top globally on M2 to M7 with three congestion
+iterations (with 30 the router had not finished after 40 minutes), reports setup at SS from the routed
+parasitics, and writes ``reports/global_route_channels.rpt``: for each channel between tiles and for each
+strip at a band edge (south band to lower band, under the notch, beside the notch, and the west, east and
+north edges), the number of overflowing gcells and their overflow, taken from the router's congestion
+report, and the overflow over the tiles by direction. The router lists at most 20,000 gcells, so a
+congested run is only partly attributed.
+
+The first run with provisional tile views (runs ``top_place_1`` and ``top_groute_1``) did not close.
+Setup at placement was -546 ps, worst at the tiles' ``rst_n`` pins, and global route left an overflow of
+42,006, most of it over the tiles and in the channels of columns 2 and 3 at the edge of the lower band,
+the failing case of design review R8. With the tile's own views and the regions (``top_place_2``), the
+``place`` stage's electrical repair ran for more than 15 minutes without a result, and the global route
+from global placement (``top_groute_2``) stopped on a wrapped edge counter at the control area's east
+edge. The placed top has no timing after repair with the tile's own views yet. The run records give the
+figures.
+
+``scripts/top_floorplan_check.tcl`` holds the placed database and ``flow/mvr_top/config.mk`` to the
+floorplan: no instance, row, supply shape, signal wire, pin or fill in the notch, an obstruction on every
+layer and a placement blockage over it, 16 tiles with every channel between neighbours at most 12 um and
+the east tile of each quad mirrored, no SRAM pin edge against another macro, every port on its edge (view
+ports under their own view's SRAMs, ring ports west of the notch), signal pins and wires on M1 to M7,
+supply pins on M9, and the flow's top layer M7. It fails when the database, the settings or any of the 16
+tiles and 17 SRAMs cannot be found.
+
+Tile verification
+-----------------
+
+The tile is verified against a reference model through case files that the model's generator writes. The
+testbench drives the files' inputs into ``mvr_tile`` one line per cycle and compares every output in every
+cycle with the expected line. It holds no arithmetic of its own, so the model is the only statement of the
+arithmetic that verification uses.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/mvr_model.py`` is written in Python with the standard library only. Every number is handled as its
+32-bit pattern, and the fused transform forms both products and their sum as exact integers before the single
+rounding, so its results are bit-exact by construction rather than by tolerance.
+
+==========================================  ====================================================================
+function                                    result
+==========================================  ====================================================================
+``flush(bits)``                             the pattern with a subnormal taken as a zero of its sign
+``fp_lt(a, b)``, ``fp_gt(a, b)``            value order on flushed numbers, -0 equal to +0, false with a NaN
+``transform(s, a, o, w)``                   s*a + o*w, steps 1 to 7 of the transform
+``outcode(x, y, z, w, xp, yp)``             the 7-bit outcode
+``header_pass(rect, window)``               the header test of one view
+``triangle_kept(tri, count, outcodes)``     the cull rule, with the vertex count
+``triangle_record(tri, number, codes)``     the 32-bit record
+``Constants``, ``Constants.reset()``        the active set of the four views, and its reset values
+``Meshlet(vertices, triangles, rect)``      one meshlet
+``input_beats(meshlets)``                   the meshlet port beats from the first meshlet after a core reset
+``view_streams(meshlets, constants_for)``   the vertex and triangle streams of every view port
+==========================================  ====================================================================
+
+``view_streams`` gives each beat as (meshlet number modulo 256, first, last, count, data), with the lanes at
+and above the count set to 0. A meshlet's triangle stream is produced only when the meshlet after it exists,
+because that meshlet carries its last triangles. The model has no cycles, so port order, flow control and the
+ring are checked by the top testbench.
+
+``model/test_mvr_model.py`` checks the model. It runs the two worked examples of the transform, a table of
+known values (1.0*1.0 + 0*1.0, cancellation to +0, sums of -0, overflow to both infinities, NaN in each
+operand, infinity times zero and times a subnormal, opposite infinities, ties rounded to even in both
+directions, ties broken by low product bits, results at and just below 2^-126), the comparisons, outcodes,
+header test and cull rule, and a short meshlet sequence through ``input_beats`` and ``view_streams``. It then
+compares ``transform`` with an independent calculation for 40,000 random operand sets, three in ten built
+to cancel, tie or land next to 2^-126. The independent calculation uses Python fractions and its own
+round-to-nearest-even on a rational value. Each group of checks has been seen to fail on a copy of the model
+with a planted fault: ties rounded away or down, a lost sticky bit, a lost -0, overflow judged at 2^129,
+infinity times zero taken as infinity, no flush, underflow judged before rounding, ``<=`` in place of ``<``,
+the count rule as ``>``, poison taken from x' and y' only, and a NaN rectangle taken as failing.
+
+Case files
+~~~~~~~~~~
+
+``model/gen_tile_cases.py`` writes ``tests/cases/tile_<test>_in.hex`` and ``tile_<test>_out.hex`` with fixed
+seeds, for the ``TILE_LATENCY`` and ``SLOTS`` that it reads from ``rtl/mvr_pkg.sv``. It holds a cycle model of
+the tile ports (``TileSim``) that computes, for the inputs of every cycle t, the outputs due in cycle t + L + 1,
+and it refuses any drive that the tile ports leave undefined. Each file opens with a comment line and a header
+word (a magic number, the cycle count, L, ``SLOTS`` and the slot that the tile's own outcode is looped back
+to), and the testbench fails a file whose L or ``SLOTS`` differ from the package. The files must be
+regenerated whenever either changes.
+
+The stimulus word of a cycle has 256 bits:
+
+=========  ===============================  =========  ===============================
+bits       field                            bits       field
+=========  ===============================  =========  ===============================
+0          ``rst_n``                        76         ``k_set``
+1          ``in_valid``                     78:77      ``k_select``
+2          ``in_word``                      110:79     ``k_data``
+3          ``in_set``                       111        ``tri_in_valid``
+4          ``in_bank``                      112        ``tri_in_bank``
+10:5       ``in_index``                     130:113    ``tri_in_index``
+74:11      ``in_data``                      137:131    ``tri_in_number``
+75         ``k_valid``                      144:138    ``tri_in_count``
+=========  ===============================  =========  ===============================
+
+Slot s of ``oc_in_*`` takes bits 160 + 16s on: valid (+0), bank (+1), index (+7:+2) and code (+14:+8). The
+expected word of input cycle t has 128 bits: ``vtx_out_valid`` (0), ``vtx_out_word`` (1), ``vtx_out_data``
+(65:2), ``oc_out_valid`` (66), ``oc_out_bank`` (67), ``oc_out_index`` (73:68), ``oc_out_code`` (80:74),
+``tri_out_valid`` (81), ``tri_out_keep`` (82) and ``tri_out_record`` (114:83).
+
+The generator keeps these rules, which follow from the tile ports:
+
+* A constant set is loaded only when no operand word has used it in the L + 1 cycles before the load, and
+  words use it from the second cycle after the last load.
+* A word 1 is never taken without its word 0, so a vertex whose word 0 falls on the last reset edge is not
+  completed in the next cycle.
+* No triangle reads an entry that is still unknown. The outcode table is filled through the other slots
+  after the opening reset, because it has no reset.
+* A case opens with 16 cycles of reset and keeps ``rst_n`` high in its last two cycles, so that no reset
+  acts after the last expected word.
+* Fields that their valid bit does not mark are driven with random values.
+
+Reset
+~~~~~
+
+``TileSim`` applies the reset rule of the tile ports literally. ``rst_n`` low at edge t makes edge t + 2 a
+reset edge, and a reset edge e has these effects:
+
+=====================================  =====================================================================
+item                                   effect of reset edge e
+=====================================  =====================================================================
+word or triangle on the inputs at c    no result when e - L <= c <= e
+constant load on the inputs at c       lost when c = e or c = e - 1, since both sets take the identity at e
+outcode on ``oc_in_*`` at c            dropped when c = e, written otherwise (the table has no reset)
+=====================================  =====================================================================
+
+A reset of n cycles from edge t therefore makes edges t + 2 to t + n + 1 reset edges, with the release at
+r = t + n. Words and triangles at t and t + 1 are taken and then flushed, and outcodes there are written.
+For n of 2 or more, nothing offered at r or r + 1 has any effect, and the first item taken is at r + 2.
+
+The one case that the tile ports leave open is an outcode at the release edge of a one-cycle reset. Edge r is
+then no reset edge, so the first sentence of the rule writes it, while the release rule says that nothing
+before r + 2 is taken. The model marks that entry unknown, and no case reads it until it is written again.
+
+Testbench
+~~~~~~~~~
+
+``tb/mvr_tile_tb.sv`` clocks the tile at ``+period_ns`` and applies one stimulus word at every falling edge,
+so that no input changes near the rising edge that the clock-gated registers sample. The tile's own
+``oc_out_*`` drives its ``oc_in_*`` slot without a register, as in the top, and the stimulus drives the other
+slots. Outputs are judged from the cycle after the opening reset has acted (edge 2), because they are
+unknown before it. From then on each valid output must match the expected word of the inputs L + 1 cycles
+earlier, and every valid output with no expected result must be low. Data fields are compared only while
+their valid bit is high, because the tile ports leave them unspecified otherwise. A mismatch prints the cycle, the field, both values and the inputs that caused it, and the run ends with
+``$error`` and ``BENCH FAIL``. A watchdog ends a run that exceeds the longest case.
+
+===============================  ==========================================================================
+run                              covers
+===============================  ==========================================================================
+``+test=arith``                  directed transform cases on x' and on y' (ties both ways, exact and massive
+                                 cancellation, alignment beyond the significand, overflow, results at and
+                                 below 2^-126, products far below 2^-126 beside a zero product, subnormal,
+                                 NaN and infinite operands, infinity times zero), ties that bits of the
+                                 smaller product beyond every guard bit break, exact ties that no sticky
+                                 bit may break, cancellation to every depth from 1 to 46 bits, a smaller
+                                 product 32 to 48 places down with the sum a few units from halfway (any
+                                 bit left in the alignment's fill positions changes the rounding), near
+                                 cancellations and random special exponents
+``+test=planes``                 every plane bit alone and together, values equal to w and -w, negative w,
+                                 subnormal z and w, NaN w and z with a single fraction bit set, poison from
+                                 each coordinate and from x' and y', flushed z and w on the result
+``+test=triangles``              every reject reason and kept triangles in both banks, counts 0, 1, at and
+                                 above the largest index and 64, entries written in the cycle before the
+                                 lookup (seen) and in its cycle (not seen) on every slot including the
+                                 tile's own, several slots writing in one cycle
+``+test=constants``              reset values of both sets, each constant alone in each set used two cycles
+                                 after its load, loads while the other set is in use, sets alternating
+                                 between vertices, identity again after a three-cycle reset
+``+test=reset``                  resets of 1, 2, 3, 5 and 16 cycles in mid traffic with words, triangles,
+                                 loads and outcodes offered in every reset cycle; a vertex, two triangles,
+                                 two loads and outcodes in the two cycles after each release (all dropped)
+                                 and the same in the cycle after them (taken): identity in set 0, the new
+                                 load in set 1, and each rewritten entry read back alone, so a write that
+                                 is dropped or taken wrongly shows in the record; a one-cycle reset in
+                                 each cycle from the one before a vertex and a triangle to the one after
+                                 their results leave; the outcode table kept through every reset
+``+test=stream``                 the top's lockstep pattern: a vertex every two cycles, the other slots'
+                                 outcodes two cycles apart, and triangles of the previous meshlet every
+                                 cycle on the other bank
+``+test=random +seed=1``, ``2``  random traffic on every port with random gaps, partial constant loads and
+                                 resets of 1, 2 and 16 cycles, with triangles and outcodes in every cycle
+                                 including reset cycles, and now and then a vertex and loads in the two
+                                 dropped cycles after a release, about 5,200 cycles each
+===============================  ==========================================================================
+
+The eight runs take under a second together on the RTL, after a build of about 40 seconds. They also
+pass from random and all-ones start states with the RTL assertions left out, as in the gate-level runs.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/mvr_tile.toml --only coverage,mutants --out
+build/tb_tile2/cm`` on the RTL of the rebalanced pipeline with the registered reset (L = 8, ``SLOTS`` = 4).
+
+================================  ===============  ==========
+figure                            result           bar
+================================  ===============  ==========
+line coverage                     412 of 412       90%
+branch coverage                   118 of 118       90%
+mutants, all modules              29 of 30         26 of 30
+mutants, control logic            20 of 20         14 of 20
+================================  ===============  ==========
+
+Four points in constant functions or in code that parameters switch off are not counted. The survivor
+holds ``scan_en`` at 0 in the test enable of the clock gates, which only a raised ``scan_en`` can show, and
+the tile ports define no function for that. A second draw (``--seed 2 --out build/tb_tile2/cm_seed2``)
+caught 30 of 30 and 19 of 20 in control logic, and its survivor is the same test enable stuck at 0. The
+far-alignment cases of ``+test=arith`` were added for a mutant that survived the earlier cases, a bit of the
+coarse alignment's fill that kept a smaller-product bit when the shift reached 32.
+
+Known gaps
+~~~~~~~~~~
+
+* ``scan_en`` and ``test_mode`` are held at 0. Scan is checked by the scan shift simulation.
+* An outcode at the release edge of a one-cycle reset is never read back (see Reset). The top holds the
+  tile's reset low for at least the core reset's minimum length.
+* The tile assertions on the order of operand words are never triggered after reset, because every case
+  keeps the order. From a random start state they can fail before the opening reset acts. The RTL runs
+  start from zeros, and the gate-level runs have no assertions.
+* ``+seed`` selects one of the two generated random cases; other seeds have no file and fail.
+* Cases exist only for the package's ``SLOTS`` and L. With ``SLOTS`` = 3 or another L the generator must be
+  run again before the bench.
+* A constant load into a set that a word in flight uses is never driven, since the tile ports exclude it.
+
+Top-level testbench
+-------------------
+
+The testbench ``tb/mvr_top_tb.sv`` drives ``mvr_top`` only through its ports, with the tiles simulated as
+their RTL. It is written from the interface and this specification. The expected view port streams come from
+the reference model (``model/mvr_model.py``) through the case generator ``model/gen_top_cases.py``, which
+writes the case files ``tests/cases/top_<run>_*.hex`` read by ``$readmemh``. The generator is seeded, so the
+files are reproduced exactly by running it again.
+
+Each run is a list of commands in its ``_ctl`` file. They open the input to a number of meshlets, wait for
+admissions or cycles, set the ready pattern of each view port, send ring packets, commit, poll the status
+register, and assert the resets. The input beats are in the ``_in`` file, and the expected beats of every view
+and stream in the ``_exp`` file, with a second data word in the ``_alt`` file for meshlets whose constant set
+is decided at run time.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns``. ``ring_clk`` runs at 10 ns, or slightly off it where a run
+gives ``+ring_ps``, so that its phase to ``core_clk`` drifts through the run. Every input of the design is
+changed on the falling edge of its own clock, because the design contains clock-gated registers, and every
+output is sampled there too. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Lanes that the design must ignore are filled with noise: absent vertices and triangles, and the rectangle
+on every beat after the first.
+
+The following are checked in every run:
+
+* every beat on every view port against the next expected beat of its stream, in order: ``kind``,
+  ``meshlet``, ``first``, ``last``, ``count``, and the data of the lanes or records below the count;
+* no beat beyond the expected streams, so a dropped meshlet sends nothing;
+* the order of the two streams of a port: no triangle beat of m while a vertex beat of m is still expected,
+  and no vertex beat of m+2 while a triangle beat of m is still expected;
+* every output of a view port held while ``view<V>_valid`` is high and ``view<V>_ready`` is low;
+* ``mesh_ready`` high for every later beat of an admitted meshlet, and admissions at least
+  ``MIN_ADMIT_INTERVAL`` cycles apart;
+* every ring packet passed after one ring cycle with its valid, write flag and address unchanged, with the data
+  unchanged for writes and for other nodes, and for reads of this node the value that the testbench's own
+  register model gives (staging registers, commit reads 0, status, 0 above 33);
+* ``mesh_ready``, every ``view<V>_valid`` and ``ring_out_valid`` low from the fourth edge of their clock
+  after the reset pin falls to the first edge after it rises, where the reset is in effect whichever of the
+  two or three edges it takes;
+* at the end, every expected beat has arrived and the status check of every commit has been made.
+
+A mismatch calls ``$error``, which ends the run. ``BENCH PASS`` is printed last only when nothing failed.
+Every wait has a time-out, and a watchdog ends a run that exceeds its cycle budget. The plusarg ``+verbose``
+prints every admission and every beat taken, and the switch meshlet of every commit.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - Fourteen meshlets of 64 vertices and 126 triangles back to back with every view passing, nothing
+       culled and every port ready, after a commit of a foveated constant set. From the admission of
+       meshlet 4 to that of meshlet 13 ``mesh_ready`` must stay high and every view port must take at least
+       24 beats in every window of 32 cycles. The run prints ``FIGURE meshlet_interval_cycles``, the mean
+       number of cycles between admissions over that range. It is also the activity for power.
+   * - ``stalls``
+     - Random ready on each view port alone and then on all four, with full and random meshlets and bubbles in
+       the input, and one view held not ready until its slots fill and the input stalls.
+   * - ``culling``
+     - Vertices across the planes, every triangle outside, NaN, infinite, subnormal and signed zero
+       coordinates, every combination of signed zeros in x, y, z and w, x' and y' near zero by cancellation
+       to every depth in each view, header rectangles failing per view and NaN, indices at or above the
+       vertex count read two meshlets after one inside every view and then after one outside every view, and
+       meshlets with triangles and no vertices. Then one-beat meshlets whose rectangle meets each bound of
+       each view exactly or misses it by one step, under three sets of windows: random bounds, the same with
+       every mantissa bit inverted, and bounds in the lowest binade with one subnormal. Last, constants large
+       enough to overflow the transform and a window with a NaN bound.
+   * - ``shapes``
+     - One-vertex, 61-, 62- and 63-vertex meshlets and 31- and 32-beat meshlets back to back, meshlets with
+       triangles and no vertices, 24 one-beat meshlets back to back with and without triangles, and the
+       trailing flush meshlet.
+   * - ``ring``
+     - Writes and read-back of every register, packets of other nodes, a commit with the input idle, an
+       overrun (writes and a commit during a pending commit, a status write that clears the flag, writes above
+       register 33 that leave it), and twelve commits in traffic at offsets that cover a meshlet interval.
+       Short meshlets then take the meshlet number to 250, where a commit shows the high bits of the status
+       field, and on past the wrap to 0.
+   * - ``resets``
+     - A core reset alone, a ring reset alone and both together in mid-traffic, each at the minimum length,
+       from a random power-up state, with a beat or packet offered in the first cycle after each reset ends
+       and stale triangles offered with the first meshlet after a core reset. A core reset while view 0 holds
+       a beat, a ring reset during a pending commit, and a commit in each of the first four ring cycles after
+       a core reset ends.
+   * - ``reset_commit``
+     - A core reset in each of the 80 cycles after a commit edge, with the input idle, after which the commit
+       must take effect at meshlet 0. Then a ring reset in each of ten ring cycles after a commit in traffic,
+       which may abandon the commit or let it take effect at one meshlet, never mixed.
+
+Commits and resets
+~~~~~~~~~~~~~~~~~~
+
+A commit made with the input idle must take effect at the next meshlet admitted, because the runs leave at
+least 64 cycles and 7 ring cycles between the commit and that meshlet. Its expected streams use the new set
+from that meshlet on, and the status register must report that meshlet when ``pending`` clears.
+
+For a commit made in traffic the interface does not fix the meshlet. The generator gives a window of meshlets
+whose beats have the same shape under both sets (every vertex inside both transforms and windows) and writes
+both data words of each beat. Each beat then narrows the range of possible switch meshlets k: a beat that only
+matches the old set puts k above its meshlet, one that only matches the new set puts k at or below it. The
+range must stay non-empty, so every view switches at the same k and no meshlet mixes the two sets. After the
+run k must also lie between the first meshlet admitted after the commit edge and the first admitted at least
+64 cycles and 6 ring cycles after it, and the status register must have reported a meshlet number in the
+range.
+
+A core reset starts a new epoch. Beats taken in the cycles before the reset takes effect are still checked
+against the old streams, after which the expected streams restart at meshlet 0 with the reset constants. A
+commit pending at the ring across a core reset must take effect at meshlet 0 of the new epoch, which the runs
+admit at least 64 cycles and 7 ring cycles after the reset ends. A ring reset clears the status register and
+abandons a commit that no meshlet has taken. During a ring reset the testbench sends a write and a commit that
+must be ignored, and reads that may be dropped only while the reset can be in effect.
+
+Known gaps
+~~~~~~~~~~
+
+* The order rule that a vertex beat goes first when both streams have a beat ready is not checked, because
+  the testbench cannot see when a beat becomes ready inside the design.
+* Vertex lanes and records at or above the count are not checked.
+* Commits in traffic use constant sets that give beats of one shape, so a switch that also changes which
+  views pass or which triangles survive is only tested with the input idle.
+* The interface gives no bound for a commit carried across a core reset. The testbench admits the first
+  meshlet at least 64 cycles and 7 ring cycles after the reset ends and expects the commit there.
+* ``mesh_ready`` for a first beat is checked only in the steady state of ``workload``. Elsewhere a stall of
+  the input at a meshlet boundary is allowed whenever every expected beat still arrives before the time-out.
+* ``scan_out`` is not checked, and the ``test_mode`` bypass of the reset synchronizers is not exercised,
+  since every run is functional.

@@ -8,23 +8,25 @@ is the routability estimate of global placement. For a top run it is the global 
 (GRT), with the congestion iterations given in the record. No run has been routed in detail, so there is
 no DRC count.
 
-============  ===========  ========  =========  =========  ==================  =====  ==========
-run           stage        WNS ps    TNS ps     hold ps    overflow            DRC    area um2
-============  ===========  ========  =========  =========  ==================  =====  ==========
-tile_place_1  placement    -1.3      -4.8       not run    not recorded        --     2,982
-tile_place_2  placement    -2.7      -40.5      -8.1       not recorded        --     2,981
-tile_place_3  placement    +56.3     0.0        -8.1       2.24 (57 tiles)     --     3,165
-tile_place_4  placement    +52.3     0.0        not run    not recorded        --     3,158
-top_grid_1    pdn          --        --         --         --                  --     --
-top_place_1   placement    -546.4    -29,902    not run    not recorded        --     111,131
-top_groute_1  route (GR)   -592.8    -58,669    not run    42,006 (GRT)        --     111,131
-tile_views_1  views        --        --         --         --                  --     --
-top_place_2   global pl.   -3377.1   -2,660,711 not run    not recorded        --     116,912
-top_groute_2  route (GR)   --        --         not run    failed (GRT-0228)   --     116,912
-============  ===========  ========  =========  =========  ==================  =====  ==========
+============  ===========  ========  ===========  =========  ==================  =====  ==========
+run           stage        WNS ps    TNS ps       hold ps    overflow            DRC    area um2
+============  ===========  ========  ===========  =========  ==================  =====  ==========
+tile_place_1  placement    -1.3      -4.8         not run    not recorded        --     2,982
+tile_place_2  placement    -2.7      -40.5        -8.1       not recorded        --     2,981
+tile_place_3  placement    +56.3     0.0          -8.1       2.24 (57 tiles)     --     3,165
+tile_place_4  placement    +52.3     0.0          not run    not recorded        --     3,158
+top_grid_1    pdn          --        --           --         --                  --     --
+top_place_1   placement    -546.4    -29,902      not run    not recorded        --     111,131
+top_groute_1  route (GR)   -592.8    -58,669      not run    42,006 (GRT)        --     111,131
+tile_views_1  views        --        --           --         --                  --     --
+top_place_2   global pl.   -3377.1   -2,660,711   not run    not recorded        --     116,912
+top_groute_2  route (GR)   --        --           not run    failed (GRT-0228)   --     116,912
+tile_place_5  placement    +55.0     0.0          not run    not recorded        --     3,202
+============  ===========  ========  ===========  =========  ==================  =====  ==========
 
 Records:
 
+* :doc:`tile_place_5` (tile_place_5): stage balance after two rounds of RTL rebalancing.
 * :doc:`tile_place_grid` (runs 1 and 2): the power grid's M1 rails.
 * :doc:`tile_place_rtl` (run 3): placement of the tile with its reset registered at the pin.
 * :doc:`top_floorplan_grid` (top_grid_1): the top's outline, notch keep-out and power grid.

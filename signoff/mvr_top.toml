@@ -14,11 +14,11 @@ sdc = ["constraints/mvr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvr_top_shift.sdc"]
 
-# the tile's views from its placement, for the early run
+# the tile's abstract from its placement; the flow writes only its slow timing view so far, and the early
+# run needs one for every corner, so no Liberty is named yet
 [[macro]]
 name = "mvr_tile"
 lef = "build/mvr_tile/mvr_tile.lef"
-lib = { slow = "build/mvr_tile/mvr_tile_SS.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
