@@ -1315,8 +1315,11 @@ sources to ``build/mvr_top/bumps.toml``.
 The specification's 2% static drop per rail is shared as 0.5% in the tile and 1.5% in the top. With every
 SRAM at 5 mW and each tile taken as a 15 mW load at its supply pins, the grid's drop was estimated with
 OpenROAD's analysis at 0.7 V. The worst drop on VDD was 0.94%, at a tile. It rests on a provisional tile
-abstract and on assumed loads, so it is an estimate. Sign-off measures the drop with the workload's
-activity.
+abstract and on assumed loads, so it is an estimate (run top_grid_1). Sign-off measures the drop with the
+workload's activity. In the top's power and drop analysis every tile draws the power of its own sign-off
+workload run, since the tiles hold most of the cells and the top's grid carries their current. The top's
+reported total power must therefore include all sixteen tiles, and this is checked when the top is first run
+through sign-off.
 
 Constraints
 ~~~~~~~~~~~
