@@ -1753,3 +1753,7 @@ Known gaps
   the input at a meshlet boundary is allowed whenever every expected beat still arrives before the time-out.
 * ``scan_out`` is not checked, and the ``test_mode`` bypass of the reset synchronizers is not exercised,
   since every run is functional.
+* The mutant check of the top catches 26 of 30 drawn mutants (the bar), and four survive: a leading-zero
+  select in a tile's normalizer stuck at 1, a bit of a view's vertex write count stuck at 0, view 2's vertex
+  store clock enable stuck at 1, and the ring reset synchronizer's ``test_mode`` bypass. Each still needs a
+  test that shows it.
