@@ -224,7 +224,24 @@ proc repair_setup_after_hold {} {
 }
 
 # Extracted parasitics, written once and read for every corner of the session.
+# The kit's technology gives its cuts no resistance, so the extractor would count every via as a
+# short. They take the resistance of the platform's wire model (set_layer_rc -via, in kilohms).
+proc set_via_resistance {} {
+  set file [open $::platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {-> via kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} { error "set_via_resistance: no layer $via" }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {!$count} { error "set_via_resistance: $::platform/setRC.tcl gives no via resistance" }
+}
+
 proc load_extracted {spef} {
+  set_via_resistance
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
   foreach scene [sta::scenes] {

@@ -20,6 +20,49 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold 
 
 set repaired 0
 
+# Setup misses are taken first by threshold-voltage swaps alone, which keep every cell's footprint, place
+# and pins, so that the routed wires stand as they are and no net is routed again. The swap is checked:
+# a cell that changed its width or place, or a pin that changed its net, stops the stage.
+proc connections {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set found [$inst getName] [list [$master getWidth] [$master getHeight] {*}[$inst getOrigin] $pins]
+  }
+  return $found
+}
+
+set swapped 0
+if {$setup < 0} {
+  set before [connections]
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  set after [connections]
+  if {[dict size $before] != [dict size $after]} {
+    error "eco: the threshold-voltage swap added or removed cells"
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
+      error "eco: the threshold-voltage swap changed the footprint, place or pins of $name"
+    }
+    if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne [dict get $masters $name]} { incr swapped }
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set cases [release_test_ports]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  restore_test_ports $cases
+  set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+  puts [format "eco: %d cells swapped to a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
+    $swapped $setup $hold]
+}
+
 # A route that left more markers than a patch can mend needs a new detailed route, so the database
 # then passes through unchanged.
 if {$markers > $::env(ECO_MAX_MARKERS)} {
@@ -65,7 +108,7 @@ if {$markers > $::env(ECO_MAX_MARKERS)} {
   check_placement -verbose
 }
 
-if {$repaired} {
+if {$repaired || $swapped} {
   write_db $build/eco.odb
 } else {
   file copy -force $build/detail_route.odb $build/eco.odb

@@ -131,9 +131,13 @@ dict for {clock flops} $groups {
 # stitching
 # SDFH has only QN, so every flip-flop inverts the chain: scan_out after a chain of n flip-flops gives
 # the bit shifted in n edges before, inverted when n is odd.
-# Bit ports keep the netlist's escaped names (scan_in\[0\]).
+# A bus port's bit is found by its plain name (scan_in[0]), or by the escaped name (scan_in\[0\])
+# of a netlist that gives every bit a port of its own.
 proc port_net {name} {
-  set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
   if {$term eq "NULL"} { error "scan: no port $name" }
   set net [$term getNet]
   if {$net eq "NULL"} {

@@ -94,7 +94,8 @@ opt_clean -purge
 # constants and pass-through wires
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
-splitnets -ports
+# Ports stay buses, as the RTL declares them, so that simulation and power analysis of a netlist find
+# the RTL's ports.
 opt_clean -purge
 
 # reports

@@ -17,7 +17,10 @@ proc center {inst} {
 }
 
 proc port {name} {
-  set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
   if {$term eq "NULL"} { error "scan: no port $name" }
   return $term
 }
