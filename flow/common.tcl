@@ -126,7 +126,19 @@ proc report_setup {stage} {
 # again after the tree and after every change to it.
 proc read_clocked_constraints {path} {
   set ::clock_tree_built 1
+  set ::clocked_constraints $path
   read_constraints $path
+}
+
+# The port budgets count from the register whose clock arrival lies nearest the mean, which the SDC
+# measures when it is read. Read before the wires have parasitics, it measures bare clock nets and picks
+# another register than sign-off does: on the routed tile one 16 ps earlier, which read +14.5 ps where
+# sign-off reads -1.6 ps. So a stage reads its clocked SDC again each time the wires get new parasitics
+# (a later reading replaces the port delays, it does not add to them).
+proc refresh_port_budgets {} {
+  if {[info exists ::clocked_constraints]} {
+    read_constraints $::clocked_constraints
+  }
 }
 
 # Timing, size and clock figures of a stage, into reports/<stage>.rpt and the log. Setup comes from the
@@ -247,6 +259,7 @@ proc load_extracted {spef} {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
+  refresh_port_budgets
 }
 
 # markers in the detailed router's report

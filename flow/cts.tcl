@@ -22,6 +22,7 @@ scan_order $build/scan_chains.txt
 # port budgets from the built tree
 read_clocked_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
+refresh_port_budgets
 report_stage cts_tree
 
 # setup at the slow corner, functional mode
@@ -30,14 +31,17 @@ detailed_placement
 
 # hold at the fast corner, in both modes
 estimate_parasitics -placement
+refresh_port_budgets
 repair_hold
 detailed_placement
 estimate_parasitics -placement
+refresh_port_budgets
 repair_setup_after_hold
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+refresh_port_budgets
 check_constraints
 report_stage cts
 

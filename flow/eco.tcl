@@ -8,6 +8,7 @@ load_wire_rc
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build/detail_route.spef
 }
+refresh_port_budgets
 
 # what is left after detailed routing
 set markers [count_markers $build/reports/detail_route_drc.rpt]

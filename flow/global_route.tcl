@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.2
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/global_route_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_stage global_route_initial
 
 # repair against the routed estimate
@@ -27,6 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_design.rpt
 
 estimate_parasitics -global_routing
+refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold
 repair_setup_after_hold
@@ -44,6 +46,7 @@ if {[regexp {Found (\d+) net violations} $antenna_log -> count] && $count > 0} {
 }
 
 estimate_parasitics -global_routing
+refresh_port_budgets
 check_constraints
 report_stage global_route
 

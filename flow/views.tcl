@@ -22,6 +22,7 @@ if {$source eq "final"} {
   read_clocked_constraints $sdc
   load_wire_rc
   read_spef $build/final.spef
+  refresh_port_budgets
 } else {
   read_constraints $sdc
   load_wire_rc

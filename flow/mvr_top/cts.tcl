@@ -328,6 +328,7 @@ report_macro_clocks cts_tree
 # port budgets from the built tree
 read_clocked_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
+refresh_port_budgets
 report_stage cts_tree
 write_db $build/cts_tree.odb
 
@@ -339,6 +340,7 @@ legalize
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 estimate_parasitics -placement
+refresh_port_budgets
 repair_hold
 set added 0
 foreach inst [$block getInsts] {
@@ -349,6 +351,7 @@ legalize
 check_placement -verbose
 
 estimate_parasitics -placement
+refresh_port_budgets
 check_constraints
 report_macro_clocks cts
 report_stage cts

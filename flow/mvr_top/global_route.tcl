@@ -70,6 +70,7 @@ tee -variable route_log [list global_route -allow_congestion -congestion_iterati
   -congestion_report_file $report -verbose]
 write_guides $build/global_route.guide
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_stage global_route_initial
 
 # repair against the routed estimate
@@ -82,6 +83,7 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_design.rpt
 
 estimate_parasitics -global_routing
+refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold
 global_route -start_incremental
@@ -100,6 +102,7 @@ foreach obstruction $tile_obstructions {
 }
 
 estimate_parasitics -global_routing
+refresh_port_budgets
 check_constraints
 report_stage global_route
 report_setup global_route
