@@ -14,11 +14,12 @@ sdc = ["constraints/mvr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvr_top_shift.sdc"]
 
-# the tile's abstract from its placement; the flow writes only its slow timing view so far, and the early
-# run needs one for every corner, so no Liberty is named yet
+# the routed tile's hand-off views, each timing model written in a session of its own corner
 [[macro]]
 name = "mvr_tile"
 lef = "build/mvr_tile/mvr_tile.lef"
+gds = "build/mvr_tile/final.gds"
+lib = { SS = "build/mvr_tile/mvr_tile_SS.lib", TT = "build/mvr_tile/mvr_tile_TT.lib", FF = "build/mvr_tile/mvr_tile_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
