@@ -1290,7 +1290,10 @@ The tree is built from BUFx8 and BUFx12 (LVT) with a BUFx12 root, in clusters of
 20 um. It is built and timed with M5's wire parasitics instead of the platform's clock estimate of
 51 ohm/um, and routed on M4 to M6. The builder gives each clock gate its own subtree and balances the gated
 subtrees against the free registers with delay buffers. After the tree the constraints are read again with
-``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival.
+``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival. The SDC measures that
+mean, and picks the register nearest it as the reference, when it is read, so every stage reads it again each
+time the wires get new parasitics. Read over bare clock nets it chose a register 16 ps earlier than sign-off
+does, and the flow read +14.5 ps on ``k_data[29]`` where sign-off reads -1.6 ps (run tile_signoff_2).
 
 Setup is repaired at SS in functional mode. Hold is repaired at SS and FF together, with ``scan_en`` and
 ``test_mode`` free, so that the shift paths from each flip-flop to the next one's scan input are repaired
@@ -1311,8 +1314,14 @@ empty (run tile_route_3), and the detailed router's markers sat on M2. The globa
 setup and hold against the routed estimate and checks antennas (the kit's LEF has no antenna rules). The
 detailed route stage writes ``detail_route.odb`` before extraction, which drops the router's patches, and
 counts the router's markers. The router's last iteration is ``DETAIL_ROUTE_ITERATIONS`` (64 by
-default), counted from 0. The ECO stage extracts the routed database and, when setup or hold misses or up to
-``ECO_MAX_MARKERS`` markers remain, repairs timing with incremental global routing, removes the
+default), counted from 0. The kit's technology gives its cuts no resistance, so each extraction first gives
+every via layer the resistance of the platform's wire model (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7, 6.3 on V8), as sign-off's extraction does.
+
+The ECO stage reads the routed parasitics and takes setup misses first by swapping cells on the failing
+paths to their LVT twins alone. A swap keeps the cell's footprint, place and pins, so the routed wires
+stand, and the stage stops if any cell changed more than its master. When setup or hold still misses, or up to
+``ECO_MAX_MARKERS`` markers remain, it repairs timing with incremental global routing, removes the
 wires of every net on a new, resized or moved cell, and routes again. A route with more markers needs a new
 detailed route, so it passes through unchanged, as the database that the router wrote, since extraction
 drops the router's patches. The re-route after the repair routed every net of the tile afresh against the
