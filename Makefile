@@ -271,7 +271,8 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/detail_route.stamp $(HOLD_LIBS)
 
 # repair of what detailed routing left, on the routed database
 $(BUILD_DIR)/eco.stamp: private STAMP_SETTINGS += $(BACK_END_SETTINGS) $(ECO_MAX_MARKERS)
-$(BUILD_DIR)/eco.stamp: FORCE flow/common.tcl flow/eco.tcl $(SDC_FUNC) $(BUILD_DIR)/detail_route.odb
+$(BUILD_DIR)/eco.stamp: FORCE flow/common.tcl flow/eco.tcl flow/vt_swap.tcl flow/stages.tcl $(SDC_FUNC) \
+		$(BUILD_DIR)/detail_route.odb
 	$(stamp)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(HOLD_LIBS)

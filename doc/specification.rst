@@ -1247,6 +1247,10 @@ meets the 60 ps rule at placement: every stage lies within 29.8 ps of the slowes
 Stage slacks moved by up to 170 ps between placements of the same stage logic when repair buffered a select
 net, so the rule is judged again on the routed tile. Hold is judged after the clock tree.
 
+On the routed tile (run tile_route_7) the spread is 75.9 ps, from s3 at +333.1 ps to s6 at +409.0 ps, and
+it was already 70.5 ps at placement. The ECO stage brings it back within the rule by threshold-voltage
+swaps (see Routing and hand-off), to 48.0 ps with s3 at +361.1 ps (run tile_eco_5).
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -1264,7 +1268,10 @@ two flip-flops on one leaf the shift path sees almost no skew and needs no hold 
 in nearest-neighbour order from the chain's start, and the flip-flops of a leaf likewise. A chain keeps
 its members, its length and its last flip-flop, so only the order in ``scan_chains.txt`` changes. On the
 tile this cut the changes of leaf along the chains from 1,852 to 551 and the shift paths that need hold
-buffers from 944 to 221 (runs tile_route_3 and tile_route_5).
+buffers from 944 to 221 (runs tile_route_3 and tile_route_5). It also lengthens some hops, from 6,363 to
+7,562 um of scan wire in all and from 7 to 50 hops over 10 um. Such a hop loads the flip-flop's inverted
+output, which also drives its functional logic, and one of 22.5 um costs the worst s3 path 34.6 ps
+(run tile_eco_1).
 
 The RTL ties ``scan_out`` low through a buffer. The buffer stays as the port's driver and takes the chain's
 last flip-flop in place of the tie cell, and the tie cells of every scan input are removed. SDFH has only an
@@ -1318,11 +1325,20 @@ default), counted from 0. The kit's technology gives its cuts no resistance, so 
 every via layer the resistance of the platform's wire model (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
 V6 and V7, 6.3 on V8), as sign-off's extraction does.
 
-The ECO stage reads the routed parasitics and takes setup misses first by swapping cells on the failing
-paths to their LVT twins alone. A swap keeps the cell's footprint, place and pins, so the routed wires
-stand, and the stage stops if any cell changed more than its master. When setup or hold still misses, or up to
-``ECO_MAX_MARKERS`` markers remain, it repairs timing with incremental global routing, removes the
-wires of every net on a new, resized or moved cell, and routes again. A route with more markers needs a new
+The ECO stage reads the routed database with the detailed route stage's parasitics
+and first swaps cells to a faster threshold voltage, which keeps every footprint, place and pin, so no net
+is routed again. Cells on the worst path to each endpoint with less than ``SETUP_MARGIN`` of setup slack are
+swapped first. The stage then raises every pipeline stage that lags the fastest by more than 55 ps, timed as
+``scripts/check_stages.tcl`` times them, by swapping the cells on its worst paths. A swap goes to the next
+flavour that is not ``dont_use`` (RVT to LVT unless ``REPAIR_SLVT`` is set), and a cell whose output has
+less than ``HOLD_MARGIN`` of hold slack with the test inputs free is left alone. The stage stops with an
+error if a cell changed its size, place, orientation or connections, or if the swaps left hold negative and
+worse than before. On tile_route_7's database it swapped 324 cells from RVT to LVT, which gives setup
+of +10.0 ps at SS, hold of +6.4 ps at FF and a stage spread of 48.0 ps (run tile_eco_5). The resizer's own swap
+(``repair_timing -sequence vt_swap``) crashes on a routed database in the global router's callback, so the
+swaps are made by script. When setup or hold still misses or up to ``ECO_MAX_MARKERS`` markers remain, the
+stage repairs timing with incremental global routing, removes the wires of every net on a new, resized or
+moved cell, and routes again. A route with more markers needs a new
 detailed route, so it passes through unchanged, as the database that the router wrote, since extraction
 drops the router's patches. The re-route after the repair routed every net of the tile afresh against the
 wires in place (493,252 markers at 70% of its first iteration, run tile_route_7), so ``ECO_MAX_MARKERS`` is

@@ -1,67 +1,95 @@
 source flow/common.tcl
+source flow/vt_swap.tcl
+source flow/stages.tcl
 load_checkpoint detail_route
 read_clocked_constraints $::env(SDC_FUNC)
 load_wire_rc
 
 # The routed wires' parasitics come from the detailed route stage's extraction. Extracting again here
 # would drop the router's patches from the database that this stage may write.
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build/detail_route.spef
+proc read_routed_parasitics {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::build/detail_route.spef
+  }
+  refresh_port_budgets
 }
-refresh_port_budgets
+read_routed_parasitics
 
-# what is left after detailed routing
-set markers [count_markers $build/reports/detail_route_drc.rpt]
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set cases [release_test_ports]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-restore_test_ports $cases
-set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
-
-set repaired 0
-
-# Setup misses are taken first by threshold-voltage swaps alone, which keep every cell's footprint, place
-# and pins, so that the routed wires stand as they are and no net is routed again. The swap is checked:
-# a cell that changed its width or place, or a pin that changed its net, stops the stage.
-proc connections {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    dict set found [$inst getName] [list [$master getWidth] [$master getHeight] {*}[$inst getOrigin] $pins]
-  }
-  return $found
-}
-
-set swapped 0
-if {$setup < 0} {
-  set before [connections]
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-  set after [connections]
-  if {[dict size $before] != [dict size $after]} {
-    error "eco: the threshold-voltage swap added or removed cells"
-  }
-  dict for {name entry} $before {
-    if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
-      error "eco: the threshold-voltage swap changed the footprint, place or pins of $name"
-    }
-    if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne [dict get $masters $name]} { incr swapped }
-  }
+# worst setup, and worst hold in both modes
+proc routed_slacks {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set cases [release_test_ports]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   restore_test_ports $cases
   set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
-  puts [format "eco: %d cells swapped to a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
-    $swapped $setup $hold]
+  return [list $setup $hold]
+}
+
+# what is left after detailed routing
+set markers [count_markers $build/reports/detail_route_drc.rpt]
+lassign [routed_slacks] setup hold
+set routed_hold $hold
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
+
+set repaired 0
+set footprints [cell_footprints]
+set swapped 0
+
+# setup by threshold-voltage swaps
+# repair_timing -sequence vt_swap crashes on the routed database (signal 11 in the global router's
+# callback for swapMaster), so the cells on the worst paths are swapped by script.
+set rounds 0
+while {$setup < $::env(SETUP_MARGIN) && $rounds < 20} {
+  set hold_slacks [output_hold_slacks]
+  set paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -group_path_count 100]
+  set count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN)]
+  if {!$count} break
+  incr swapped $count
+  incr rounds
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "eco: setup round %d, %d cells swapped, setup %.1f ps" $rounds $count $setup]
+}
+
+# stage balance by threshold-voltage swaps
+# Stages are timed as the stage balance check times them, with ideal clocks and placement parasitics.
+# Hold slacks come from the routed timing before these rounds, and a lagging stage is raised to 5 ps
+# inside the spread limit. A swap drops the estimated parasitics of the cell's nets, so they are
+# estimated again after each round.
+set hold_slacks [output_hold_slacks]
+unset_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stages [stage_endpoints]
+set rows [stage_slacks $stages]
+report_stage_slacks $rows
+set launch [all_registers -edge_triggered -clock_pins]
+for {set round 1} {$round <= 20} {incr round} {
+  set fastest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+  set floor [expr {$fastest - $stage_spread_limit + 5}]
+  set count 0
+  foreach row $rows {
+    lassign $row group slack
+    if {$slack >= $floor} continue
+    set paths [find_timing_paths -from $launch -to [dict get $stages $group] -path_delay max \
+      -slack_max $floor -group_path_count 20]
+    incr count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN)]
+  }
+  if {!$count} break
+  incr swapped $count
+  estimate_parasitics -placement
+  set rows [stage_slacks $stages]
+  puts "eco: stage round $round, $count cells swapped"
+}
+report_stage_slacks $rows
+
+# routed timing again
+set_propagated_clock [all_clocks]
+read_routed_parasitics
+check_footprints $footprints
+lassign [routed_slacks] setup hold
+puts [format "eco: %d cells swapped to a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
+  $swapped $setup $hold]
+if {$hold < min(0, $routed_hold)} {
+  error [format "eco: the threshold-voltage swaps broke hold (%.1f ps)" $hold]
 }
 
 # A route that left more markers than a patch can mend needs a new detailed route, so the database

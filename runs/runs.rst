@@ -87,6 +87,12 @@ top_cts_4      clock tree  -282.9   -164,713    -148.2   --                 --  
 top_cts_5      clock tree  -585.9   -484,204    -492.0   --                 --      not recorded
 top_cts_6      clock tree  -442.6   -259,134    -224.6   --                 --      125,669
 top_groute_13  route (GR)  -326.6   -217,816    -172.6   753 (GRT)          --      126,751
+tile_eco_1     ECO         -1.5     -2.8        +6.4     --                 0       3,667
+tile_eco_2     ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_3     ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_4     ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_5     ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_6     ECO         +10.0    0.0         +6.4     --                 0       3,667
 =============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -98,8 +104,16 @@ Of the top's clock tree runs only top_cts_4 finished. The figures of top_cts_1, 
 of the tree before repair; runs 1, 2, 3 and 5 were stopped there, and top_cts_6 failed in hold repair at
 its buffer limit. top_groute_13 gives its first route, since it was stopped during repair.
 
+The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
+with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
+stage's starting figures, since it crashed at its first swap. No ECO run routed again, so the DRC figure
+is the router's count from tile_route_7.
+
 Records:
 
+* :doc:`tile_eco_1` (tile_eco_1 to tile_eco_6): setup and stage balance met on the routed tile by
+  threshold-voltage swaps in the ECO stage, and the cause of s3's loss after placement (a scan hop
+  lengthened by the leaf order).
 * :doc:`tile_signoff_1` (tile_route_7, tile_signoff_1, tile_signoff_2): the tile's detailed route to
   zero markers, fill, GDS and views, and its first whole sign-off runs.
 * :doc:`tile_route_5` (tile_route_5, tile_route_6, tile_route_7): scan chains ordered by clock leaf, the

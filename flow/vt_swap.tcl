@@ -1,0 +1,95 @@
+# Threshold-voltage swaps on a routed database. A swap keeps the cell's footprint, place and pins, so
+# the routed wires stand as they are and no net is routed again.
+
+# size, place and connections of every cell
+proc cell_footprints {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set found [$inst getName] [list [$master getWidth] [$master getHeight] {*}[$inst getOrigin] \
+      [$inst getOrient] $pins]
+  }
+  return $found
+}
+
+proc check_footprints {before} {
+  set after [cell_footprints]
+  if {[dict size $before] != [dict size $after]} {
+    error "eco: the threshold-voltage swaps changed the number of cells"
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
+      error "eco: the threshold-voltage swaps changed the footprint, place or pins of $name"
+    }
+  }
+}
+
+# the next faster flavour of a cell that repair may use (RVT to LVT, LVT to SLVT), or nothing
+# A lib cell's dont_use property does not show set_dont_use, so the list comes from the resizer's report.
+proc faster_flavour {cell} {
+  if {![info exists ::dont_use_cells]} {
+    tee -quiet -variable report report_dont_use
+    set ::dont_use_cells {}
+    foreach line [lrange [split $report \n] 1 end] {
+      dict set ::dont_use_cells [string trim $line] 1
+    }
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property $cell ref_name] -> base flavour]} {
+    return ""
+  }
+  set flavours {R L SL}
+  foreach next [lrange $flavours [lsearch $flavours $flavour]+1 end] {
+    set lib_cell [lindex [get_lib_cells -quiet */$base$next] 0]
+    if {$lib_cell ne "" && ![dict exists $::dont_use_cells $base$next]} {
+      return $lib_cell
+    }
+  }
+  return ""
+}
+
+# Worst hold slack at each cell output, with the test inputs free so that shift paths count too. It is
+# taken with the routed parasitics and propagated clocks, before a round of swaps.
+proc output_hold_slacks {} {
+  set cases [release_test_ports]
+  set slacks {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  restore_test_ports $cases
+  return $slacks
+}
+
+# Every cell that drives a point of the given paths goes to its next faster flavour, unless that output
+# has less hold slack than the margin. The paths' pins are collected first, because a swap makes every
+# path found before it stale. Returns the number of cells swapped.
+proc swap_path_cells {paths hold_slacks margin} {
+  set drivers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set drivers [get_full_name $pin] $cell
+      }
+    }
+  }
+
+  set swapped 0
+  dict for {name cell} $drivers {
+    if {[dict exists $hold_slacks $name] && [dict get $hold_slacks $name] < $margin} continue
+    set faster [faster_flavour $cell]
+    if {$faster eq ""} continue
+    replace_cell $cell $faster
+    incr swapped
+  }
+  return $swapped
+}

@@ -31,7 +31,7 @@ run or check that made it; the run records are in `runs/`.
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
-| stage balance | every stage within 60 ps of the slowest | not met: 75.9 ps on the routed tile | | tile_route_7, scripts/check_stages.tcl |
+| stage balance | every stage within 60 ps of the slowest | 48.0 ps after the ECO's threshold-voltage swaps (not yet signed off); 75.9 ps on the routed tile before them | | tile_eco_5, tile_route_7, scripts/check_stages.tcl |
 | register fanout | at most 32 loads | 17 | 8 | tile_route_7, top_place_12 |
 | SLVT share | at most 32% of cells | 0% | 0% | tile_route_7, top_place_12 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 59.4% placed, 62.6% routed; 69.984 x 88.56 um, 1.27 | | tile_place_23, tile_route_7 |
