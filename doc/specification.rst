@@ -820,8 +820,16 @@ most four entries of a view are live, and none is reused before its read.
 
 ``mvr_desc`` has a two-entry write queue for each view and serves one access a cycle: a write if any queue
 holds one, in rotating view order, otherwise a read, in rotating view order. A read waits while its own
-view's queue holds a write to the same entry, so it never overtakes the write of its entry. Read data
-reaches the view in the cycle after the access, with ``read_done``.
+view's queue holds a write to the same entry, so it never overtakes the write of its entry.
+
+Each view's read request and index are registered in ``mvr_desc`` before the arbitration, and the grant is
+registered in front of the RAM, which takes the access in the cycle after the grant. Reads and writes reach
+the RAM in the order of their grants, so a read granted after the write of its entry returns the new entry.
+The read data reach the view in the cycle after the access, with ``read_done``, so a read that is granted at
+once ends three cycles after ``desc_read_valid`` rises. A granted read is not requested again until the
+registered request has fallen. The two registers keep the wires from the views and to the RAM out of the
+arbitration's cycle. The descriptor read is off the full-rate path (see above), so the two added cycles
+change no throughput figure.
 
 Every meshlet that a view passes costs that view one write and at most one read, so a meshlet costs at most
 eight accesses. The port serves one access a cycle, so admissions at least eight cycles apart keep the
@@ -839,6 +847,11 @@ group is selected. A landing beat is committed to the port register if the regis
 that cycle. If it is not, the landing beat and the offer of the same cycle are cancelled and the vertex
 stream is set back to the cancelled beat, so beats reach the port in offer order and a stalled port
 repeats reads instead of buffering them.
+
+The landing stage holds the meshlet number of both kinds of beat, and the landing kind selects one when the
+beat is committed, so the offer decision does not wait for the meshlet table. It also holds on their own
+whether a triangle beat lands and whether that beat ends its meshlet. Only an AND with the port's ready
+then lies between the port and the slot table, the survivor counts and the triangle stream.
 
 A vertex beat of meshlet m is offered when its row is written, the vertex slices are not written in that
 cycle and the triangle stream is at m, or at m-1 when the view passed meshlet m-1 (``adm_follow``), a
@@ -926,8 +939,8 @@ so the port is quiet from the edge after the synchronizer asserts. ``rst_n``, a 
 reset tree, is registered once more in each unit: once in the vertex and triangle stores and in
 ``mvr_desc``, twice in the sequencer (the vertex stream, landing stage and port side fields, and the slot
 table and triangle stream). These local copies reset the slot, region and stream pointers, the landing
-stage, the port side fields, the compaction counters and held lane selects, and the descriptor queues, two
-edges after the port valid bits.
+stage, the port side fields, the compaction counters and held lane selects, and the descriptor queues,
+read requests and access valid bits, two edges after the port valid bits.
 
 The metadata delay lines have no reset: the issue bits that enter them are low during a reset, which is
 longer than the lines. Rows written, done flags, compacted flags and the written-record count need none
@@ -945,7 +958,7 @@ register                               copies  loads of each copy
 output beat select                     32      16 bits of the port register's data mux
 held lane select (triangle store)      3 per   16 data bits of the store mux each, and the lane's write
                                        lane
-landing kind (sequencer)               4       port kind; sequence rewind; triangle stream; row and slot rewind
+landing kind (sequencer)               3       port kind and meshlet select; sequence rewind; row and slot rewind
 vertex slot number (sequencer)         3       stream pointers; read address and landing fields; slot tables
 =====================================  ======  ==================================================================
 
@@ -1662,6 +1675,13 @@ The tile's placed timing model gives its clock pin a clock tree path of 919 ps, 
 the tiles' outputs read about 900 ps early with ideal clocks, so the paths from the tiles into the back
 ends are not judged by these runs.
 
+With the descriptor port's requests and grant registered and the sequencer's landing stage retimed, run
+top_groute_16 routed the top against the routed tile's views (tile_route_7). No descriptor RAM input fails
+there, and the overflow is 627, 2 of it in channels and edge strips. Setup fails by 226.8 ps at 523
+endpoints, 494 of them on paths from the tiles, whose routed timing model carries the tile's own clock
+tree while the top's clocks are ideal. The 29 endpoints on paths from top logic fail by at most 34.0 ps,
+in the back ends of views 0, 2 and 3, at a scan input and in view 2's added stage.
+
 The ``report``
 stage adds ``flow/mvr_top/report.tcl`` to the functional report: the failing endpoints by group, and the
 SRAMs whose write paths have less than 40 ps of slack or whose read paths fail by at most 40 ps. The
@@ -2158,23 +2178,23 @@ must be ignored, and reads that may be dropped only while the reset can be in ef
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``signoff run signoff/mvr_top.toml --only lock,design,bench,coverage,mutants``
-with ``SLOTS`` = 4. The seven runs passed in 26.4 s of simulation together, and ``workload`` gave a meshlet
-interval of 32 cycles.
+The figures below come from ``signoff run signoff/mvr_top.toml`` with ``--only bench``, ``--only coverage``
+and ``--only mutants`` and ``SLOTS`` = 4. The seven runs passed in 22.9 s of simulation together, and
+``workload`` gave a meshlet interval of 32 cycles.
 
 ================================  ===============  ==========
 figure                            result           bar
 ================================  ===============  ==========
-line coverage                     1296 of 1296     90%
-branch coverage                   479 of 484       90%
+line coverage                     1323 of 1323     90%
+branch coverage                   474 of 478       90%
 mutants, all modules              27 of 30         26 of 30
 mutants, control logic            20 of 20         14 of 20
 ================================  ===============  ==========
 
 Seven points in constant functions or in code that parameters switch off are not counted. The branches not
 reached are the rounding carry's selects of the final exponent, overflow and underflow in a tile's vertex
-lane, which the tile bench reaches, and two selects of the view sequencer's descriptor reads (the count
-taken ahead, and the read index when a count is needed). The ``test_mode`` part of ``resets`` was added for
+lane, which the tile bench reaches, and one select of the view sequencer's descriptor reads (the read
+index when a count is needed). The ``test_mode`` part of ``resets`` was added for
 a survivor of the earlier runs, the ring reset synchronizer's pin stuck at 1 under ``test_mode``, and
 catches it. It also reaches the ``test_mode`` arms of the reset copies, which took branch coverage from 471
 to 479 of 484. The three mutants that still survive are argued under Known gaps.

@@ -67,6 +67,33 @@ module mvr_desc
     end
   end
 
+  // read requests, registered where the unit sits, since the views are far away
+  logic [VIEWS-1:0]   request_valid;
+  logic [6*VIEWS-1:0] request_index;
+  logic [VIEWS-1:0]   read_taken;
+
+  always_ff @(posedge core_clk) begin
+    if (!local_rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    request_index <= read_index;
+  end
+
+  // A granted read stays taken until its request is seen to fall, because the request register
+  // lags the view by a cycle and would otherwise ask again after read_done.
+  always_ff @(posedge core_clk) begin
+    if (!local_rst_n) begin
+      read_taken <= '0;
+    end else begin
+      read_taken <= read_grant | (read_taken & request_valid);
+    end
+  end
+
   // A read waits while a write of its own entry is queued.
   logic [VIEWS-1:0] write_request;
   logic [VIEWS-1:0] read_request;
@@ -76,11 +103,11 @@ module mvr_desc
     logic tail_match;
 
     assign head_match = queue_count[view] != 2'd0
-                        && queue_entry[view][queue_head[view]][20:15] == read_index[6*view +: 6];
+                        && queue_entry[view][queue_head[view]][20:15] == request_index[6*view +: 6];
     assign tail_match = queue_count[view] == 2'd2
-                        && queue_entry[view][!queue_head[view]][20:15] == read_index[6*view +: 6];
+                        && queue_entry[view][!queue_head[view]][20:15] == request_index[6*view +: 6];
     assign write_request[view] = queue_count[view] != 2'd0;
-    assign read_request[view] = read_valid[view] && !read_done[view] && !head_match && !tail_match;
+    assign read_request[view] = request_valid[view] && !read_taken[view] && !head_match && !tail_match;
   end
 
   // one access a cycle: writes first, each kind in rotating view order
@@ -112,28 +139,52 @@ module mvr_desc
     end
   end
 
-  // descriptor RAM
-  logic [1:0]  access_view;
-  logic [5:0]  access_index;
-  logic [20:0] access_entry;
-  logic [31:0] ram_read_data;
+  // access register
+  // The grant is registered in front of the RAM, which takes its access a cycle later. Reads and
+  // writes keep their order, so a read granted after the write of its entry still finds the entry.
+  logic [1:0]       grant_view;
+  logic [20:0]      grant_entry;
+  logic             access_enable;
+  logic             access_write;
+  logic [1:0]       access_view;
+  logic [5:0]       access_index;
+  logic [20:0]      access_entry;
+  logic [VIEWS-1:0] access_read;
+  logic [31:0]      ram_read_data;
 
   always_comb begin
-    access_view = '0;
+    grant_view = '0;
     for (int view = 0; view < VIEWS; view++) begin
       if (write_grant[view] || read_grant[view]) begin
-        access_view = 2'(view);
+        grant_view = 2'(view);
       end
     end
   end
 
-  assign access_entry = queue_entry[access_view][queue_head[access_view]];
-  assign access_index = (write_grant != '0) ? access_entry[20:15] : read_index[6*access_view +: 6];
+  assign grant_entry = queue_entry[grant_view][queue_head[grant_view]];
 
+  always_ff @(posedge core_clk) begin
+    if (!local_rst_n) begin
+      access_enable <= 1'b0;
+      access_read <= '0;
+    end else begin
+      access_enable <= write_grant != '0 || read_grant != '0;
+      access_read <= read_grant;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    access_write <= write_grant != '0;
+    access_view <= grant_view;
+    access_index <= (write_grant != '0) ? grant_entry[20:15] : request_index[6*grant_view +: 6];
+    access_entry <= grant_entry;
+  end
+
+  // descriptor RAM
   mvr_desc_ram u_desc (
     .clk       (core_clk),
-    .enable    (write_grant != '0 || read_grant != '0),
-    .write     (write_grant != '0),
+    .enable    (access_enable),
+    .write     (access_write),
     .address   ({access_view, access_index}),
     .write_data({8'd0, 1'b1, access_view, access_entry}),
     .read_data (ram_read_data)
@@ -143,7 +194,7 @@ module mvr_desc
     if (!local_rst_n) begin
       read_done <= '0;
     end else begin
-      read_done <= read_grant;
+      read_done <= access_read;
     end
   end
 

@@ -115,7 +115,6 @@ module mvr_view_sequencer (
   // landing register: the beat offered in the cycle before
   logic       land_valid;
   logic       land_kind;
-  logic       land_triangle;
   logic       land_rewind;
   logic       land_sequence_kind;
   logic [5:0] land_sequence;
@@ -123,10 +122,14 @@ module mvr_view_sequencer (
   logic       land_first;
   logic       land_last;
   logic [4:0] land_count;
-  logic [7:0] land_meshlet;
+  logic [7:0] land_vertex_meshlet;
+  logic [7:0] land_triangle_meshlet;
+  logic       land_release;
+  logic       port_free;
   logic       fail;
 
-  assign commit = land_valid && (!port_valid || port_ready);
+  assign port_free = !port_valid || port_ready;
+  assign commit = land_valid && port_free;
   assign fail = land_valid && !commit;
 
   // vertex stream
@@ -149,7 +152,6 @@ module mvr_view_sequencer (
   logic       triangle_landing;
   logic [5:0] triangle_sequence;
 
-  assign triangle_landing = land_valid && land_triangle;
   assign triangle_sequence = fill_sequence + 6'(triangle_landing && land_last);
   assign vertex_allocated = vertex_sequence != allocate_sequence;
   assign vertex_distance = vertex_sequence - triangle_sequence;
@@ -203,13 +205,19 @@ module mvr_view_sequencer (
 
   // A failed landing cancels the offer of the same cycle and rewinds the vertex stream, so every
   // beat reaches the port in offer order.
+  // A landing triangle beat, and one that ends its meshlet, are registered on their own, so that the
+  // port's ready meets only an AND on its way to the slot table and the triangle stream.
   always_ff @(posedge core_clk) begin
     if (!stream_rst_n) begin
       vertex_sequence <= '0;
       vertex_row <= '0;
       land_valid <= 1'b0;
+      triangle_landing <= 1'b0;
+      land_release <= 1'b0;
     end else begin
       land_valid <= offer_valid && !fail;
+      triangle_landing <= offer_triangle && !fail;
+      land_release <= offer_triangle && !fail && fill_last;
       vertex_sequence <= vertex_sequence_next;
       if (fail && !land_rewind) begin
         vertex_row <= land_row;
@@ -249,11 +257,7 @@ module mvr_view_sequencer (
     land_kind <= offer_triangle;
   end
 
-  // copies of the landing kind for the triangle stream, the sequence rewind and the row rewind
-  (* keep *) always_ff @(posedge core_clk) begin
-    land_triangle <= offer_triangle;
-  end
-
+  // copies of the landing kind for the sequence rewind and the row rewind
   (* keep *) always_ff @(posedge core_clk) begin
     land_sequence_kind <= offer_triangle;
   end
@@ -269,13 +273,18 @@ module mvr_view_sequencer (
       land_first <= fill_first;
       land_last <= fill_last;
       land_count <= fill_count;
-      land_meshlet <= meshlet[fill_region];
     end else begin
       land_first <= vertex_row == 4'd0;
       land_last <= vertex_last;
       land_count <= (vertex_last && vertex_last_count != 2'd0) ? {3'd0, vertex_last_count} : 5'd4;
-      land_meshlet <= meshlet[vertex_slot_copy[1:0]];
     end
+  end
+
+  // Both meshlet numbers are landed and the landing kind picks one at the port, which keeps the
+  // offer decision off the meshlet table's read.
+  always_ff @(posedge core_clk) begin
+    land_triangle_meshlet <= meshlet[fill_region];
+    land_vertex_meshlet <= meshlet[vertex_slot_copy[1:0]];
   end
 
   // port register; its valid bit takes the reset two stages ahead of the rest, so the port is quiet as
@@ -300,7 +309,7 @@ module mvr_view_sequencer (
       port_count <= land_count;
       port_first <= land_first;
       port_last <= land_last;
-      port_meshlet <= land_meshlet;
+      port_meshlet <= land_kind ? land_triangle_meshlet : land_vertex_meshlet;
     end
   end
 
@@ -365,7 +374,7 @@ module mvr_view_sequencer (
   assign start_read = !fill_have && start_available;
   assign continue_read = fill_have && fill_issued != 2'd0 && fill_issued != 2'd3;
   assign early_read = triangle_landing && next_available;
-  assign release_region = triangle_landing && commit && land_last;
+  assign release_region = land_release && port_free;
 
   assign store_read = start_read || continue_read || offer_triangle || early_read;
   assign store_read_address = start_read     ? {fill_region, fill_group, 2'd0}
@@ -400,7 +409,7 @@ module mvr_view_sequencer (
       ahead_known <= 1'b0;
     end else begin
       read_live <= start_read || continue_read || (early_read && commit);
-      if (triangle_landing && commit) begin
+      if (triangle_landing && port_free) begin
         fill_sequence <= next_sequence;
         fill_group <= next_group;
         fill_have <= early_read;
@@ -423,7 +432,7 @@ module mvr_view_sequencer (
 
   always_ff @(posedge core_clk) begin
     read_quarter <= store_read_address[1:0];
-    if (triangle_landing && commit) begin
+    if (triangle_landing && port_free) begin
       fill_first <= fill_last;
       fill_last <= next_last;
       fill_count <= next_count;
@@ -499,6 +508,10 @@ module mvr_view_sequencer (
         else $error("descriptor read for no region in use");
       assert (!(vertex_read && row_write))
         else $error("vertex read in a write cycle");
+      assert (triangle_landing == (land_valid && land_kind))
+        else $error("triangle landing register differs from the landing kind");
+      assert (land_release == (land_valid && land_kind && land_last))
+        else $error("release register differs from the landing fields");
     end
   end
 

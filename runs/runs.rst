@@ -67,6 +67,7 @@ top_place_11   placement   +0.5     0.0         not run  not recorded       --  
 top_groute_14  route (GR)  -76.7    -3,677      not run  916 (GRT)          --      125,903
 top_place_12   placement   +0.6     0.0         not run  not recorded       --      125,962
 top_groute_15  route (GR)  -41.4    -778        not run  938 (GRT)          --      125,962
+top_groute_16  route (GR)  -226.8   -25,623     not run  627 (GRT)          --      126,034
 tile_cts_1     clock tree  -25.0    -87.8       -4.2     --                 --      3,442
 tile_cts_2     clock tree  -55.9    -484.2      -11.7    --                 --      3,450
 tile_route_1   route (DR)  -44.6    -352.8      -23.8    0 (GRT)            10,847  3,465
@@ -155,6 +156,9 @@ Records:
   ahead in eight copies, operand registers set onto their logic behind synthesis buffers, and the test nets
   left free for electrical repair. Setup at global route goes from -76.7 to -41.4 ps, with the descriptor
   RAM's inputs now the worst.
+* :doc:`top_groute_16` (top_groute_16): the descriptor port's requests and grant registered, and the
+  landing stage retimed in the sequencer, placed and routed against the routed tile's views. No descriptor
+  RAM input fails at global route, and the paths from the tiles now lead.
 * :doc:`top_place_10` (top_place_10, top_groute_13, top_place_11, top_groute_14): view 3's write masks
   from a registered start lane, the room bit selected by the port's ready, view 3's own copy of eye 1's
   operand register, and placement of the result and operand registers. Setup closes at placement.
