@@ -193,12 +193,12 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl
 
 # placement
-# The top places with the tile's own views. They come from the tile's placed database until the tile's
+# The top places with the tile's own views, and sign-off reads the typical one too. They come from the tile's placed database until the tile's
 # detailed route converges (TILE_VIEW_SOURCE=final for the routed one).
 TILE_VIEW_SOURCE ?= place
 ifneq ($(TILE_DIR),)
 $(TILE_DIR)/mvr_tile.lef $(TILE_DIR)/mvr_tile_$(CORNER).lib $(TILE_DIR)/mvr_tile_$(HOLD_CORNER).lib &: FORCE
-	$(MAKE) LEVEL=mvr_tile BUILD_DIR=$(TILE_DIR) VIEW_CORNERS="$(CORNER) $(HOLD_CORNER)" \
+	$(MAKE) LEVEL=mvr_tile BUILD_DIR=$(TILE_DIR) VIEW_CORNERS="$(CORNER) TT $(HOLD_CORNER)" \
 	  VIEW_SOURCE=$(TILE_VIEW_SOURCE) views
 
 # the order of the tile's chains, for the top's chain description
