@@ -193,8 +193,9 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl
 
 # placement
-# The top places with the tile's own views, and sign-off reads the typical one too. They come from the tile's placed database until the tile's
-# detailed route converges (TILE_VIEW_SOURCE=final for the routed one).
+# The top places with the tile's own views, and its sign-off reads the typical one too. They come from the
+# tile's placed database until the tile's detailed route converges (TILE_VIEW_SOURCE=final for the routed
+# one).
 TILE_VIEW_SOURCE ?= place
 ifneq ($(TILE_DIR),)
 $(TILE_DIR)/mvr_tile.lef $(TILE_DIR)/mvr_tile_$(CORNER).lib $(TILE_DIR)/mvr_tile_$(HOLD_CORNER).lib &: FORCE
