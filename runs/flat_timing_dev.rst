@@ -1,5 +1,5 @@
-Flat timing script on development data (flat_timing_1)
-======================================================
+Flat timing script on development data (flat_timing_1 to flat_timing_5)
+========================================================================
 
 ``scripts/flat_timing.tcl`` times the top and its sixteen tiles as one design in OpenSTA, one session for
 each mode and corner (see Flat timing in the specification). Neither level has a final database yet, so
@@ -98,11 +98,64 @@ commands. It stopped at the parasitics, with one driver for each copy of the til
 
 The whole self-test was not run, since its other cases need the tile's final netlist.
 
+Bus ports (flat_timing_2 to flat_timing_5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis now keeps the bus ports, so the final netlists of both levels will declare buses
+(``input [63:0] in_data;``) where the earlier ones had a port for each bit. The script now takes a tile
+netlist of either kind. A netlist of bit ports is linked from a copy with its buses declared again, as
+before, and one that declares buses is linked as written. A netlist that mixes the two, or has neither,
+stops the session. In the tile's parasitics, and in the top's for the tiles' pins and the top's own bus
+ports, bus bits with escaped brackets (``in_data\[0\]``) are rewritten in a run-time copy, and names
+without escapes are read as written. A tile whose parasitics name none of its bus ports still stops the
+session.
+
+The bus-port tile came from a new scan database of the tile, written out as a netlist with
+placement parasitics from ``estimate_parasitics -placement -spef_file``, and it was read under the top of
+flat_timing_1. That writer names the ports without escapes. The escaped form was tested on a copy with
+the brackets of the 4,418 port names escaped. The bus-port top is a copy of flat_timing_1's top netlist with
+its 23 buses declared again, read with its parasitics unchanged, which escape the port names. Every run
+was of shift mode at FF on 2 threads.
+
+==============  ========================================  =====================================  ========
+run             tile (netlist, parasitics)                result                                 time
+==============  ========================================  =====================================  ========
+flat_timing_2   bus ports, names as written               linked, annotated, negative slack      577 s
+flat_timing_3   bus ports, names escaped, one net cut     stopped at the missing parasitics      80 s
+flat_timing_4   bit ports (flat_timing_1's data)          same figures as flat_timing_1          567 s
+flat_timing_5   bus ports under a bus-port top            same figures as flat_timing_2          595 s
+==============  ========================================  =====================================  ========
+
+flat_timing_4 repeated flat_timing_1's shift FF figures exactly (-26,658.8 ps setup at 576 endpoints,
+-32,435.2 ps hold at 3,454, a mean arrival of ``core_clk`` of 5,054.2 ps), with the same boundary paths.
+flat_timing_2 annotated every driver with loads and stopped on negative slack, as it must on this data:
+
+.. code-block:: none
+
+   flat timing, mode shift, corner FF: mvr_top with 16 copies of mvr_tile
+   parasitics: 26 drivers unannotated, 0 of them with loads, and 0 partially annotated
+   setup: worst -2608.0 ps, total negative -33096.9 ps, 13 failing endpoints
+   hold: worst -2978.1 ps, total negative -28089000.0 ps, 12770 failing endpoints
+
+flat_timing_5 rewrote the top's escaped port names (``mesh_rect\[0\]``) and gave the same figures and
+paths as flat_timing_2. flat_timing_3 read the escaped names without a warning and stopped where the cut net left one driver
+unannotated in each copy:
+
+.. code-block:: none
+
+   Error: flat_timing.tcl, 225 flat timing shift FF: the parasitics miss 16 drivers with loads and part of
+   0, first u_tile_v0_s0/u_constants.g_constant\[1\].value\[31\]$_SDFF_PN0_/QN
+
+The tile without a clock tree has 26 undriven outputs where the routed one had 3,994, and its scan order
+differs from the one under which the top was stitched, which does not matter to timing.
+
 Not run
 ~~~~~~~
 
 The script has not been run on final databases, since neither level is routed and extracted, and so not on
-parasitics from the extractor, whose name map and escapes it handles as written but untested. No slack
-from these runs is a result. ``make flat-timing`` was run only with the inputs missing, where each of its
-four sessions fails on the first missing file. The self-test's cut-parasitics case fails until the top has
-a final stage.
+parasitics from the extractor. The extractor writes the database's names as they stand. Those of the
+earlier tile escaped the brackets (``in_data\[0\]``), and the new scan database names its port bits without
+escapes (``in_data[0]``). Both forms were tested, but not on the extractor's own output of a bus-port
+database. No slack from these runs is a
+result. ``make flat-timing`` was run only with the inputs missing, where each of its four sessions fails
+on the first missing file. The self-test's cut-parasitics case fails until the top has a final stage.

@@ -193,6 +193,23 @@ PY
 expect top_scan_chain_cut "SCAN FAIL" \
   scripts/scan_shift.sh "$work/top_scan" "$work/top_scan/scan_cut.v" build/mvr_tile/scan_netlist.v
 
+# top scan shift: the drivers of scan_out[4] and scan_out[5] swapped, two chains of the same length
+python3 - "$top/global_route_netlist.v" "$work/top_scan/scan_swap.v" <<'PY'
+import re
+import sys
+
+netlist, out = sys.argv[1:]
+other = {"4": "5", "5": "4"}
+pattern = re.compile(r"\.(\w+)\((\\?)scan_out\[([45])\](\s?)\)")
+text, count = pattern.subn(lambda match: f".{match.group(1)}({match.group(2)}scan_out[{other[match.group(3)]}]{match.group(4)})",
+                           open(netlist).read())
+if count != 2:
+    sys.exit(f"{count} pins on scan_out[4] and scan_out[5], expected 2")
+open(out, "w").write(text)
+PY
+expect top_scan_swap "SCAN FAIL" \
+  scripts/scan_shift.sh "$work/top_scan" "$work/top_scan/scan_swap.v" build/mvr_tile/scan_netlist.v
+
 # every project check on a database that is not there
 for check in floorplan slvt fanout stages; do
   expect missing_$check "rror" env DB=$work/none.odb $openroad scripts/check_$check.tcl

@@ -81,8 +81,9 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 
-# The block's netlist declares every bit of a bus as a port of its own (\in_data[0] ), and the top
-# connects whole buses. A run-time copy declares the buses again, so that the two link.
+# The top connects whole buses to the block. A block netlist that declares every bit of a bus as a port
+# of its own (\in_data[0] ) is linked from a run-time copy that declares the buses again. One that
+# declares buses (input [63:0] in_data;) is linked as written.
 set text [read_text $block_dir/final.v]
 if {![regexp -indices "module $block \\((\[^;\]*)\\);" $text header list]} {
   fail "$block_dir/final.v has no module $block"
@@ -93,52 +94,72 @@ foreach entry [split $ports ,] {
   set entry [string trim $entry]
   if {[regexp {^\\(\w+)\[(\d+)\]$} $entry -> base bit]} { dict lappend buses $base $bit }
 }
-set renames {}
-set declared {}
-set names {}
-foreach entry [split $ports ,] {
-  set entry [string trim $entry]
-  if {[regexp {^\\(\w+)\[(\d+)\]$} $entry -> base bit]} {
-    lappend renames "\\$base\[$bit\] " "$base\[$bit\] "
-    if {$base ni $names} { lappend names $base }
-  } else {
-    lappend names $entry
-  }
+set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s+\[\d+:\d+\]\s+(\w+)\s*;} \
+  [string range $text [lindex $header 1] end]]
+set bus_ports [dict values $declarations]
+if {[dict size $buses] && [llength $bus_ports]} {
+  fail "$block_dir/final.v declares both bit ports ([lindex [dict keys $buses] 0]) and bus ports\
+    ([lindex $bus_ports 0])"
 }
-set lines {}
-foreach line [split [string replace $text {*}$header "module $block ([join $names {, }]);"] \n] {
-  if {[regexp {^\s*(input|output|inout)\s+\\(\w+)\[\d+\]\s*;} $line -> direction base]} {
-    if {$base in $declared} continue
-    lappend declared $base
-    set bits [dict get $buses $base]
-    set msb [tcl::mathfunc::max {*}$bits]
-    if {[llength [lsort -unique $bits]] != $msb + 1 || [tcl::mathfunc::min {*}$bits] != 0} {
-      fail "bus $base of $block has bits [lsort -integer $bits], not $msb down to 0"
-    }
-    set line "  $direction \[$msb:0\] $base;"
-  }
-  lappend lines $line
+if {![dict size $buses] && ![llength $bus_ports]} {
+  fail "$block_dir/final.v declares no bus ports and no bit ports of a bus"
 }
-if {[llength $declared] != [dict size $buses]} {
-  fail "$block_dir/final.v declares [llength $declared] of its [dict size $buses] bus ports"
-}
-set netlist $out/${block}_buses.v
-set file [open $netlist w]
-puts -nonewline $file [string map $renames [join $lines \n]]
-close $file
 
-# The block's parasitics name the same ports with escaped brackets (in_data\[0\]), which the copy's bus
-# bits no longer match. A name counts only where it starts a word, so that an inner net whose name ends
-# in a port's name keeps it.
-set pattern "(^|\\s)([join [dict keys $buses] |])\\\\\\\[(\\d+)\\\\\\\]"
+if {[llength $bus_ports]} {
+  set netlist $block_dir/final.v
+} else {
+  set bus_ports [dict keys $buses]
+  set renames {}
+  set declared {}
+  set names {}
+  foreach entry [split $ports ,] {
+    set entry [string trim $entry]
+    if {[regexp {^\\(\w+)\[(\d+)\]$} $entry -> base bit]} {
+      lappend renames "\\$base\[$bit\] " "$base\[$bit\] "
+      if {$base ni $names} { lappend names $base }
+    } else {
+      lappend names $entry
+    }
+  }
+  set lines {}
+  foreach line [split [string replace $text {*}$header "module $block ([join $names {, }]);"] \n] {
+    if {[regexp {^\s*(input|output|inout)\s+\\(\w+)\[\d+\]\s*;} $line -> direction base]} {
+      if {$base in $declared} continue
+      lappend declared $base
+      set bits [dict get $buses $base]
+      set msb [tcl::mathfunc::max {*}$bits]
+      if {[llength [lsort -unique $bits]] != $msb + 1 || [tcl::mathfunc::min {*}$bits] != 0} {
+        fail "bus $base of $block has bits [lsort -integer $bits], not $msb down to 0"
+      }
+      set line "  $direction \[$msb:0\] $base;"
+    }
+    lappend lines $line
+  }
+  if {[llength $declared] != [dict size $buses]} {
+    fail "$block_dir/final.v declares [llength $declared] of its [dict size $buses] bus ports"
+  }
+  set netlist $out/${block}_buses.v
+  set file [open $netlist w]
+  puts -nonewline $file [string map $renames [join $lines \n]]
+  close $file
+}
+unset text
+
+# The block's parasitics may name the bus bits with escaped brackets (in_data\[0\]), which bus bits do
+# not match, so a copy is read with those names rewritten. A name counts only where it starts a word,
+# so that an inner net whose name ends in a port's name keeps it.
+set pattern "(^|\\s)([join $bus_ports |])\\\\\\\[(\\d+)\\\\\\\]"
 set count [regsub -all -line $pattern [read_text $block_dir/final.spef] {\1\2[\3]} text]
-if {!$count && ![regexp -line "(^|\\s)([join [dict keys $buses] |])\\\[\\d+\\\]" $text]} {
+if {!$count && ![regexp -line "(^|\\s)([join $bus_ports |])\\\[\\d+\\\]" $text]} {
   fail "$block_dir/final.spef names none of the bus ports of $block"
 }
-set parasitics $out/${block}_buses.spef
-set file [open $parasitics w]
-puts -nonewline $file $text
-close $file
+set parasitics $block_dir/final.spef
+if {$count} {
+  set parasitics $out/${block}_buses.spef
+  set file [open $parasitics w]
+  puts -nonewline $file $text
+  close $file
+}
 unset text
 
 # link
@@ -160,10 +181,18 @@ if {![llength $copies]} { fail "$top instantiates no $block" }
 note "flat timing, mode $mode, corner $corner: $top with [llength $copies] copies of $block"
 
 # parasitics, the top's and the block's under each copy
-# The top's parasitics may name the copies' pins with escaped brackets too (u_tile_v0_s0:in_data\[0\]).
-set pattern ":([join [dict keys $buses] |])\\\\\\\[(\\d+)\\\\\\\]"
+# The top's parasitics may name the copies' pins with escaped brackets too (u_tile_v0_s0:in_data\[0\]),
+# and so the top's own ports where its netlist declares buses.
+set pattern ":([join $bus_ports |])\\\\\\\[(\\d+)\\\\\\\]"
 set top_parasitics $top_dir/final.spef
-if {[regsub -all $pattern [read_text $top_parasitics] {:\1[\2]} text]} {
+set count [regsub -all $pattern [read_text $top_parasitics] {:\1[\2]} text]
+set top_ports [lmap {-> name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+\[\d+:\d+\]\s+(\w+)\s*;} \
+  [read_text $top_dir/final.v]] { set name }]
+if {[llength $top_ports]} {
+  set pattern "(^|\\s)([join $top_ports |])\\\\\\\[(\\d+)\\\\\\\]"
+  incr count [regsub -all -line $pattern $text {\1\2[\3]} text]
+}
+if {$count} {
   set top_parasitics $out/${top}_pins.spef
   set file [open $top_parasitics w]
   puts -nonewline $file $text

@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 
-// Every SDFH stage inverts, so a chain of odd length gives its bits back inverted. The netlist keeps
-// the layout's bit ports (\scan_in[0]).
+// Every SDFH stage inverts, so a chain of odd length gives its bits back inverted.
 module mvr_tile_scan_tb;
 
   parameter int LENGTH0 = 0;
@@ -32,14 +31,8 @@ module mvr_tile_scan_tb;
     .core_clk      (core_clk),
     .scan_en       (1'b1),
     .test_mode     (1'b1),
-    .\scan_in[0]   (scan_in[0]),
-    .\scan_in[1]   (scan_in[1]),
-    .\scan_in[2]   (scan_in[2]),
-    .\scan_in[3]   (scan_in[3]),
-    .\scan_out[0]  (scan_out[0]),
-    .\scan_out[1]  (scan_out[1]),
-    .\scan_out[2]  (scan_out[2]),
-    .\scan_out[3]  (scan_out[3])
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
   );
 
   initial begin

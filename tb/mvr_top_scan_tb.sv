@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Chains 0 to 15 pass through a tile, so their lengths count the tile's flip-flops. Both clocks shift
-// together at 100 MHz. The netlist keeps the layout's bit ports (\scan_in[0]).
+// together at 100 MHz.
 module mvr_top_scan_tb;
 
   parameter int LENGTH0 = 0;
@@ -44,40 +44,8 @@ module mvr_top_scan_tb;
     .ring_clk       (clock),
     .scan_en        (1'b1),
     .test_mode      (1'b1),
-    .\scan_in[0]    (scan_in[0]),
-    .\scan_in[1]    (scan_in[1]),
-    .\scan_in[2]    (scan_in[2]),
-    .\scan_in[3]    (scan_in[3]),
-    .\scan_in[4]    (scan_in[4]),
-    .\scan_in[5]    (scan_in[5]),
-    .\scan_in[6]    (scan_in[6]),
-    .\scan_in[7]    (scan_in[7]),
-    .\scan_in[8]    (scan_in[8]),
-    .\scan_in[9]    (scan_in[9]),
-    .\scan_in[10]   (scan_in[10]),
-    .\scan_in[11]   (scan_in[11]),
-    .\scan_in[12]   (scan_in[12]),
-    .\scan_in[13]   (scan_in[13]),
-    .\scan_in[14]   (scan_in[14]),
-    .\scan_in[15]   (scan_in[15]),
-    .\scan_in[16]   (scan_in[16]),
-    .\scan_out[0]   (scan_out[0]),
-    .\scan_out[1]   (scan_out[1]),
-    .\scan_out[2]   (scan_out[2]),
-    .\scan_out[3]   (scan_out[3]),
-    .\scan_out[4]   (scan_out[4]),
-    .\scan_out[5]   (scan_out[5]),
-    .\scan_out[6]   (scan_out[6]),
-    .\scan_out[7]   (scan_out[7]),
-    .\scan_out[8]   (scan_out[8]),
-    .\scan_out[9]   (scan_out[9]),
-    .\scan_out[10]  (scan_out[10]),
-    .\scan_out[11]  (scan_out[11]),
-    .\scan_out[12]  (scan_out[12]),
-    .\scan_out[13]  (scan_out[13]),
-    .\scan_out[14]  (scan_out[14]),
-    .\scan_out[15]  (scan_out[15]),
-    .\scan_out[16]  (scan_out[16])
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
   );
 
   initial begin

@@ -44,7 +44,7 @@ run or check that made it; the run records are in `runs/`.
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 98.9% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains stitched; flush not finished (stopped at edge 2,000 of 4,645) | tile_route_7, top_scan_2, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the clock tree netlist, not yet on a final one | tile_route_7, scan_shift_3, scan_shift_4, scripts/scan_shift.sh |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The top has had no detailed route, DRC, LVS, flat timing or power and IR run. The open items, with their figures, are listed in `signoff/pending`.
