@@ -1296,12 +1296,14 @@ Functional case analysis makes ``scan_en`` and the clock gates' test enable cons
 skips constant nets. The stage therefore repairs both nets with the test inputs free, and ``scan_en``
 reaches its 3,370 loads through a buffer tree.
 
-``scripts/scan_shift.sh`` simulates the final netlist with Icarus in shift mode (``scan_en`` and
+``scripts/scan_shift.sh`` simulates the final netlist with Verilator in shift mode (``scan_en`` and
 ``test_mode`` high, 100 MHz) and flushes random bits through every chain. It passes when each chain gives
-every bit back after exactly its length, with the chain's polarity. The kit's cell models are copied at run
-time and mapped to their RVT names, with a delay of 1 ns on every flip-flop output, because with zero-delay
-cells a flip-flop on a deeper branch of the clock tree would take the value that its neighbour has just
-stored. ``scripts/check_selftest.sh`` cuts one chain in the middle and expects the simulation to fail.
+every bit back after exactly its length, with the chain's polarity. The cell models are written at run time
+by Yosys from the kit's RVT Liberty, with the clock gate's model from ``tb/cell_models.sv``. They have no
+delays; a flip-flop raced against its clock tree would shorten its chain, and every chain would then fail.
+Verilator has two states, so a bit that Icarus would show as unknown reads 0 or 1, and every checked bit is
+random so that a broken chain still fails. A netlist with a port for each bit is wrapped in a module of bus
+ports. ``scripts/check_selftest.sh`` cuts one chain in the middle and expects the simulation to fail.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -1750,15 +1752,14 @@ top's own, and its length and polarity count both. The stage then repairs the ne
 inputs free, as in the tile.
 
 ``make top-scan-shift`` writes the netlist of the top's global-routed database and that of the tile's
-scan database, and ``scripts/scan_shift.sh`` flushes random bits through all 17 chains with Icarus, with
-``core_clk`` and ``ring_clk`` shifting together at 100 MHz. The top connects the tile by buses, as the
-tile's timing model gives them, and the tile's netlist keeps a port for each bit, so the script wraps the
-tile's netlist in a module of bus ports. A chain passes when it gives back every bit after exactly its
-length, with its polarity, for 128 bits after the longest chain has filled. Icarus shifts the whole top
-at about 44 cycles a minute, so a flush of the 4,645 cycles takes about 1 hour 45 minutes, and no flush of
-the top has finished yet.
-``scripts/check_selftest.sh`` ties the scan input of the middle one of the top's flip-flops on chain 5 low
-and expects the flush to fail.
+scan database, and ``scripts/scan_shift.sh`` flushes random bits through all 17 chains with Verilator,
+with ``core_clk`` and ``ring_clk`` shifting together at 100 MHz. The tile is verilated once as a
+hierarchical block for its 16 copies. A chain passes when it gives back every bit after exactly its length,
+with its polarity, for 128 bits after the longest chain has filled. A flush of the top takes about five
+minutes, most of it compiling (run scan_shift_4); the flat design did not compile in 30 minutes.
+``scripts/check_selftest.sh`` ties the scan input of the middle one of the top's flip-flops on chain 5 low,
+and in a second case swaps the drivers of ``scan_out[4]`` and ``scan_out[5]``, two chains of equal length,
+and expects each flush to fail (run scan_shift_5).
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
