@@ -91,6 +91,28 @@ if {$part ne "tail" || ![llength $pins]} {
   error "views: $raw does not have the expected cell and pin groups"
 }
 
+# A netlist with bus ports gets bus types and empty bus groups from the writer, beside the bit pins. They
+# are dropped, since the buses are built again below with their pins inside.
+proc drop_groups {lines pattern} {
+  set kept {}
+  set skip ""
+  foreach line $lines {
+    if {$skip ne ""} {
+      if {$line eq $skip} { set skip "" }
+      continue
+    }
+    if {[regexp $pattern $line -> indent]} {
+      set skip "$indent\}"
+      continue
+    }
+    lappend kept $line
+  }
+  if {$skip ne ""} { error "views: an unterminated group in $::raw" }
+  return $kept
+}
+set head [drop_groups $head {^(\s*)type\s*\(\s*"?\w+"?\s*\)\s*\{\s*$}]
+set cell_head [drop_groups $cell_head {^(\s*)bus\s*\(\s*"?\w+"?\s*\)\s*\{\s*$}]
+
 # Outputs that the level ties to a constant (scan outputs before the chains are stitched) carry
 # the tie cell's function, so that the level above sees a constant and not an unclocked pin.
 proc driver {net} {
