@@ -46,3 +46,128 @@ proc legalize {} {
   place_repair_buffers
   detailed_placement -max_displacement {1300 200}
 }
+
+# core_clk arrivals by group: registers clocked straight from the tree, the registers of each clock
+# gate, SRAM and tile clock pins, with the tree depth and how far each gate sits from its registers
+
+proc clock_source {iterm} {
+  set depth 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [list port $depth] }
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set source $candidate
+        break
+      }
+    }
+    if {$source eq "NULL"} { return [list none $depth] }
+    set inst [$source getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [list $inst $depth] }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $depth]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc report_clock_groups {stage} {
+  set groups {}
+  set gate_depths {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [clock_source $iterm] source depth
+    set group free
+    if {$source ne "port"} {
+      set group [$source getName]
+      if {![dict exists $gate_depths $group]} {
+        set clock_pin [$source findITerm CLK]
+        if {$clock_pin eq "NULL"} { error "clock groups: [$source getName] is not a clock gate" }
+        dict set gate_depths $group [list $source {*}[clock_source $clock_pin]]
+      }
+    }
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups $group [list [get_property $pin arrival_max_rise] $depth \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![dict exists $groups free]} { error "clock groups: no register clocked straight from core_clk" }
+
+  set all {}
+  dict for {group members} $groups {
+    foreach member $members { lappend all [lindex $member 0] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+  set path $::build/reports/${stage}_clock_groups.rpt
+  set file [open $path w]
+  puts $file [format "core_clk at SS, %d registers, mean %.1f ps, %.1f to %.1f ps" [llength $all] $mean \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  puts $file [format "%-58s %5s %8s %8s %8s %6s %8s %8s %7s" group count mean min max levels \
+    gate_clk insertion gate_um]
+  set gated {}
+  set rows {}
+  dict for {group members} $groups {
+    set arrivals {}
+    set depths {}
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign $member arrival depth mx my
+      lappend arrivals $arrival
+      lappend depths $depth
+      set x [expr {$x + $mx}]
+      set y [expr {$y + $my}]
+    }
+    set count [llength $members]
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+    set levels "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]"
+    set gate_clk ""
+    set insertion ""
+    set distance ""
+    if {$group ne "free"} {
+      lappend gated {*}$arrivals
+      lassign [dict get $gate_depths $group] gate - gate_depth
+      set levels "$gate_depth+1+$levels"
+      set gate_clk [pin_arrival [$gate findITerm CLK]]
+      set insertion [format %.1f [expr {$group_mean - $gate_clk}]]
+      set gate_clk [format %.1f $gate_clk]
+      set box [$gate getBBox]
+      set distance [format %.0f [::mvr_top::um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x / $count)
+        + abs(([$box yMin] + [$box yMax]) / 2 - $y / $count)}]]]
+    }
+    lappend rows [list $group_mean [format "%-58s %5d %8.1f %8.1f %8.1f %6s %8s %8s %7s" $group $count $group_mean \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $levels $gate_clk $insertion $distance]]
+  }
+  foreach row [lsort -real -index 0 $rows] { puts $file [lindex $row 1] }
+
+  set free {}
+  foreach member [dict get $groups free] { lappend free [lindex $member 0] }
+  set summary {}
+  foreach {name values} [list free $free gated $gated all $all] {
+    if {![llength $values]} continue
+    lappend summary [format "%s %d, mean %.1f ps, %.1f to %.1f ps" $name [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+
+  # macro clock pins against the registers' mean
+  puts $file ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {core_clk clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+      set arrival [pin_arrival $iterm]
+      puts $file [format "%-58s %8.1f ps, %6.1f ps ahead of the mean" [$inst getName]/[[$iterm getMTerm] getName] \
+        $arrival [expr {$mean - $arrival}]]
+    }
+  }
+  puts $file ""
+  puts $file [join $summary \n]
+  close $file
+  puts "$stage clock groups: [join $summary {; }]"
+}

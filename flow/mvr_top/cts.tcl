@@ -22,10 +22,10 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]
 puts "cts: tile clock pins $tile_tree ps ahead of the registers, the clock tree path of $tile_lib"
 
 # SRAM clock pins off the tree
-# Asked to pull macros ahead, the builder puts the clock gates on the macros' tree with the tiles, and
-# the registers' latency spread over 500 ps. The tree is therefore built with every sink level. The
-# SRAMs' clock pins are taken off before it and hung back on it after, ahead of the registers' mean
-# arrival, and each tile's pin is brought to that mean less its own tree.
+# The builder puts the clock gates and the tiles on a tree of their own ahead of the register tree,
+# and balances the mean arrival below each gate, and each tile's own tree from its view, against the
+# registers. The SRAMs' clock pins are taken off before it and hung back on it after, ahead of the
+# registers' mean arrival, and each tile's pin is brought to that mean less its own tree.
 set macro_pins {}
 set leads {}
 set tiles {}
@@ -49,7 +49,7 @@ puts "cts: [llength $macro_pins] clock pins of [dict size $leads] SRAMs taken of
 # clock tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -no_insertion_delay
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 legalize
 estimate_parasitics -placement
 
@@ -90,6 +90,7 @@ proc delay_pin {pin count} {
   set net [$pin getNet]
   for {set index 0} {$index < $count} {incr index} {
     set name clock_delay_[incr ::delay_buffers]
+    while {[[ord::get_db_block] findInst $name] ne "NULL"} { set name clock_delay_[incr ::delay_buffers] }
     set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
     set output [odb::dbNet_create [ord::get_db_block] $name]
     $output setSigType CLOCK
@@ -116,42 +117,21 @@ proc undelay_pin {pin} {
   }
 }
 
-# the net of the pin's own branch, towards the root, whose driver's arrival is closest to the aim
-proc hop_pin {pin aim} {
-  set net [$pin getNet]
-  set best $net
-  set best_miss [expr {abs([arrival $pin] - $aim)}]
-  while {![llength [$net getBTerms]]} {
-    set source [driver $net]
-    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
-    set miss [expr {abs([arrival $source] - $aim)}]
-    if {$miss < $best_miss} {
-      set best $net
-      set best_miss $miss
-    }
-    set net [[[$source getInst] findITerm A] getNet]
-  }
-  if {$best ne [$pin getNet]} {
-    $pin disconnect
-    $pin connect $best
-  }
-}
-
-# Each pin is brought to its aim. An early one gets as many buffers in series as the delay of one
-# buffer fits into its lead, with that delay measured on the first chain and the chain built again. A
-# late one moves up its own branch.
+# An early pin gets as many buffers in series as the delay of one buffer fits into its lead, with that
+# delay measured on the first chain and the chain built again. A late pin is left where it is. Moved up
+# its own branch, a tile's clock pin loaded the upper levels of the tree with the wire from the tile's
+# edge, and the registers below them came up to 400 ps later.
 proc align {pins aims} {
   set chains {}
   foreach pin $pins {
-    set aim [dict get $aims $pin]
-    set early [expr {$aim - [arrival $pin]}]
+    set early [expr {[dict get $aims $pin] - [arrival $pin]}]
     if {$early > 10.0} {
       set count [expr {max(1, int(round($early / 20.0)))}]
       dict set chains $pin [list [arrival $pin] $count]
-      delay_pin $pin $count
-    } elseif {$early < -10.0} {
-      hop_pin $pin [expr {[arrival $pin] + $early}]
     }
+  }
+  dict for {pin figures} $chains {
+    delay_pin $pin [lindex $figures 1]
   }
   legalize
   estimate_parasitics -placement
@@ -167,6 +147,101 @@ proc align {pins aims} {
   }
   legalize
   estimate_parasitics -placement
+  return [dict size $chains]
+}
+
+# clock gates and leaf buffers
+# The builder balances the mean arrival below each clock gate against the free registers, by delay
+# buffers ahead of the gates and the register tree, but not the leaves within a tree, which spread by
+# 100 to 220 ps. Every leaf buffer below a gate is therefore delayed to the latest leaf of that gate,
+# and then every other leaf buffer and every gate to the 90th percentile of the registers' arrivals,
+# in two rounds, by buffers in series ahead of its input. Moving late leaf buffers or gates up their
+# branches instead loaded the upper levels of the tree with their wires, and the registers came later.
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# register arrivals by the pin that delays them: a gate's clock pin, or the input of the leaf
+# buffer that drives them, below a gate or not
+proc register_groups {kind} {
+  set groups {}
+  foreach pin $::register_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set source [lindex [clock_source $iterm] 0]
+    if {$source eq "none" || ($kind eq "free" && $source ne "port")
+        || ($kind ne "free" && $source eq "port")} continue
+    if {$kind eq "gate"} {
+      set key [$source findITerm CLK]
+    } else {
+      set leaf [driver [$iterm getNet]]
+      if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+      set key [[$leaf getInst] findITerm A]
+      if {$kind eq "gated"} { dict set ::leaf_gates $key $source }
+    }
+    dict lappend groups $key [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc pad {groups aims delay} {
+  set padded {}
+  dict for {pin arrivals} $groups {
+    set before [average $arrivals]
+    set count [expr {int(floor(([dict get $aims $pin] - $before) / $delay + 0.3))}]
+    if {$count > 0} {
+      delay_pin $pin $count
+      dict set padded $pin [list $before $count]
+    }
+  }
+  estimate_parasitics -placement
+  return $padded
+}
+
+set leaf_gates {}
+set aim [percentile [lmap pin $register_pins {get_property $pin arrival_max_rise}] 0.9]
+puts [format "cts: leaves and gates aimed at %.1f ps" $aim]
+set delay 20.0
+for {set round 1} {$round <= 2} {incr round} {
+  set groups [register_groups gated]
+  set latest {}
+  dict for {pin arrivals} $groups {
+    set gate [dict get $leaf_gates $pin]
+    set value [average $arrivals]
+    if {![dict exists $latest $gate] || $value > [dict get $latest $gate]} { dict set latest $gate $value }
+  }
+  set aims {}
+  dict for {pin arrivals} $groups {
+    dict set aims $pin [dict get $latest [dict get $leaf_gates $pin]]
+  }
+  set padded [pad $groups $aims $delay]
+
+  foreach kind {free gate} {
+    set groups [register_groups $kind]
+    set aims {}
+    foreach pin [dict keys $groups] { dict set aims $pin $aim }
+    set padded [dict merge $padded [pad $groups $aims $delay]]
+  }
+  legalize
+  estimate_parasitics -placement
+
+  # delay of one buffer in series, measured on the leaves of free registers
+  set groups [register_groups free]
+  set gain 0.0
+  set count 0
+  dict for {pin figures} $padded {
+    if {![dict exists $groups $pin]} continue
+    lassign $figures before added
+    set gain [expr {$gain + [average [dict get $groups $pin]] - $before}]
+    incr count $added
+  }
+  puts [format "cts: round %d, %d pins behind %d buffers in series, %.1f ps each" $round [dict size $padded] \
+    $count [expr {$count ? $gain / $count : 0.0}]]
+  if {$count && $gain / $count > 5.0} { set delay [expr {$gain / $count}] }
 }
 
 set mean [mean_arrival]
@@ -199,8 +274,7 @@ foreach pin $register_pins {
 }
 
 # tile clock pins
-# A tile's pin is aimed at the registers' mean arrival less the tile's own tree. The builder balances
-# the pin as one sink of its cluster, and with its small load it came up to 170 ps early.
+# A tile's pin is aimed at the registers' mean arrival less the tile's own tree.
 set tile_pins {}
 set tile_aims {}
 foreach inst $tiles {
@@ -305,6 +379,57 @@ dict for {inst buffer} $buffers {
 }
 estimate_parasitics -placement
 
+# scan chains in leaf order
+# Each chain runs through its tile first and then through the top's flip-flops. The top's part is put
+# in leaf order as on a level without tiles, so that neighbours on one leaf of the tree need no hold
+# buffer on their shift path. The tile's part stays as the tile's own flow ordered it.
+source flow/scan_order.tcl
+set file [open $build/scan_chains.txt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set headers {}
+set index -1
+foreach line $lines {
+  if {[string match "chain *" $line]} {
+    lappend headers $line
+    incr index
+    set tile_part($index) {}
+    set top_part($index) {}
+  } elseif {[string first / $line] >= 0} {
+    lappend tile_part($index) $line
+  } else {
+    lappend top_part($index) $line
+  }
+}
+# A chain whose top part passes a buffer between two flip-flops has more than one start, and scan_order
+# refuses it. Such a chain keeps its order.
+set top_path $build/scan_chains_top.txt
+set output {}
+set kept 0
+foreach header $headers index [lsearch -all $headers *] {
+  set file [open $top_path w]
+  puts $file $header
+  puts $file [join $top_part($index) \n]
+  close $file
+  if {[catch {scan_order $top_path} message]} {
+    puts "cts: $message, order kept"
+    incr kept
+    set ordered $top_part($index)
+  } else {
+    set file [open $top_path]
+    set ordered [lrange [split [string trim [read $file]] \n] 1 end]
+    close $file
+  }
+  lappend output $header {*}$tile_part($index) {*}$ordered
+}
+file delete $top_path
+puts "cts: top part of [expr {[llength $headers] - $kept}] of [llength $headers] scan chains in leaf order"
+if {[llength $output] != [llength $lines]} { error "cts: scan chain description lost lines" }
+set file [open $build/scan_chains.txt w]
+puts $file [join $output \n]
+close $file
+estimate_parasitics -placement
+
 proc report_macro_clocks {stage} {
   set mean [mean_arrival]
   set path $::build/reports/${stage}_macro_clocks.rpt
@@ -324,6 +449,7 @@ proc report_macro_clocks {stage} {
     $stage [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses] $mean]
 }
 report_macro_clocks cts_tree
+report_clock_groups cts_tree
 
 # port budgets from the built tree
 read_clocked_constraints $::env(SDC_FUNC)
@@ -354,6 +480,7 @@ estimate_parasitics -placement
 refresh_port_budgets
 check_constraints
 report_macro_clocks cts
+report_clock_groups cts
 report_stage cts
 
 write_db $build/cts.odb
