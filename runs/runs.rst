@@ -8,10 +8,106 @@ is the routability estimate of global placement. For a top run it is the global 
 (GRT), with the congestion iterations given in the record. A DRC figure of a route is the router's own
 marker count, and that of a sign-off run the markers of the rules that sign-off judges.
 
+==============  ==========  =======  ==========  =======  =================  ======  ========
+run             stage       WNS ps   TNS ps      hold ps  overflow           DRC     area um2
+==============  ==========  =======  ==========  =======  =================  ======  ========
+tile_place_1    placement   -1.3     -4.8        not run  not recorded       --      2,982
+tile_place_2    placement   -2.7     -40.5       -8.1     not recorded       --      2,981
+tile_place_3    placement   +56.3    0.0         -8.1     2.24 (57 tiles)    --      3,165
+tile_place_4    placement   +52.3    0.0         not run  not recorded       --      3,158
+top_grid_1      pdn         --       --          --       --                 --      --
+top_place_1     placement   -546.4   -29,902     not run  not recorded       --      111,131
+top_groute_1    route (GR)  -592.8   -58,669     not run  42,006 (GRT)       --      111,131
+tile_views_1    views       --       --          --       --                 --      --
+top_place_2     global pl.  -3377.1  -2,660,711  not run  not recorded       --      116,912
+top_groute_2    route (GR)  --       --          not run  failed (GRT-0228)  --      116,912
+tile_place_5    placement   +55.0    0.0         not run  not recorded       --      3,202
+top_synth_1     synthesis   --       --          --       --                 --      73,640
+top_synth_2     synthesis   --       --          --       --                 --      72,911
+tile_place_6    placement   +69.2    0.0         not run  not recorded       --      3,302
+tile_place_7    placement   +62.2    0.0         not run  not recorded       --      3,312
+tile_place_8    placement   +57.8    0.0         not run  not recorded       --      3,342
+tile_place_9    placement   +62.7    0.0         not run  not recorded       --      3,331
+tile_place_10   placement   +67.9    0.0         not run  not recorded       --      3,378
+tile_place_11   placement   +59.2    0.0         not run  not recorded       --      3,360
+tile_place_12   placement   +60.9    0.0         not run  not recorded       --      3,368
+tile_place_13   placement   +54.4    0.0         not run  not recorded       --      3,396
+tile_place_14   placement   +57.7    0.0         not run  not recorded       --      3,384
+tile_place_15   placement   +49.0    0.0         not run  not recorded       --      3,407
+tile_place_16   placement   +50.3    0.0         not run  not recorded       --      3,398
+tile_place_17   placement   +45.2    0.0         not run  not recorded       --      3,413
+tile_place_18   placement   +58.3    0.0         not run  not recorded       --      3,493
+tile_place_19   placement   +54.1    0.0         not run  not recorded       --      3,471
+tile_place_20   placement   +49.1    0.0         not run  not recorded       --      3,481
+tile_place_21   placement   +70.6    0.0         not run  not recorded       --      3,468
+tile_place_22   placement   +66.4    0.0         not run  not recorded       --      3,477
+tile_place_23   placement   +71.4    0.0         not run  not recorded       --      3,482
+tile_func_1     function    --       --          --       --                 --      --
+top_func_1      function    --       --          --       --                 --      --
+xcheck_1        four-state  --       --          --       --                 --      --
+top_place_3     global pl.  -2043.3  -898,565    not run  not recorded       --      116,912
+top_place_4     placement   +0.3     0.0         not run  not recorded       --      118,437
+top_groute_4    route (GR)  -93.9    -4,526      not run  90,518 (GRT)       --      118,437
+top_groute_5    route (GR)  -68.3    -4,627      not run  16,489 (GRT)       --      118,437
+top_place_5     placement   -60.8    -99.2       not run  not recorded       --      118,568
+top_groute_6    route (GR)  -140.7   -4,629      not run  10,304 (GRT)       --      118,568
+top_place_6     placement   -201.2   -1,039      not run  not recorded       --      118,826
+top_groute_7    route (GR)  -248.4   -5,754      not run  25,242 (GRT)       --      118,826
+top_place_7     placement   -26.8    -42.1       not run  not recorded       --      118,495
+top_groute_8    route (GR)  -81.5    -6,389      not run  3,788 (GRT)        --      118,495
+top_place_8     placement   -121.1   -37,640     not run  not recorded       --      118,503
+top_groute_9    route (GR)  -142.6   -41,397     not run  2,214 (GRT)        --      118,503
+top_groute_10   route (GR)  -142.6   -41,168     not run  1,043 (GRT)        --      118,503
+top_groute_11   route (GR)  -152.6   -5,837      not run  19,204 (GRT)       --      118,826
+top_place_9     placement   -132.6   -4,051      not run  not recorded       --      125,594
+top_groute_12   route (GR)  -167.3   -6,974      not run  782 (GRT)          --      125,594
+top_place_10    placement   -5.7     -5.7        not run  not recorded       --      125,841
+top_groute_13   route (GR)  -135.7   -6,701      not run  1,213 (GRT)        --      125,841
+top_place_11    placement   +0.5     0.0         not run  not recorded       --      125,903
+top_groute_14   route (GR)  -76.7    -3,677      not run  916 (GRT)          --      125,903
+top_place_12    placement   +0.6     0.0         not run  not recorded       --      125,962
+top_groute_15   route (GR)  -41.4    -778        not run  938 (GRT)          --      125,962
+top_groute_16   route (GR)  -226.8   -25,623     not run  627 (GRT)          --      126,034
+tile_cts_1      clock tree  -25.0    -87.8       -4.2     --                 --      3,442
+tile_cts_2      clock tree  -55.9    -484.2      -11.7    --                 --      3,450
+tile_route_1    route (DR)  -44.6    -352.8      -23.8    0 (GRT)            10,847  3,465
+tile_route_3    route (DR)  -59.5    -1,066      -4.3     0 (GRT)            10,945  3,726
+tile_route_4    route (DR)  -63.6    -1,230      -3.5     0 (GRT)            10,410  3,725
+tile_route_5    route (GR)  -64.0    -1,093      -5.6     0 (GRT)            --      --
+tile_route_6    route (GR)  +3.0     0.0         -8.2     0 (GRT)            --      --
+tile_route_7    final       +4.2     0.0         -0.6     0 (GRT)            0       3,639
+tile_signoff_1  sign-off    -1.6     -3.0        +6.4     --                 14,393  3,639
+tile_signoff_2  sign-off    -1.6     -3.0        +6.4     --                 0       3,639
+flat_timing_1   flat STA    --       --          --       --                 --      --
+top_scan_1      scan        -464.7   -7,582      not run  --                 --      125,025
+top_scan_2      scan        -106.9   -5,308      not run  --                 --      125,037
+top_cts_1       clock tree  -3837.1  -6,510,955  -4052.4  --                 --      not recorded
+top_cts_2       clock tree  -463.1   --          -224.5   --                 --      not recorded
+top_cts_3       clock tree  -485.0   -320,525    -223.3   --                 --      not recorded
+top_cts_4       clock tree  -282.9   -164,713    -148.2   --                 --      126,751
+top_cts_5       clock tree  -585.9   -484,204    -492.0   --                 --      not recorded
+top_cts_6       clock tree  -442.6   -259,134    -224.6   --                 --      125,669
+top_groute_13   route (GR)  -326.6   -217,816    -172.6   753 (GRT)          --      126,751
+tile_eco_1      ECO         -1.5     -2.8        +6.4     --                 0       3,667
+tile_eco_2      ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_3      ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_4      ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_5      ECO         +10.0    0.0         +6.4     --                 0       3,667
+tile_eco_6      ECO         +10.0    0.0         +6.4     --                 0       3,667
+flat_timing_2   flat STA    --       --          --       --                 --      --
+flat_timing_3   flat STA    --       --          --       --                 --      --
+flat_timing_4   flat STA    --       --          --       --                 --      --
+flat_timing_5   flat STA    --       --          --       --                 --      --
+scan_shift_1    scan flush  --       --          --       --                 --      --
+scan_shift_2    scan flush  --       --          --       --                 --      --
+scan_shift_3    scan flush  --       --          --       --                 --      --
+scan_shift_4    scan flush  --       --          --       --                 --      --
+scan_shift_5    scan flush  --       --          --       --                 --      --
+scan_shift_6    scan flush  --       --          --       --                 --      --
 top_cts_7       clock tree  -594.7   -742,689    -498.9   --                 --      125,981
 top_cts_8       clock tree  -529.9   -105,411    -228.2   --                 --      126,119
 top_cts_9       clock tree  -529.9   -105,324    -226.1   --                 --      126,119
-==============  ==========  =======  ==========  =======  =================  ======  =
+==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
 3 and 4 are those of their global route, since their detailed routes did not finish (DRC is the router's
