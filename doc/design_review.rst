@@ -96,7 +96,10 @@ carried out on the design as it stands, and with what result.
        hold after the tree (worst -63.0 ps) and 26 after repair, and hold repair inserts 14,584 buffers.
        With the SRAMs clocked with the registers (top_cts_6), 2,156 miss (worst -111.3 ps), and repair
        stops at its buffer limit after 17,472. The register tree's spread of 300 ps sets most of both
-       counts, and the top's hold is not met (-148.2 ps).
+       counts, and the top's hold is not met (-148.2 ps). On a placement with the routed tile's views
+       and the gates balanced by the tree builder (top_cts_8, top_cts_9, before the last RTL change), the SRAM pins
+       stand -24.1 to 87.9 ps ahead of the registers' mean, and hold repair stops at its buffer limit
+       after 17,735 buffers with -108.0 ps left; the run without the lead was not repeated there
    * - R10
      - M6 and M8 both run east to west, so some tile rows get no M8 to M6 vias.
      - medium
@@ -127,7 +130,9 @@ carried out on the design as it stands, and with what result.
      - The top's power analysis takes each tile's power from the tile's own sign-off run, and the top's reported
        total is checked to include all 16.
      - the top's power and IR-drop run
-     - not run: no routed top yet
+     - open: the tile's own sign-off run gives 6.31 mW at TT with the workload's activity and a drop of
+       0.33% (tile_signoff_4), which sign-off adds to each of the 16 copies at the top; the top is not
+       routed, so its power and drop run has not been made
    * - R14
      - An asynchronously asserted reset drives synchronous reset logic, clock gate enables and handshake
        outputs inside their setup windows.

@@ -1363,9 +1363,10 @@ every supply pin, and writes ``final.odb``, ``final.def`` and ``final.v`` before
 with the platform's rules. ``final.gds`` is streamed from the DEF by ``scripts/stream_gds.py`` with the
 kit's cell layouts, which are read from the installed kit at run time.
 
-Run tile_route_7 routed the tile in seven iterations (2 h 9 min at 8 threads) to no marker. Sign-off
-finds its routing, DRC and LVS clean (the kit has no antenna rules), hold met by 6.4 ps at FF, and setup missed by 1.6 ps at SS
-on two input registers of ``k_data`` (run tile_signoff_2).
+Run tile_route_8 routed the tile in five iterations (1 h 47 min at 8 threads) to no marker, and its ECO
+stage found nothing to swap. Sign-off passes every check of the tile (run tile_signoff_4): routing, DRC
+and LVS are clean (the kit has no antenna rules), setup is met by 11.3 ps at SS and hold by 5.1 ps at FF,
+and the static drop is 0.33%.
 
 Top implementation
 ------------------

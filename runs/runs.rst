@@ -107,6 +107,9 @@ scan_shift_6    scan flush  --       --          --       --                 -- 
 top_cts_7       clock tree  -594.7   -742,689    -498.9   --                 --      125,981
 top_cts_8       clock tree  -529.9   -105,411    -228.2   --                 --      126,119
 top_cts_9       clock tree  -529.9   -105,324    -226.1   --                 --      126,119
+tile_route_8    final       +11.3    0.0         +5.1     0 (GRT)            0       3,647
+tile_signoff_3  sign-off    +11.3    0.0         +5.1     --                 0       3,647
+tile_signoff_4  sign-off    +11.3    0.0         +5.1     --                 0       3,647
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -142,6 +145,8 @@ Records:
 * :doc:`scan_shift_1` (scan_shift_1 to scan_shift_6): the scan flush moved from Icarus to Verilator, with
   the tile verilated as a hierarchical block under the top, and netlists of bus ports. The top's 17 chains
   flush in about 5 minutes on top_cts_4's netlist.
+* :doc:`tile_route_8` (tile_route_8, tile_signoff_3, tile_signoff_4): the tile with bus ports, port
+  budgets from sign-off's reference register and extracted vias, routed to no marker and signed off.
 * :doc:`top_cts_7` (top_cts_7 to top_cts_9): the top's clock gates balanced by the tree builder with the
   tiles' own insertion, the leaves padded to a common arrival, and the top's part of each scan chain in
   leaf order.

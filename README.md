@@ -9,13 +9,24 @@ primitive slots for each of four views), with 17 SRAM macros.
 
 ![The placed top (run top_place_12): 16 tiles in quads, the SRAM row in the south band, the notch at the northeast](runs/top_place_12.png)
 
-The design is **not signed off**. The tile is routed to GDS with no router marker and has had whole
-sign-off runs (tile_signoff_2): routing, DRC, LVS, the grid, clocks, constraints and hold pass,
-and it misses setup by 1.6 ps on two input registers, while the gate-level simulation, power and drop runs
-cannot read its netlists, whose bus ports synthesis splits into bits. The top is placed, its 17 scan
-chains are stitched and its clock trees built and repaired on an earlier placement, and it is routed
-globally; its detailed route, GDS, flat timing and sign-off runs are the next work. The open items stand in
-`signoff/pending` with their figures.
+![The routed tile (run tile_route_8)](runs/tile_route_8.png)
+
+The design is **not signed off**. The tile is: its whole sign-off run passes every check
+(tile_signoff_4, `SIGNOFF PASS`), on a route with no marker, with setup met by 11.3 ps at SS, hold by
+5.1 ps at FF, and a static drop of 0.33%. The top is synthesized from the frozen RTL, placed against the
+routed tile's views, and its 17 scan chains are stitched. Its clock tree stage does not yet write a
+database: the tiles' clock pins are reached late through the clock gates' tree, which sets a latency near
+985 ps, and hold repair then runs out of buffers (top_cts_9). The top's detailed route, GDS, flat timing
+and sign-off are the next work. The open items stand in `signoff/pending` with their figures.
+
+## RTL freeze
+
+The RTL is frozen at commit 7bd74ff ("Top RTL: descriptor reads registered ahead of the arbitration and
+the grant registered ahead of the RAM; view sequencer landing fields registered on their own"), the last
+change that the runs called for. A later change to `rtl/` needs a reason from a report, a review finding or
+a failing test, named in its commit. The top's global route with ideal clocks (top_groute_16) still lists
+29 endpoints in the top's own logic, up to -34.0 ps, which the back end's repair is expected to take; an
+RTL change for them would cite that report.
 
 ## Targets and results
 
@@ -26,25 +37,26 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | -1.6 ps at sign-off (2 of 7,526 endpoints); +4.2 ps in the flow, extracted | +0.6 ps placed, -41.4 ps at global route (ideal clocks); -282.9 ps after the tree on the earlier placement | tile_signoff_2, tile_route_7, top_place_12, top_groute_15, top_cts_4 |
-| hold at FF | met | +6.4 ps at sign-off | not met: -148.2 ps after the tree, at the meshlet input ports | tile_signoff_2, top_cts_4 |
+| core_clk at SS | 1.0 GHz | +11.3 ps at sign-off | -226.8 ps at global route with ideal clocks, 494 of 523 failing endpoints starting in a tile; -529.9 ps after the tree, on the reset crossing | tile_signoff_4, top_groute_16, top_cts_9 |
+| hold at FF | met | +5.1 ps at sign-off | not met: -108.0 ps where hold repair stops at its buffer limit | tile_signoff_4, top_cts_9 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
-| stage balance | every stage within 60 ps of the slowest | 48.0 ps after the ECO's threshold-voltage swaps (not yet signed off); 75.9 ps on the routed tile before them | | tile_eco_5, tile_route_7, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 8 | tile_route_7, top_place_12 |
-| SLVT share | at most 32% of cells | 0% | 0% | tile_route_7, top_place_12 |
-| tile utilization and aspect | 60%, 1:1 to 1:2 | 59.4% placed, 62.6% routed; 69.984 x 88.56 um, 1.27 | | tile_place_23, tile_route_7 |
-| static IR drop | 0.5% tile, 1.5% top | 0.24% (estimate); sign-off's run cannot read the split bus ports | 0.92% on VDD (estimate, tiles without power) | tile_place_3, tile_signoff_2, top_place_12 |
+| stage balance | every stage within 60 ps of the slowest | 48.7 ps on the final database, no swap needed | | tile_route_8, scripts/check_stages.tcl |
+| register fanout | at most 32 loads | 17 | 8 | tile_route_8, top_place_12 |
+| SLVT share | at most 32% of cells | 0% | 0% | tile_route_8, top_place_12 |
+| tile utilization and aspect | 60%, 1:1 to 1:2 | 59.8% at the floorplan, 62.7% routed; 69.984 x 88.56 um, 1.27 | | tile_route_8 |
+| static IR drop | 0.5% tile, 1.5% top | 0.33% at sign-off | 0.92% on VDD (estimate, tiles without power) | tile_signoff_4, top_place_12 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 938 (40 in channels) placed; 753 after the tree on the earlier placement | tile_route_7, top_groute_15, top_groute_13 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | not run | tile_route_7, tile_signoff_2 |
-| synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,324 | 39,525 logic cells | tile_place_23, top_place_12 (signoff, size) |
+| global route overflow | none | 0 | 627 (2 in channels) placed; 753 after the tree on an earlier placement | tile_route_8, top_groute_16, top_groute_13 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | not run | tile_route_8, tile_signoff_4 |
+| synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,324 | 39,735 logic cells | tile_route_8, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 7 of 7 runs | signoff, bench |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 98.9% | signoff, coverage |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the clock tree netlist, not yet on a final one | tile_route_7, scan_shift_3, scan_shift_4, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on an earlier clock tree netlist, not yet on a final one | tile_route_8, scan_shift_4, scripts/scan_shift.sh |
+| power at TT | | 6.31 mW with the workload's activity | not run | tile_signoff_4 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The top has had no detailed route, DRC, LVS, flat timing or power and IR run. The open items, with their figures, are listed in `signoff/pending`.
