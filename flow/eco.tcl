@@ -50,36 +50,38 @@ while {$setup < $::env(SETUP_MARGIN) && $rounds < 20} {
   puts [format "eco: setup round %d, %d cells swapped, setup %.1f ps" $rounds $count $setup]
 }
 
-# stage balance by threshold-voltage swaps
+# stage balance by threshold-voltage swaps, in the tile, whose pipeline stages the balance target names
 # Stages are timed as the stage balance check times them, with ideal clocks and placement parasitics.
-# Hold slacks come from the routed timing before these rounds, and a lagging stage is raised to 5 ps
-# inside the spread limit. A swap drops the estimated parasitics of the cell's nets, so they are
-# estimated again after each round.
-set hold_slacks [output_hold_slacks]
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set stages [stage_endpoints]
-set rows [stage_slacks $stages]
-report_stage_slacks $rows
-set launch [all_registers -edge_triggered -clock_pins]
-for {set round 1} {$round <= 20} {incr round} {
-  set fastest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
-  set floor [expr {$fastest - $stage_spread_limit + 5}]
-  set count 0
-  foreach row $rows {
-    lassign $row group slack
-    if {$slack >= $floor} continue
-    set paths [find_timing_paths -from $launch -to [dict get $stages $group] -path_delay max \
-      -slack_max $floor -group_path_count 20]
-    incr count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN)]
-  }
-  if {!$count} break
-  incr swapped $count
+if {$level eq "mvr_tile"} {
+  # Hold slacks come from the routed timing before these rounds, and a lagging stage is raised to 5 ps
+  # inside the spread limit. A swap drops the estimated parasitics of the cell's nets, so they are
+  # estimated again after each round.
+  set hold_slacks [output_hold_slacks]
+  unset_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set stages [stage_endpoints]
   set rows [stage_slacks $stages]
-  puts "eco: stage round $round, $count cells swapped"
+  report_stage_slacks $rows
+  set launch [all_registers -edge_triggered -clock_pins]
+  for {set round 1} {$round <= 20} {incr round} {
+    set fastest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+    set floor [expr {$fastest - $stage_spread_limit + 5}]
+    set count 0
+    foreach row $rows {
+      lassign $row group slack
+      if {$slack >= $floor} continue
+      set paths [find_timing_paths -from $launch -to [dict get $stages $group] -path_delay max \
+        -slack_max $floor -group_path_count 20]
+      incr count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN)]
+    }
+    if {!$count} break
+    incr swapped $count
+    estimate_parasitics -placement
+    set rows [stage_slacks $stages]
+    puts "eco: stage round $round, $count cells swapped"
+  }
+  report_stage_slacks $rows
 }
-report_stage_slacks $rows
 
 # routed timing again
 set_propagated_clock [all_clocks]

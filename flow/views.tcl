@@ -17,11 +17,24 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 # The final database is timed with its tree and extracted wires, an earlier one with ideal clocks and
-# placement parasitics.
+# placement parasitics. The global-routed database is timed with its tree and the wires of a global
+# route run again with that stage's layer settings, so that the top can be built while the tile is
+# routed in detail.
 if {$source eq "final"} {
   read_clocked_constraints $sdc
   load_wire_rc
   read_spef $build/final.spef
+  refresh_port_budgets
+} elseif {$source eq "global_route"} {
+  read_clocked_constraints $sdc
+  load_wire_rc
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.2
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
   refresh_port_budgets
 } else {
   read_constraints $sdc
