@@ -77,6 +77,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # ring_rst_n also resets the core side of the crossing, through a core_clk synchronizer. The pin is held
 # low for at least 8 ring cycles, so its path there is bounded to one ring period, not one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+# core_rst_n also resets the ring side of the crossing, through a ring_clk synchronizer, and is bounded like
+# the commit crossing to one core period. Its input delay counts from the mean clock arrival at the core
+# registers, which -ignore_clock_latency does not take off, so the bound is counted from that arrival too.
+# Without it the pin's 550 ps to the synchronizer would shrink by every ps of core_clk latency.
+set core_latency [mean_clock_arrival core_clk [lindex [sta::scenes] 0]]
+set_max_delay [expr {1000 + $core_latency}] -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.

@@ -56,6 +56,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The commit request, bounded like the acknowledge above.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# With test_mode high, core_rst_n reaches the ring registers' resets through the bypass of the ring_clk
+# synchronizer. Its input delay counts from the mean clock arrival at the core registers, which
+# -ignore_clock_latency does not take off, so its bound of one shift period is counted from that arrival.
+set core_latency [mean_clock_arrival core_clk [lindex [sta::scenes] 0]]
+set_max_delay [expr {10000 + $core_latency}] -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
