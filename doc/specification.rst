@@ -1580,6 +1580,12 @@ crossed. Each direction is bounded by ``set_max_delay -ignore_clock_latency`` to
 (1000 ps in func, 10000 ps in shift), and its hold check is removed with ``set_false_path -hold``. There are
 no clock groups and no other false paths.
 
+``core_rst_n`` also reaches the ring side's reset synchronizer, and in shift mode the ring registers through
+the synchronizer's bypass. Its input delay counts from the core registers' mean clock arrival, which
+``-ignore_clock_latency`` does not remove, so the bound of that path counts from the same arrival
+(``mean_clock_arrival``): one period of the mode plus the mean. The pin then keeps 550 ps in func, as any
+other core input, whatever the latency of the tree.
+
 Placement and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1769,12 +1775,19 @@ Clock tree and hold
 tile's settings (BUFx8 and BUFx12 with a BUFx12 root, clusters of 20 sinks within 20 um, M5's wire
 parasitics). The tiles and SRAMs are treated apart.
 
-* The builder pulls a macro's clock pin ahead by the ``max_clock_tree_path`` of its Liberty view, and
-  then puts the clock gates on the macros' tree with it. With the tiles on that tree the registers'
-  latency spread over 500 ps, so the tree is built with ``-no_insertion_delay`` and the tiles are sinks
-  of their clusters. Each tile's pin is then brought to the registers' mean arrival less the tile's own
-  tree, as its view gives it: an early pin gets clock buffers in series, counted from the measured delay
-  of the first chain, and a late one moves up its own branch.
+* The builder puts the clock gates and any macro on a tree of their own ahead of the register tree, pulls a
+  macro's pin ahead by the ``max_clock_tree_path`` of its view, and inserts delay buffers until the mean
+  below every gate meets the latest one. On that tree the tiles' own 278 ps was the largest insertion of
+  any sink, and every gate and register was delayed to the tiles' pins plus that insertion (985 ps). The
+  tiles' clock pins are therefore taken off the clock net before the tree. After it they get a tree of
+  their own from the output of the clock's first buffer, in BUFx16f: one buffer between the two pins of
+  each pair along a channel, a tap for each upright channel on the first buffer's row, and repeaters on
+  wires over 120 um. Each tile's pin is then brought to the registers' mean arrival less the tile's own
+  tree: an early pin gets clock buffers in series, counted from the measured delay of the first chain,
+  and a late one is left where it is.
+* The builder leaves the leaves within each tree apart, so every leaf buffer below a gate is delayed to the
+  latest leaf of its gate, and every other leaf buffer and every gate to the 90th percentile of the
+  registers' arrivals, by BUFx8 buffers in series ahead of its input, in two rounds.
 * The SRAMs' clock pins are taken off the clock net before the tree and hung on it after, ahead of the
   registers' mean arrival by ``SRAM_CLOCK_LEAD`` (40 ps). Each SRAM gets a clock buffer of its own beside
   its pins, since a pin loads 25 fF. The buffer takes the net of the register tree within 80 um, ungated
@@ -1789,7 +1802,9 @@ tile's root buffer on that pin (1.16 fF) and no clock tree path. With the routed
 from its tree.
 
 After the tree the constraints are read again, so that the port budgets count from the tree's mean
-arrival, setup is repaired at SS and hold at SS and FF with the test inputs free, as in the tile. The
+arrival, setup is repaired at SS and hold at SS and FF with the test inputs free, as in the tile. Hold
+repair that reaches its buffer limit (RSZ-0060) keeps the buffers it has inserted, and the stage goes on
+to write its database and report the hold that is left. The
 stage reads the tile's views of both corners. ``reports/cts_tree_macro_clocks.rpt`` and
 ``reports/cts_macro_clocks.rpt`` give every macro clock pin's arrival against its aim.
 

@@ -21,16 +21,21 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]
 }
 puts "cts: tile clock pins $tile_tree ps ahead of the registers, the clock tree path of $tile_lib"
 
-# SRAM clock pins off the tree
-# The builder puts the clock gates and the tiles on a tree of their own ahead of the register tree,
-# and balances the mean arrival below each gate, and each tile's own tree from its view, against the
-# registers. The SRAMs' clock pins are taken off before it and hung back on it after, ahead of the
-# registers' mean arrival, and each tile's pin is brought to that mean less its own tree.
+# macro clock pins off the tree
+# The builder puts the clock gates and any macro on a tree of their own ahead of the register tree,
+# and balances the mean arrival below each gate against the registers. Left on it, the tiles set the
+# latency of the whole tree: their own 278 ps of insertion is the largest of any sink, so the builder
+# delayed every gate and the register tree to the tiles' pins plus that insertion (985 ps). The tiles'
+# and the SRAMs' clock pins are therefore taken off before it. The SRAMs are hung back on the register
+# tree after it, and the tiles get a tree of their own from the clock's first buffer.
 set macro_pins {}
 set leads {}
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mvr_tile"} {
+    set iterm [$inst findITerm core_clk]
+    if {[$iterm getNet] eq "NULL"} { error "cts: [$inst getName] core_clk is not clocked" }
+    $iterm disconnect
     lappend tiles $inst
     continue
   }
@@ -44,7 +49,80 @@ foreach inst [$block getInsts] {
     lappend macro_pins $iterm
   }
 }
-puts "cts: [llength $macro_pins] clock pins of [dict size $leads] SRAMs taken off the clock net"
+puts "cts: [llength $macro_pins] clock pins of [dict size $leads] SRAMs and [llength $tiles] tile clock pins taken off\
+  the clock net"
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock gates split by location
+# A gate whose registers lie far apart gets a deep subtree of its own: on top_cts_10's tree the input
+# registers' gates (597 and 256 registers), the distribution's group gate (606) and its triangle gate
+# (97 registers across the die) had 6 to 15 buffer levels below them and 186 to 427 ps of insertion,
+# where the other gates had 2 to 3 levels and 80 to 120 ps. The builder delays every other gate and the
+# register tree to the deepest one, and the registers below such a gate spread by up to 150 ps, which
+# set most of the hold misses. Each such gate is therefore copied, once for every group of its
+# registers that lies within 50 um, by halving the registers along the longer side of
+# their box. Each copy takes the gate's own inputs and drives its group, and stands at the group's
+# centre until the legalizer places it.
+set gate_span [::mvr_top::dbu 50]
+proc sink_groups {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [center $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 32 || max($width, $height) <= $::gate_span} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap sink $sinks {list [lindex [center $sink] $axis] $sink}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lmap pair [lrange $sorted 0 $half-1] {lindex $pair 1}]] \
+    [sink_groups [lmap pair [lrange $sorted $half end] {lindex $pair 1}]]]
+}
+set gate_copies 0
+set split_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [sink_groups $sinks]
+  if {[llength $groups] < 2} continue
+  incr split_gates
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_copy[incr gate_copies]
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set xs 0
+    set ys 0
+    foreach sink $group {
+      lassign [center $sink] x y
+      incr xs $x
+      incr ys $y
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+legalize
+puts "cts: $split_gates clock gates split into $gate_copies more copies"
 
 # clock tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -68,11 +146,6 @@ proc mean_arrival {} {
 
 proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc driver {net} {
@@ -273,8 +346,91 @@ foreach pin $register_pins {
   foreach net $path { dict set ungated $net $free }
 }
 
+# tile clock tree
+# The tiles' pins lie in pairs along the channels, so each pair gets a buffer between its two pins. The
+# pair buffers in one upright channel hang on a tap buffer where that channel meets the clock's first
+# buffer's row, and every tap hangs on a root buffer beside that first buffer, the earliest net on the
+# die. A wire longer than 120 um gets repeaters. A tree halved by position took 9 buffers and 530 ps to
+# the far tiles, later than the registers' mean less the tiles' own tree, and this one about 375 ps.
+# Buffers that land over a tile are moved to its channel by the legalizer.
+set tile_reach [::mvr_top::dbu 120]
+set tile_buffers 0
+
+proc tile_buffer {x y} {
+  set name tile_clock_[incr ::tile_buffers]
+  set buffer [odb::dbInst_create [ord::get_db_block] $::root_master $name]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# a pin onto the net of a buffer at (x, y), through repeaters where the wire is long
+proc tile_feed {net x y pin} {
+  lassign [center $pin] px py
+  set count [expr {int(ceil(double(abs($px - $x) + abs($py - $y)) / $::tile_reach)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [tile_buffer [expr {$x + $fraction * ($px - $x)}] [expr {$y + $fraction * ($py - $y)}]]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  $pin connect $net
+}
+
+proc mean_point {points} {
+  set count [llength $points]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]]
+}
+
+# BUFx16f reached the far tiles 30 ps sooner than the tree's BUFx12 on top_cts_9's placement.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set step [::mvr_top::dbu 5]
+set lines {}
+foreach inst $tiles {
+  set pin [$inst findITerm core_clk]
+  lassign [center $pin] x y
+  dict lappend lines [expr {round($y / double($step))}] [list $x $y $pin]
+}
+set columns {}
+dict for {line pins} $lines {
+  set pins [lsort -integer -index 0 $pins]
+  for {set index 0} {$index < [llength $pins]} {incr index 2} {
+    set group [lrange $pins $index $index+1]
+    set buffer [tile_buffer {*}[mean_point $group]]
+    foreach pin $group { tile_feed [[$buffer findITerm Y] getNet] {*}[mean_point $group] [lindex $pin 2] }
+    dict lappend columns [expr {round([lindex [mean_point $group] 0] / double($step))}] \
+      [list {*}[mean_point $group] [$buffer findITerm A]]
+  }
+}
+
+set port [$block findBTerm core_clk]
+set start [$port getNet]
+set anchor $port
+set sinks [$start getITerms]
+if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+  set anchor [[[lindex $sinks 0] getInst] findITerm Y]
+  set start [$anchor getNet]
+}
+lassign [center $anchor] root_x root_y
+set root [tile_buffer $root_x $root_y]
+[$root findITerm A] connect $start
+dict for {column pairs} $columns {
+  set tap_x [lindex [mean_point $pairs] 0]
+  set tap [tile_buffer $tap_x $root_y]
+  foreach pair $pairs { tile_feed [[$tap findITerm Y] getNet] $tap_x $root_y [lindex $pair 2] }
+  tile_feed [[$root findITerm Y] getNet] $root_x $root_y [$tap findITerm A]
+}
+legalize
+estimate_parasitics -placement
+puts "cts: tile clock tree of $tile_buffers buffers from [$start getName]"
+
 # tile clock pins
-# A tile's pin is aimed at the registers' mean arrival less the tile's own tree.
+# A tile's pin is aimed at the registers' mean arrival less the tile's own tree, and an early one is
+# delayed to it.
 set tile_pins {}
 set tile_aims {}
 foreach inst $tiles {
@@ -283,6 +439,7 @@ foreach inst $tiles {
   lappend macro_pins $pin
   lappend tile_pins $pin
   dict set tile_aims $pin [expr {$mean - $tile_tree}]
+  puts [format "cts: %s clock pin at %.1f ps, aim %.1f ps" [$inst getName] [arrival $pin] [expr {$mean - $tile_tree}]]
 }
 align $tile_pins $tile_aims
 
@@ -467,7 +624,17 @@ set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 estimate_parasitics -placement
 refresh_port_budgets
-repair_hold
+# Hold repair that reaches its buffer limit (RSZ-0060) stops the session and leaves no database. The
+# buffers it inserted are kept, and what it left is reported with the stage.
+set cases [release_test_ports]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    restore_test_ports $cases
+    error $message $::errorInfo
+  }
+  puts "cts: hold repair stopped at its buffer limit (RSZ-0060)"
+}
+restore_test_ports $cases
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} { incr added }
