@@ -142,5 +142,8 @@ if {$markers > $::env(ECO_MAX_MARKERS)} {
 if {$repaired || $swapped} {
   write_db $build/eco.odb
 } else {
+  # The copy keeps the routed database's date, which is older than the stage's stamp, so make would run
+  # the stage again on every call: the copy is dated now.
   file copy -force $build/detail_route.odb $build/eco.odb
+  file mtime $build/eco.odb [clock seconds]
 }
