@@ -66,6 +66,7 @@ DETAIL_ROUTE_ITERATIONS ?= 64
 # unchanged until that is mended.
 ECO_MAX_MARKERS ?= -1
 MACRO_GDS ?=
+GDS_ALLOW_EMPTY ?=
 export SCAN_CHAINS TEST_PORTS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   SETUP_MARGIN HOLD_MARGIN FILL_CELLS DETAIL_ROUTE_ITERATIONS ECO_MAX_MARKERS
 BACK_END_SETTINGS = $(SCAN_CHAINS) $(TEST_PORTS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
@@ -295,6 +296,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/stream_gds.py
 	  -rd def=$(BUILD_DIR)/final.def -rd top=$(LEVEL) -rd out=$@ \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(MACRO_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def

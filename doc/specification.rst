@@ -1785,6 +1785,14 @@ parasitics). The tiles and SRAMs are treated apart.
   wires over 120 um. Each tile's pin is then brought to the registers' mean arrival less the tile's own
   tree: an early pin gets clock buffers in series, counted from the measured delay of the first chain,
   and a late one is left where it is.
+* A clock gate whose registers lie far apart got a deep subtree of its own: the input registers' gates
+  (597 and 256 registers), the distribution's group gate (606) and its triangle gate had 6 to 15 levels
+  below them and 186 to 427 ps of insertion, where the other gates had 2 to 3 levels, and the builder
+  delayed everything else to the deepest (run top_cts_10). Before the tree each gate is therefore copied
+  once for every group of its registers within 50 um, found by halving the registers along the longer
+  side of their box down to groups of 32 or fewer; each copy takes the gate's inputs and drives its group.
+  On top_cts_11 that split 22 gates into 49 more copies, and the registers' mean came down from 840 to
+  756 ps.
 * The builder leaves the leaves within each tree apart, so every leaf buffer below a gate is delayed to the
   latest leaf of its gate, and every other leaf buffer and every gate to the 90th percentile of the
   registers' arrivals, by BUFx8 buffers in series ahead of its input, in two rounds.
@@ -1802,9 +1810,17 @@ tile's root buffer on that pin (1.16 fF) and no clock tree path. With the routed
 from its tree.
 
 After the tree the constraints are read again, so that the port budgets count from the tree's mean
-arrival, setup is repaired at SS and hold at SS and FF with the test inputs free, as in the tile. Hold
-repair that reaches its buffer limit (RSZ-0060) keeps the buffers it has inserted, and the stage goes on
-to write its database and report the hold that is left. The
+arrival, setup is repaired at SS and hold at SS and FF with the test inputs free, as in the tile. At the
+top's latency every input port's register misses hold by up to about 110 ps, since the 5% derates apply to
+the clock paths of the reference register and of the capturing one, and every SRAM input by up to 60 ps
+behind the SRAM's 40 ps lead. Repair with buffers alone stopped at its limit of 17,811 cells with -56.8 ps
+left (run top_cts_11), so the top's hold repair (``repair_top_hold``) frees the kit's delay cells HB1xp67 to
+HB4xp67, which the general ban on xp cells bars, for hold repair alone, and bars them again after it; on
+top_cts_12 it met hold with 7,099 cells. Hold repair that still reaches its buffer limit (RSZ-0060) keeps
+the cells it has inserted, and the stage goes on to write its database and report the hold that is left.
+The global route stage repairs again with the same procedure, and its electrical repair repeats wires
+longer than 200 um: a scan input port's wire to its tile crossed half the die unbuffered within the
+port's limits and failed setup by 464 ps (top_cts_11). The
 stage reads the tile's views of both corners. ``reports/cts_tree_macro_clocks.rpt`` and
 ``reports/cts_macro_clocks.rpt`` give every macro clock pin's arrival against its aim.
 

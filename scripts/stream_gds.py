@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -27,9 +28,15 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
+# Macros that the kit ships with an abstract alone (its fakeram SRAMs) stay empty cells, by name pattern.
+allowed_empty = [re.compile(pattern) for pattern in globals().get("allow_empty", "").split()]
+
 errors = 0
 for cell in result.each_cell():
     if cell.name != top and cell.is_empty():
+        if any(pattern.fullmatch(cell.name) for pattern in allowed_empty):
+            print(f"stream: cell {cell.name} has no layout in the kit, left empty")
+            continue
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

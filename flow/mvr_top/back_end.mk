@@ -24,3 +24,7 @@ CTS_SETTINGS = $(SRAM_CLOCK_LEAD)
 
 # top scripts that the back-end stages source
 BACK_END_INPUTS := flow/mvr_top/geometry.tcl flow/mvr_top/back_end.tcl
+
+# GDS: the tile's own layout; the kit's fakeram SRAMs have an abstract and no layout
+MACRO_GDS = $(TILE_DIR)/final.gds
+GDS_ALLOW_EMPTY := fakeram7_.* fakeregfile_.*

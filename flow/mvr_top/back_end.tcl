@@ -171,3 +171,25 @@ proc report_clock_groups {stage} {
   close $file
   puts "$stage clock groups: [join $summary {; }]"
 }
+
+# hold repair with the kit's delay cells, in both modes
+# Every input port's register, and every SRAM input behind the 40 ps lead of its clock, misses hold by
+# up to about 100 ps at the top's latency. With buffers alone, repair on top_cts_11's tree stopped at its
+# limit of 17,811 cells (RSZ-0060) with -56.8 ps left. The delay cells HB1xp67 to HB4xp67, which the
+# general ban on the kit's xp cells bars, are freed for hold repair alone and barred again after it, so
+# that setup repair never picks them. Repair that reaches its buffer limit stops the session and leaves
+# no database, so the cells it has inserted are kept and the stage goes on to report what is left.
+# The test inputs are free, as in repair_hold.
+proc repair_top_hold {stage} {
+  set cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+  if {![llength $cells]} { error "$stage: the kit's HB delay cells are not loaded" }
+  unset_dont_use $cells
+  set cases [release_test_ports]
+  set status [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message options]
+  restore_test_ports $cases
+  apply_dont_use
+  if {$status} {
+    if {![string match *RSZ-0060* $message]} { return -options $options $message }
+    puts "$stage: hold repair stopped at its buffer limit (RSZ-0060)"
+  }
+}

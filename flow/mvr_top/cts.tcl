@@ -624,17 +624,7 @@ set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 estimate_parasitics -placement
 refresh_port_budgets
-# Hold repair that reaches its buffer limit (RSZ-0060) stops the session and leaves no database. The
-# buffers it inserted are kept, and what it left is reported with the stage.
-set cases [release_test_ports]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    restore_test_ports $cases
-    error $message $::errorInfo
-  }
-  puts "cts: hold repair stopped at its buffer limit (RSZ-0060)"
-}
-restore_test_ports $cases
+repair_top_hold cts
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} { incr added }

@@ -75,8 +75,12 @@ report_stage global_route_initial
 
 # repair against the routed estimate
 # Overflow that the router leaves is judged by the channel report, so the incremental routes allow it.
+# A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
+# port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
+# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
+# 200 um.
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion \
@@ -85,7 +89,7 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_hold
+repair_top_hold global_route
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion \
