@@ -99,7 +99,11 @@ carried out on the design as it stands, and with what result.
        counts, and the top's hold is not met (-148.2 ps). On a placement with the routed tile's views
        and the gates balanced by the tree builder (top_cts_8, top_cts_9, before the last RTL change), the SRAM pins
        stand -24.1 to 87.9 ps ahead of the registers' mean, and hold repair stops at its buffer limit
-       after 17,735 buffers with -108.0 ps left; the run without the lead was not repeated there
+       after 17,735 buffers with -108.0 ps left; the run without the lead was not repeated there. On the
+       clock tree without the tiles and with the far-apart clock gates split (top_cts_12, with the lead,
+       and top_cts_14, the same placement and flow with ``SRAM_CLOCK_LEAD=0``), 2,435 SRAM inputs miss
+       hold at the tree with the lead (worst -62.0 ps) and 2,577 without it (worst -67.6 ps), and hold
+       repair with the kit's delay cells meets hold with 7,099 cells with the lead and 8,894 without it
    * - R10
      - M6 and M8 both run east to west, so some tile rows get no M8 to M6 vias.
      - medium

@@ -110,6 +110,13 @@ top_cts_9       clock tree  -529.9   -105,324    -226.1   --                 -- 
 tile_route_8    final       +11.3    0.0         +5.1     0 (GRT)            0       3,647
 tile_signoff_3  sign-off    +11.3    0.0         +5.1     --                 0       3,647
 tile_signoff_4  sign-off    +11.3    0.0         +5.1     --                 0       3,647
+tile_route_9    final       +11.3    0.0         +5.1     0 (GRT)            0       3,647
+tile_signoff_5  sign-off    +11.3    0.0         +5.1     --                 0       3,647
+top_cts_10      clock tree  -470.5   -50,091     -128.0   --                 --      not recorded
+top_cts_11      clock tree  -464.1   -47,904     -56.8    --                 --      not recorded
+top_cts_12      clock tree  -464.1   -72,630     +9.7     --                 --      not recorded
+top_cts_13      clock tree  -448.5   -67,545     +9.7     --                 --      not recorded
+top_cts_14      clock tree  -463.8   -84,204     +6.1     --                 --      not recorded
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -124,12 +131,22 @@ top_cts_7 to top_cts_9 are on a new placement with the routed tile's views (tile
 top_cts_7 and top_cts_8 are those of the tree before repair: top_cts_7 was stopped there, and top_cts_8
 failed in hold repair at its buffer limit, as did top_cts_9, whose figures are those of its tree too.
 
+Runs top_cts_10 to top_cts_14 give the figures after the stage's repair (hold at SS and FF with the test
+inputs free); top_cts_10, 11, 12 and 14 read the tile's views from its global-routed database, top_cts_13
+the routed tile's. Their area was not taken from the stage's report.
+
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
 stage's starting figures, since it crashed at its first swap. No ECO run routed again, so the DRC figure
 is the router's count from tile_route_7.
 
 Records:
+
+* :doc:`tile_route_9` (tile_route_9, tile_signoff_5): the tile rebuilt from a clean checkout on a new
+  machine, with every figure of tile_route_8, and signed off again.
+* :doc:`top_cts_10` (top_cts_10 to top_cts_14): the top's clock tree with the tiles on a tree of their
+  own, far-apart clock gates split, hold repaired with the kit's delay cells, and the SRAM lead of design
+  review R9 with and without it.
 
 * :doc:`tile_eco_1` (tile_eco_1 to tile_eco_6): setup and stage balance met on the routed tile by
   threshold-voltage swaps in the ECO stage, and the cause of s3's loss after placement (a scan hop
