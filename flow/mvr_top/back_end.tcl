@@ -172,24 +172,39 @@ proc report_clock_groups {stage} {
   puts "$stage clock groups: [join $summary {; }]"
 }
 
-# hold repair with the kit's delay cells, in both modes
+# hold repair with the kit's delay cells
 # Every input port's register, and every SRAM input behind the 40 ps lead of its clock, misses hold by
-# up to about 100 ps at the top's latency. With buffers alone, repair on top_cts_11's tree stopped at its
+# up to about 110 ps at the top's latency. With buffers alone, repair on top_cts_11's tree stopped at its
 # limit of 17,811 cells (RSZ-0060) with -56.8 ps left. The delay cells HB1xp67 to HB4xp67, which the
 # general ban on the kit's xp cells bars, are freed for hold repair alone and barred again after it, so
-# that setup repair never picks them. Repair that reaches its buffer limit stops the session and leaves
-# no database, so the cells it has inserted are kept and the stage goes on to report what is left.
-# The test inputs are free, as in repair_hold.
+# that setup repair never picks them.
+# Repair that may break setup put three HB4xp67 (460 ps at SS) between view0_ready and the fan-out of
+# its first gate, which fill_count shares, and setup there fell to -454.1 ps (top_cts_13). Hold is
+# therefore repaired first in functional mode and then with the test inputs free, both guarding setup,
+# so that the delay goes onto the short branches alone; what is left after that (8 endpoints in shift
+# mode on a scratch copy of top_cts_13's tree) is repaired last without that guard. Repair that reaches
+# its buffer limit stops the session and leaves no database, so the cells it has inserted are kept and the
+# stage goes on to report what is left.
 proc repair_top_hold {stage} {
   set cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   if {![llength $cells]} { error "$stage: the kit's HB delay cells are not loaded" }
   unset_dont_use $cells
-  set cases [release_test_ports]
-  set status [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message options]
-  restore_test_ports $cases
-  apply_dont_use
-  if {$status} {
-    if {![string match *RSZ-0060* $message]} { return -options $options $message }
-    puts "$stage: hold repair stopped at its buffer limit (RSZ-0060)"
+  set cases {}
+  foreach pass {functional free unguarded} {
+    if {$pass eq "free"} { set cases [release_test_ports] }
+    set guard [expr {$pass eq "unguarded" ? "-allow_setup_violations" : ""}]
+    set status [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$guard} message options]
+    puts [format "%s: hold after the %s pass %.1f ps" $stage $pass [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$status} {
+      if {![string match *RSZ-0060* $message]} {
+        if {[llength $cases]} { restore_test_ports $cases }
+        apply_dont_use
+        return -options $options $message
+      }
+      puts "$stage: hold repair stopped at its buffer limit (RSZ-0060)"
+      break
+    }
   }
+  if {[llength $cases]} { restore_test_ports $cases }
+  apply_dont_use
 }

@@ -60,6 +60,20 @@ foreach inst [$block getInsts] {
 }
 if {[llength $tiles] != 16} { error "global route: found [llength $tiles] tiles, expected 16" }
 
+# electrical repair before the route
+# A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
+# port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
+# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
+# 200 um. Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
+# since every change routes its nets again; against the placement estimate it took 19 s on top_cts_12's
+# (603 buffers on 410 nets). It therefore runs before the route, and the route's own estimate is left to
+# setup and hold repair and to sign-off's electrical check.
+set_max_fanout 32 [current_design]
+estimate_parasitics -placement
+refresh_port_budgets
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
+legalize
+
 set report $build/reports/global_route_congestion.rpt
 file delete -force $report
 # Ten congestion iterations took 5 min 41 s on the placed top with the tiles' routing view and left an
@@ -73,21 +87,8 @@ estimate_parasitics -global_routing
 refresh_port_budgets
 report_stage global_route_initial
 
-# repair against the routed estimate
+# repair of setup and hold against the routed estimate
 # Overflow that the router leaves is judged by the channel report, so the incremental routes allow it.
-# A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
-# port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
-# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
-# 200 um.
-set_max_fanout 32 [current_design]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
-global_route -start_incremental
-legalize
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/global_route_repair_design.rpt
-
-estimate_parasitics -global_routing
-refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_top_hold global_route
 global_route -start_incremental
