@@ -1816,11 +1816,20 @@ the clock paths of the reference register and of the capturing one, and every SR
 behind the SRAM's 40 ps lead. Repair with buffers alone stopped at its limit of 17,811 cells with -56.8 ps
 left (run top_cts_11), so the top's hold repair (``repair_top_hold``) frees the kit's delay cells HB1xp67 to
 HB4xp67, which the general ban on xp cells bars, for hold repair alone, and bars them again after it; on
-top_cts_12 it met hold with 7,099 cells. Hold repair that still reaches its buffer limit (RSZ-0060) keeps
-the cells it has inserted, and the stage goes on to write its database and report the hold that is left.
-The global route stage repairs again with the same procedure, and its electrical repair repeats wires
-longer than 200 um: a scan input port's wire to its tile crossed half the die unbuffered within the
-port's limits and failed setup by 464 ps (top_cts_11). The
+top_cts_12 it met hold with 7,099 cells. Repair that may break setup put three HB4xp67 (460 ps at SS)
+between ``view0_ready`` and a fan-out that a setup path shares (-454.1 ps, top_cts_13), so hold is repaired
+first in functional mode and then with the test inputs free, both guarding setup, and what those passes
+leave stays; an unguarded last pass put an HB4xp67 behind ``mesh_valid`` (-339.2 ps on ``mesh_ready``,
+top_cts_15). Hold repair that still reaches its buffer limit (RSZ-0060) keeps the cells it has inserted, and
+the stage goes on to write its database and report the hold that is left.
+
+The top's global route stage repairs electrical limits, setup and hold against the placement estimate
+before it routes, and repeats wires longer than 200 um: a scan input port's wire to its tile crossed half
+the die unbuffered within the port's limits and failed setup by 464 ps (top_cts_11). Against the routed
+estimate every change routes its nets again and the router works on the whole overflow each time, so
+electrical repair had not ended after 27 minutes and setup repair had made no report after 14 (top_cts_13
+and top_cts_15's first global routes, both stopped). The routed estimate is therefore reported and left to
+the ECO stage and to sign-off. The
 stage reads the tile's views of both corners. ``reports/cts_tree_macro_clocks.rpt`` and
 ``reports/cts_macro_clocks.rpt`` give every macro clock pin's arrival against its aim.
 

@@ -181,8 +181,9 @@ proc report_clock_groups {stage} {
 # Repair that may break setup put three HB4xp67 (460 ps at SS) between view0_ready and the fan-out of
 # its first gate, which fill_count shares, and setup there fell to -454.1 ps (top_cts_13). Hold is
 # therefore repaired first in functional mode and then with the test inputs free, both guarding setup,
-# so that the delay goes onto the short branches alone; what is left after that (8 endpoints in shift
-# mode on a scratch copy of top_cts_13's tree) is repaired last without that guard. Repair that reaches
+# so that the delay goes onto the short branches alone. A last pass without that guard, for the 8
+# endpoints left with the test inputs free, put an HB4xp67 (222 ps at SS) behind mesh_valid, and
+# mesh_ready fell to -339.2 ps (top_cts_15), so what the guarded passes leave stays. Repair that reaches
 # its buffer limit stops the session and leaves no database, so the cells it has inserted are kept and the
 # stage goes on to report what is left.
 proc repair_top_hold {stage} {
@@ -190,10 +191,9 @@ proc repair_top_hold {stage} {
   if {![llength $cells]} { error "$stage: the kit's HB delay cells are not loaded" }
   unset_dont_use $cells
   set cases {}
-  foreach pass {functional free unguarded} {
+  foreach pass {functional free} {
     if {$pass eq "free"} { set cases [release_test_ports] }
-    set guard [expr {$pass eq "unguarded" ? "-allow_setup_violations" : ""}]
-    set status [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$guard} message options]
+    set status [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message options]
     puts [format "%s: hold after the %s pass %.1f ps" $stage $pass [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {$status} {
       if {![string match *RSZ-0060* $message]} {

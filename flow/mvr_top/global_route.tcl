@@ -60,19 +60,27 @@ foreach inst [$block getInsts] {
 }
 if {[llength $tiles] != 16} { error "global route: found [llength $tiles] tiles, expected 16" }
 
-# electrical repair before the route
+# repair before the route
 # A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
 # port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
 # (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
 # 200 um. Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
-# since every change routes its nets again; against the placement estimate it took 19 s on top_cts_12's
-# (603 buffers on 410 nets). It therefore runs before the route, and the route's own estimate is left to
-# setup and hold repair and to sign-off's electrical check.
+# and setup repair after it had made no report after 14 minutes on top_cts_15's: every change routes its
+# nets again, and the router then works on the whole overflow each time. Against the placement estimate
+# the electrical repair took 19 s on top_cts_12's database (603 buffers on 410 nets). Electrical, setup
+# and hold repair therefore run against the placement estimate before the route, and the routed estimate
+# is reported and left to the routed database's ECO stage and to sign-off.
 set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 refresh_port_budgets
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
 legalize
+estimate_parasitics -placement
+refresh_port_budgets
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_top_hold global_route
+legalize
+check_placement -verbose
 
 set report $build/reports/global_route_congestion.rpt
 file delete -force $report
@@ -86,16 +94,6 @@ write_guides $build/global_route.guide
 estimate_parasitics -global_routing
 refresh_port_budgets
 report_stage global_route_initial
-
-# repair of setup and hold against the routed estimate
-# Overflow that the router leaves is judged by the channel report, so the incremental routes allow it.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_top_hold global_route
-global_route -start_incremental
-legalize
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/global_route_repair_timing.rpt
-check_placement -verbose
 
 # tiles back to their own abstract
 set tile_master [[ord::get_db] findMaster mvr_tile]
