@@ -85,7 +85,9 @@ carried out on the design as it stands, and with what result.
        channels and edge strips 5, and the total overflow is 916, of which the router lists 22 gcells, 17
        of them over the tiles. With the distribution's early operand select (top_groute_15) the total is
        938, with 40 in the channel between the lower band's rows under column 3 and none in the channels
-       of columns 2 and 3
+       of columns 2 and 3. From the clock tree database on the routed tile's views, with repair before
+       the route (top_groute_19), the total is 642 and the channels and edge strips hold 7: 6 in the
+       channel between the lower band's rows under column 3 and 1 between columns 0 and 1 of row 1
    * - R9
      - The SRAM inputs need 50 ps of hold at FF, more than a flip-flop's clock-to-output, which would take 3,300
        to 6,600 delay cells.
@@ -109,7 +111,8 @@ carried out on the design as it stands, and with what result.
      - medium
      - M7 strap pairs cross every tile's M6 supply pins.
      - the unconnected-supply check and the via count per tile
-     - via count run (105 per tile and net); supply check passes at the floorplan; drop analysis not yet run
+     - via count run (105 per tile and net; 128 on the power grid of top_place_13, whose tiles are the
+       routed tile's); supply check passes at the floorplan; drop analysis not yet run
    * - R11
      - A commit changes view 2's window and transform. The window applies at the boundary, but the tiles are
        reloaded after it, so the meshlet is tested with the new window and transformed with the old constants.

@@ -117,6 +117,12 @@ top_cts_11      clock tree  -464.1   -47,904     -56.8    --                 -- 
 top_cts_12      clock tree  -464.1   -72,630     +9.7     --                 --      not recorded
 top_cts_13      clock tree  -448.5   -67,545     +9.7     --                 --      not recorded
 top_cts_14      clock tree  -463.8   -84,204     +6.1     --                 --      not recorded
+top_place_13    placement   -506.1   -4,947      not run  not recorded       --      125,446
+top_groute_17   route (GR)  -454.1   -89,892     -57.6    not recorded       --      not recorded
+top_cts_15      clock tree  -448.5   -45,126     +9.7     --                 --      not recorded
+top_groute_18   route (GR)  -554.6   -78,291     not run  619 (GRT)          --      not recorded
+top_cts_16      clock tree  -448.5   -37,394     +7.0     --                 --      not recorded
+top_groute_19   route (GR)  -459.6   -39,456     -55.7    642 (GRT)          --      not recorded
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -133,7 +139,11 @@ failed in hold repair at its buffer limit, as did top_cts_9, whose figures are t
 
 Runs top_cts_10 to top_cts_14 give the figures after the stage's repair (hold at SS and FF with the test
 inputs free); top_cts_10, 11, 12 and 14 read the tile's views from its global-routed database, top_cts_13
-the routed tile's. Their area was not taken from the stage's report.
+the routed tile's. Their area was not taken from the stage's report. top_place_13 is the placement of top_cts_13 to
+top_cts_16 on the routed tile's views (ideal clocks, so paths from the tiles read late by the tile's own
+tree). top_groute_17 and top_groute_18 were stopped in their repair against the routed estimate and give
+their first route; top_groute_17's overflow was not recorded. top_groute_19's figures are against the
+routed estimate after the route, with hold the worst of SS and FF in functional mode.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -144,6 +154,9 @@ Records:
 
 * :doc:`tile_route_9` (tile_route_9, tile_signoff_5): the tile rebuilt from a clean checkout on a new
   machine, with every figure of tile_route_8, and signed off again.
+* :doc:`top_groute_17` (top_cts_15, top_cts_16, top_groute_17 to top_groute_19, top_route_1): the top's
+  hold repair guarding setup, its repairs moved ahead of the global route, and the first detailed route
+  of the top.
 * :doc:`top_cts_10` (top_cts_10 to top_cts_14): the top's clock tree with the tiles on a tree of their
   own, far-apart clock gates split, hold repaired with the kit's delay cells, and the SRAM lead of design
   review R9 with and without it.

@@ -1,0 +1,82 @@
+The top's global route from the clock tree database, and its detailed route (top_cts_15, top_cts_16, top_groute_17 to top_groute_19, top_route_1)
+=============================================================================================================================================
+
+These runs continue top_cts_13 (see :doc:`top_cts_10`) on the routed tile's views (tile_route_9). Figures
+are the flow's own: setup at SS, hold the worst of SS and FF, in functional mode unless the test inputs are
+said to be free.
+
+Global route with repair against the routed estimate (top_groute_17, top_groute_18)
+------------------------------------------------------------------------------------
+
+top_groute_17 ran ``flow/mvr_top/global_route.tcl`` on top_cts_13's database at ``NUM_THREADS=8``. The
+first route (ten congestion iterations) read -454.1 ps of setup (TNS -89,892 ps) and -57.6 ps of hold.
+Its electrical repair against the routed estimate (``repair_design`` with wires repeated every 200 um)
+had not ended after 27 minutes, and the run was stopped. A scratch run of the same repair against the
+placement estimate on top_cts_12's database took 19 s (603 buffers on 410 nets).
+
+The worst setup path at that route showed the other cause: three HB4xp67 delay cells (128, 159 and
+173 ps at SS) between ``view0_ready`` and ``fill_count``, put there by hold repair with
+``-allow_setup_violations``. A scratch run of top_cts_13's repairs on its tree database, with hold
+repaired first in functional mode guarding setup and then with the test inputs free guarding setup,
+met functional hold (+7.0 ps) with 7,127 cells and left setup at its tree's figure, with 8 endpoints
+at -32.4 ps with the test inputs free.
+
+top_cts_15 (``NUM_THREADS=8``) added a last unguarded pass for those 8 endpoints. It inserted two cells,
+one of them an HB4xp67 (222 ps at SS) behind ``mesh_valid``, and ``mesh_ready`` fell to -339.2 ps. Its
+global route (top_groute_18) ran the electrical repair against the placement estimate before the route
+(614 buffers on 415 nets). The route left an overflow of 619 and read -554.6 ps of setup (TNS -78,291
+ps), again on the scan input wire of ``u_tile_v2_s3``, whose repeaters were placed for the straight line
+while the route detours (975.6 ps of slew at the last repeater). The run was stopped after its setup
+repair against the routed estimate had made no report for 14 minutes: a stack sample showed the resizer
+updating parasitics by routing the changed nets again, with the router's maze stage working on the whole
+overflow each time.
+
+Fixes
+-----
+
+* ``repair_top_hold`` (``flow/mvr_top/back_end.tcl``) repairs hold in functional mode and then with the
+  test inputs free, both guarding setup, and leaves what remains.
+* ``flow/mvr_top/global_route.tcl`` runs electrical repair (wires over 200 um repeated), setup repair and
+  hold repair against the placement estimate before the route, and reports the routed estimate.
+
+top_cts_16 and top_groute_19 are that flow (``NUM_THREADS=4`` for the tree, 8 for the route), run from a
+copy of the checkout at the commit that made these fixes, with the scan stage run again there.
+
+=====================================  ================  ================  ================
+figure                                 top_cts_13        top_cts_15        top_cts_16
+=====================================  ================  ================  ================
+hold passes                            one, unguarded    guarded, then     guarded only
+                                                         unguarded
+hold cells inserted                    7,099             7,129             7,127
+setup WNS after the stage              -448.5 ps         -448.5 ps         -448.5 ps
+setup TNS after the stage              -67,545 ps        -45,126 ps        -37,394 ps
+hold after the stage                   +9.7 ps           +9.7 ps           +7.0 ps
+hold with the test inputs free         +9.7 ps           +9.7 ps           -32.3 ps
+cells                                  73,794            73,824            73,822
+=====================================  ================  ================  ================
+
+In every one of them the worst setup endpoint is the scan input wire of ``u_tile_v2_s3``; after it
+top_cts_13 and top_cts_15 list paths behind hold cells (``mesh_ready``, ``fill_count``, the commit unit's
+window gates) and top_cts_16 the scan input wires of three other tiles.
+
+Global route (top_groute_19)
+----------------------------
+
+Before the route, electrical repair inserted 614 buffers on 415 nets and setup repair took the worst
+setup from -197.5 to -104.3 ps (``u_view3.u_pslice_1.u_ram/wdata_in[24]``). That repair left 119 hold
+misses; guarded hold repair left one in functional mode (-17.0 ps, ``u_view0.u_sequencer.fill_last``) and
+nine with the test inputs free (-32.4 ps, ``u_dist.op_word[0]``). The stage took 16 min 24 s.
+
+.. code-block:: none
+
+   global_route: setup -459.6 ps, tns -39455.6 ps, hold -55.7 ps, hold with test inputs free -94.6 ps,
+                 74523 cells, utilization 52%, SLVT 0.0%
+   channels: total overflow 642, listed 42, 7 in channels and edge strips
+   over the tiles, horizontal 35 gcells, 35 overflow
+
+Against the routed estimate the scan input wire of ``u_tile_v2_s3`` is again the worst setup path
+(-459.6 ps): its repeaters were placed for the straight line, and the route detours. Next come the write
+data of view 3's SRAM ``u_view3.u_pslice_1`` (-200.5 ps). The stage's report lists the worst hold
+endpoints in the distribution (``u_dist.op_word[0]``, ``group_valid``, -94.6 and -83.4 ps) and at the
+input registers (``u_input.beat_valid``, -62.2 ps). Neither was repaired at the route, since repair
+against the routed estimate does not end on this design.

@@ -12,12 +12,16 @@ primitive slots for each of four views), with 17 SRAM macros.
 ![The routed tile (run tile_route_8)](runs/tile_route_8.png)
 
 The design is **not signed off**. The tile is: its whole sign-off run passes every check
-(tile_signoff_4, `SIGNOFF PASS`), on a route with no marker, with setup met by 11.3 ps at SS, hold by
-5.1 ps at FF, and a static drop of 0.33%. The top is synthesized from the frozen RTL, placed against the
-routed tile's views, and its 17 scan chains are stitched. Its clock tree stage does not yet write a
-database: the tiles' clock pins are reached late through the clock gates' tree, which sets a latency near
-985 ps, and hold repair then runs out of buffers (top_cts_9). The top's detailed route, GDS, flat timing
-and sign-off are the next work. The open items stand in `signoff/pending` with their figures.
+(tile_signoff_4, repeated on a rebuild from a clean checkout as tile_signoff_5, `SIGNOFF PASS`), on a route
+with no marker, with setup met by 11.3 ps at SS, hold by 5.1 ps at FF, and a static drop of 0.33%. The top
+is synthesized from the frozen RTL, placed against the routed tile's views, and its 17 scan chains are
+stitched. Its clock tree now writes a database: the tiles' clock pins have a tree of their own, clock gates
+with far-apart registers are split, and hold is repaired with the kit's delay cells, so the registers are
+clocked at 756 ps on average and functional hold is met after the tree (top_cts_16). Its global route
+(top_groute_19) leaves 642 overflow, 7 of it in channels, with setup at -459.6 ps on a tile's scan input
+wire and hold at -55.7 ps. The top's detailed route was started (top_route_1) and had not converged when
+this was written; the top has no final database, GDS, flat timing or sign-off run yet. The open items stand
+in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -37,8 +41,8 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +11.3 ps at sign-off | -226.8 ps at global route with ideal clocks, 494 of 523 failing endpoints starting in a tile; -529.9 ps after the tree, on the reset crossing | tile_signoff_4, top_groute_16, top_cts_9 |
-| hold at FF | met | +5.1 ps at sign-off | not met: -108.0 ps where hold repair stops at its buffer limit | tile_signoff_4, top_cts_9 |
+| core_clk at SS | 1.0 GHz | +11.3 ps at sign-off | -459.6 ps at global route with the tree, on the scan input wire of `u_tile_v2_s3`, then -200.5 ps on view 3's SRAM write data | tile_signoff_4, top_groute_19 |
+| hold at FF | met | +5.1 ps at sign-off | not met: +7.0 ps after the tree (-32.3 ps with the test inputs free), -55.7 ps at global route (worst of SS and FF) | tile_signoff_4, top_cts_16, top_groute_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
@@ -48,8 +52,8 @@ run or check that made it; the run records are in `runs/`.
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 59.8% at the floorplan, 62.7% routed; 69.984 x 88.56 um, 1.27 | | tile_route_8 |
 | static IR drop | 0.5% tile, 1.5% top | 0.33% at sign-off | 0.92% on VDD (estimate, tiles without power) | tile_signoff_4, top_place_12 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 627 (2 in channels) placed; 753 after the tree on an earlier placement | tile_route_8, top_groute_16, top_groute_13 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | not run | tile_route_8, tile_signoff_4 |
+| global route overflow | none | 0 | 642 (7 in channels and edge strips) from the clock tree database | tile_route_8, top_groute_19 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | started, not converged | tile_route_8, tile_signoff_4, top_route_1 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,324 | 39,735 logic cells | tile_route_8, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 7 of 7 runs | signoff, bench |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
