@@ -123,6 +123,7 @@ top_cts_15      clock tree  -448.5   -45,126     +9.7     --                 -- 
 top_groute_18   route (GR)  -554.6   -78,291     not run  619 (GRT)          --      not recorded
 top_cts_16      clock tree  -448.5   -37,394     +7.0     --                 --      not recorded
 top_groute_19   route (GR)  -459.6   -39,456     -55.7    642 (GRT)          --      not recorded
+scan_shift_7    scan flush  --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,

@@ -62,6 +62,8 @@ window gates) and top_cts_16 the scan input wires of three other tiles.
 Global route (top_groute_19)
 ----------------------------
 
+.. image:: top_groute_19.png
+
 Before the route, electrical repair inserted 614 buffers on 415 nets and setup repair took the worst
 setup from -197.5 to -104.3 ps (``u_view3.u_pslice_1.u_ram/wdata_in[24]``). That repair left 119 hold
 misses; guarded hold repair left one in functional mode (-17.0 ps, ``u_view0.u_sequencer.fill_last``) and
@@ -73,6 +75,16 @@ nine with the test inputs free (-32.4 ps, ``u_dist.op_word[0]``). The stage took
                  74523 cells, utilization 52%, SLVT 0.0%
    channels: total overflow 642, listed 42, 7 in channels and edge strips
    over the tiles, horizontal 35 gcells, 35 overflow
+
+The project's checks on ``global_route.odb`` (``make LEVEL=mvr_top checks``): widest channel between
+tiles 10.056 um, 3,098 ports checked, no SLVT among 74,523 cells (29,359 LVT, 45,164 RVT), largest
+register fanout 10 loads.
+
+``scripts/scan_shift.sh`` flushed the top's 17 chains in Verilator on the netlist of
+``global_route.odb`` (``make`` target ``build/mvr_top/global_route_netlist.v``) with the tile's scan
+netlist, so with the split clock gates, the tile clock tree and the top's parts of the chains in leaf
+order (run scan_shift_7): every chain gave its bits back after exactly its length (chains 0 to 15 of
+4,545 or 4,546 flip-flops, chain 16 of 1,081), ``SCAN PASS``.
 
 Against the routed estimate the scan input wire of ``u_tile_v2_s3`` is again the worst setup path
 (-459.6 ps): its repeaters were placed for the straight line, and the route detours. Next come the write

@@ -47,8 +47,8 @@ run or check that made it; the run records are in `runs/`.
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 48.7 ps on the final database, no swap needed | | tile_route_8, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 8 | tile_route_8, top_place_12 |
-| SLVT share | at most 32% of cells | 0% | 0% | tile_route_8, top_place_12 |
+| register fanout | at most 32 loads | 17 | 10 | tile_route_9, top_groute_19 |
+| SLVT share | at most 32% of cells | 0% | 0% of 74,523 | tile_route_9, top_groute_19 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 59.8% at the floorplan, 62.7% routed; 69.984 x 88.56 um, 1.27 | | tile_route_8 |
 | static IR drop | 0.5% tile, 1.5% top | 0.33% at sign-off | 0.92% on VDD (estimate, tiles without power) | tile_signoff_4, top_place_12 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
@@ -59,7 +59,7 @@ run or check that made it; the run records are in `runs/`.
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on an earlier clock tree netlist, not yet on a final one | tile_route_8, scan_shift_4, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the global-routed netlist, not yet on a final one | tile_route_9, scan_shift_7, scripts/scan_shift.sh |
 | power at TT | | 6.31 mW with the workload's activity | not run | tile_signoff_4 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
