@@ -76,6 +76,37 @@ nine with the test inputs free (-32.4 ps, ``u_dist.op_word[0]``). The stage took
    channels: total overflow 642, listed 42, 7 in channels and edge strips
    over the tiles, horizontal 35 gcells, 35 overflow
 
+Failing setup endpoints at the route by group (``reports/global_route_timing.rpt``):
+
+.. code-block:: none
+
+   group                                   count   worst ps
+   back end, view 0                           46      -82.9
+   back end, view 1                           43      -39.4
+   back end, view 2                          115      -25.3
+   back end, view 3                          365     -200.5
+   mesh_ready                                  1      -47.2
+   scan_out                                    3     -107.7
+   tile inputs, view 2                         2     -459.6
+   tile inputs, view 3                         1      -84.5
+   u_commit_core                               4      -52.4
+   u_desc_unit                                18      -25.3
+   u_dist                                      4      -12.0
+   u_input                                     2       -1.7
+   view 2's added stage                       10      -68.0
+
+   SRAMs whose worst write path has less than 40.0 ps of setup slack: 10
+
+View 3's back end leads, on the write data of its SRAM slices. One of them was read on the global-routed
+database with the placement estimate (a scratch session; -105.7 ps there, -200.5 ps against the routed
+estimate): it starts at ``u_tile_v3_s0/tri_out_record[19]`` (403.3 ps from the tile's clock pin, the
+tile's own tree included), crosses the die through three repeaters (194 ps) and 20 gates, and ends at
+``u_view3.u_pslice_1.u_ram/wdata_in[22]``. The SRAM's clock pin is 43.7 ps ahead of the registers' mean by
+its late arrival (712.3 ps), but the setup check takes its early arrival, 633.4 ps with the 5% derates,
+and the launching tile's clock pin shares only the first 160 ps of the tree with it (10.1 ps of
+pessimism given back). At this latency the derates alone cost about 70 ps on such a path, which is the
+same cause as the input ports' hold misses (see :doc:`top_cts_10`).
+
 The project's checks on ``global_route.odb`` (``make LEVEL=mvr_top checks``): widest channel between
 tiles 10.056 um, 3,098 ports checked, no SLVT among 74,523 cells (29,359 LVT, 45,164 RVT), largest
 register fanout 10 loads.
