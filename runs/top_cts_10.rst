@@ -75,3 +75,8 @@ repair with ``-allow_setup_violations`` lengthened. The global route stage now r
 and repairs setup again; its run is top_groute_17.
 
 The run without the SRAM lead (top_cts_14) is reported in the design review's row R9 with its counts.
+
+A scratch tree on top_cts_12's placement with clusters of 30 sinks within 50 um, in place of 20 within
+20 um, clocked the registers at 766.0 ps on average (711.7 to 899.5 ps; hold at the tree -129.6 ps, where
+top_cts_12's tree read -183.3 ps), so the cluster settings do not set the latency. It was stopped at the
+tree, and no setting was changed.
