@@ -1191,7 +1191,11 @@ Views for the top
 
 ``flow/views.tcl`` writes the tile's abstract and timing model from the final database, timed with its
 propagated clock tree and the extracted parasitics of ``final.spef``. With ``VIEW_SOURCE=place`` they
-come from the placed database with ideal clocks. The top reads them from ``build/mvr_tile/`` and depends
+come from the placed database with ideal clocks, and with ``VIEW_SOURCE=global_route`` from the
+global-routed database with its tree and the wires of a fresh global route with that stage's layer
+settings, so that the top can be built while the tile is routed in detail. On tile_route_9 the
+global-routed view's clock tree path at SS was 289.1 ps against the final view's 278.0 ps (171.7 and
+164.7 ps at FF). The top reads them from ``build/mvr_tile/`` and depends
 on them, so a ``make`` of the top brings the tile up to date first. Until the tile's detailed route
 converges, the top takes the placed tile's views (``TILE_VIEW_SOURCE=place``, the default), and
 ``TILE_VIEW_SOURCE=final`` selects the routed tile's.
