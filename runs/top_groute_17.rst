@@ -123,3 +123,22 @@ data of view 3's SRAM ``u_view3.u_pslice_1`` (-200.5 ps). The stage's report lis
 endpoints in the distribution (``u_dist.op_word[0]``, ``group_valid``, -94.6 and -83.4 ps) and at the
 input registers (``u_input.beat_valid``, -62.2 ps). Neither was repaired at the route, since repair
 against the routed estimate does not end on this design.
+
+Detailed route (top_route_1)
+----------------------------
+
+``flow/detail_route.tcl`` on top_groute_19's database at ``NUM_THREADS=12`` (started as
+``make ... -o build/mvr_top/global_route.odb detail_route``, since a plain call began the global route
+again after it had finished; the cause was not found). Pin access took 2 min 15 s. The router's marker
+count after each iteration, from its log:
+
+==========  ==========  ==============  ===============
+iteration   markers     elapsed         peak memory
+==========  ==========  ==============  ===============
+0           32,395      39 min 22 s     29.1 GB
+1           6,498       43 min 55 s     31.2 GB
+==========  ==========  ==============  ===============
+
+The tile's route took 9,106 markers after iteration 0 to none in five iterations. The top's route was
+stopped in its third iteration (iteration 2) to end the session, so it wrote no ``detail_route.odb`` and
+no marker report, and the top has no routed database, ECO, GDS or sign-off run yet.
