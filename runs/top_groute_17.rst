@@ -140,5 +140,5 @@ iteration   markers     elapsed         peak memory
 ==========  ==========  ==============  ===============
 
 The tile's route took 9,106 markers after iteration 0 to none in five iterations. The top's route was
-stopped in its third iteration (iteration 2) to end the session, so it wrote no ``detail_route.odb`` and
+stopped in its third iteration (iteration 2), before it converged, so it wrote no ``detail_route.odb`` and
 no marker report, and the top has no routed database, ECO, GDS or sign-off run yet.
