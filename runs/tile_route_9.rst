@@ -22,3 +22,9 @@ routes are the same, so the difference is the load of the machine.
 The ECO stage's pass-through copy of the routed database kept that database's date, older than the
 stage's stamp, so every call of make ran the stage again (tile_signoff_3 had done so too). The copy is now
 dated when it is made.
+
+A scratch run of the ECO stage on a copy of tile_route_9's routed database, with ``SETUP_MARGIN=400`` and
+``HOLD_MARGIN=-1000`` so that the swaps ignore hold, swapped 254 cells to LVT in 11 rounds (setup stayed at
++18.5 ps from the first round on) and left hold at +4.2 ps. The stage's guard, which stops it when the swaps
+leave hold negative, was therefore still not seen to fail: this input was not bad enough, and the guard
+remains untested.
