@@ -137,8 +137,9 @@ iteration   markers     elapsed         peak memory
 ==========  ==========  ==============  ===============
 0           32,395      39 min 22 s     29.1 GB
 1           6,498       43 min 55 s     31.2 GB
+2           4,950       17 min 41 s     31.2 GB
 ==========  ==========  ==============  ===============
 
 The tile's route took 9,106 markers after iteration 0 to none in five iterations. The top's route was
-stopped in its third iteration (iteration 2), before it converged, so it wrote no ``detail_route.odb`` and
+stopped in its fourth iteration (iteration 3), before it converged, so it wrote no ``detail_route.odb`` and
 no marker report, and the top has no routed database, ECO, GDS or sign-off run yet.
