@@ -124,7 +124,7 @@ top_groute_18   route (GR)  -554.6   -78,291     not run  619 (GRT)          -- 
 top_cts_16      clock tree  -448.5   -37,394     +7.0     --                 --      not recorded
 top_groute_19   route (GR)  -459.6   -39,456     -55.7    642 (GRT)          --      not recorded
 scan_shift_7    scan flush  --       --          --       --                 --      --
-top_route_1     route (DR)  --       --          --       --                 4,950   not recorded
+top_route_1     route (DR)  --       --          --       --                 285     not recorded
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -146,8 +146,8 @@ top_cts_16 on the routed tile's views (ideal clocks, so paths from the tiles rea
 tree). top_groute_17 and top_groute_18 were stopped in their repair against the routed estimate and give
 their first route; top_groute_17's overflow was not recorded. top_groute_19's figures are against the
 routed estimate after the route, with hold the worst of SS and FF in functional mode.
-top_route_1's DRC figure is the router's marker count after its iteration 2; it was stopped in
-iteration 3 and wrote no database.
+top_route_1's DRC figure is the router's marker count after its iteration 8; it was stopped in
+iteration 9 and wrote no database.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the

@@ -138,8 +138,16 @@ iteration   markers     elapsed         peak memory
 0           32,395      39 min 22 s     29.1 GB
 1           6,498       43 min 55 s     31.2 GB
 2           4,950       17 min 41 s     31.2 GB
+3           595         10 min 23 s     31.2 GB
+4           323         3 min 31 s      31.2 GB
+5           294         under 2 min     31.2 GB
+6           292         under 2 min     31.2 GB
+7           285         31 s            31.2 GB
+8           285         58 s            31.2 GB
 ==========  ==========  ==============  ===============
 
-The tile's route took 9,106 markers after iteration 0 to none in five iterations. The top's route was
-stopped in its fourth iteration (iteration 3), before it converged, so it wrote no ``detail_route.odb`` and
+The tile's route took 9,106 markers after iteration 0 to none in five iterations. The top's route fell
+quickly to 323 markers and then held at about 285 from iteration 5 on, which points to a few hundred
+places that the router cannot mend in its small windows (not yet located: the marker report is written
+only at the end). It was stopped in its tenth iteration (iteration 9), before it converged, so it wrote no ``detail_route.odb`` and
 no marker report, and the top has no routed database, ECO, GDS or sign-off run yet.

@@ -20,7 +20,7 @@ with far-apart registers are split, and hold is repaired with the kit's delay ce
 clocked at 756 ps on average and functional hold is met after the tree (top_cts_16). Its global route
 (top_groute_19) leaves 642 overflow, 7 of it in channels, with setup at -459.6 ps on a tile's scan input
 wire and hold at -55.7 ps. The top's first detailed route (top_route_1) went from 32,395 router markers after its first
-iteration to 6,498 after its second and 4,950 after its third, and was stopped in its fourth; the top has no final database, GDS, flat
+iteration to 323 after its fifth, held at about 285 for four more, and was stopped; the top has no final database, GDS, flat
 timing or sign-off run yet. The open items stand
 in `signoff/pending` with their figures.
 
@@ -54,7 +54,7 @@ run or check that made it; the run records are in `runs/`.
 | static IR drop | 0.5% tile, 1.5% top | 0.33% at sign-off | 0.92% on VDD (estimate, tiles without power) | tile_signoff_4, top_place_12 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
 | global route overflow | none | 0 | 642 (7 in channels and edge strips) from the clock tree database | tile_route_8, top_groute_19 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | not converged: 32,395 router markers after iteration 0, 6,498 after iteration 1, 4,950 after iteration 2, stopped | tile_route_8, tile_signoff_4, top_route_1 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC (36 of 63 windows) and LVS pass | not converged: 32,395 router markers after iteration 0, 323 after iteration 4, about 285 from iteration 5 to 8, stopped | tile_route_8, tile_signoff_4, top_route_1 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,324 | 39,735 logic cells | tile_route_8, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 7 of 7 runs | signoff, bench |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
