@@ -334,11 +334,11 @@ $(BUILD_DIR)/views.stamp: FORCE $(VIEW_INPUTS)
 	$(stamp)
 
 $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib &: $(BUILD_DIR)/views.stamp $(call kit_libs,$(FLOW_VTS),SS)
-	CORNER=SS FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),SS)" \
+	CORNER=SS HOLD_CORNER=$(HOLD_CORNER) FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),SS)" \
 	  $(call timed,views_SS) $(OPENROAD) -log $(BUILD_DIR)/logs/views_SS.log flow/views.tcl
 
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/views.stamp $(call kit_libs,$(FLOW_VTS),%)
-	CORNER=$* FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),$*)" \
+	CORNER=$* HOLD_CORNER=$(HOLD_CORNER) FLOW_LIBS="$(call kit_libs,$(FLOW_VTS),$*)" \
 	  $(call timed,views_$*) $(OPENROAD) -log $(BUILD_DIR)/logs/views_$*.log flow/views.tcl
 
 # continuous integration: the tile through global placement with the flow's own checks

@@ -4,13 +4,14 @@ load_checkpoint $source
 set corner $::env(CORNER)
 
 # The timing model is written without the driving cell on the ports, so that the level above
-# does not count that cell into every arc a second time. Each corner is written in a session of
-# its own: with several corners loaded every model gets the slow clock-to-output.
+# does not count that cell into every arc a second time, and without the output load, which the
+# arcs below are measured over and which a later set_load could only raise. Each corner is written in
+# a session of its own: with several corners loaded every model gets the slow clock-to-output.
 set sdc $build/views_$corner.sdc
 set input [open $::env(SDC_FUNC)]
 set output [open $sdc w]
 foreach line [split [read $input] \n] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
     puts $output $line
   }
 }
@@ -125,6 +126,89 @@ proc drop_groups {lines pattern} {
 }
 set head [drop_groups $head {^(\s*)type\s*\(\s*"?\w+"?\s*\)\s*\{\s*$}]
 set cell_head [drop_groups $cell_head {^(\s*)bus\s*\(\s*"?\w+"?\s*\)\s*\{\s*$}]
+
+# clock-to-output arcs
+# The writer's clock-to-output tables lay 14 to 32 ps above the tile's earliest paths at FF and up to
+# 41 ps above its latest at SS (tile_route_11; tri_out_record[31] at FF: 221 ps at 8 fF, against 193 ps
+# on its path). The top repairs and signs off hold on the FF view, so hold out of the tiles failed only
+# in flat timing. Each table is written again from the tile's own timing at the table's loads, without
+# derates, which the level above applies: the earliest path in the hold corner's view, with a sharp
+# clock edge at the tile's pin, and the latest path in the other views, with 60 ps of clock slew there.
+set early [expr {$corner eq $::env(HOLD_CORNER)}]
+set delay [expr {$early ? "min" : "max"}]
+unset_timing_derate
+
+proc arc_port {body} {
+  set related ""
+  foreach line $body {
+    regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
+    if {[regexp {timing_type\s*:\s*rising_edge} $line]} { return $related }
+  }
+  return ""
+}
+
+set loads {}
+set arc_ports {}
+set arc_clocks {}
+foreach pin $pins {
+  set related [arc_port [lrange $pin 1 end]]
+  if {$related eq ""} continue
+  lappend arc_ports [lindex $pin 0]
+  lappend arc_clocks $related
+  foreach line $pin {
+    if {[regexp {index_1\s*\("([^"]+)"\)} $line -> values]} {
+      foreach value [split $values ,] { lappend loads [string trim $value] }
+    }
+  }
+}
+set loads [lsort -real -unique $loads]
+set_input_transition [expr {$early ? 0 : 60}] [get_ports [lsort -unique $arc_clocks]]
+
+proc port_arrival {port transition delay} {
+  set ends [find_timing_paths -${transition}_to [get_ports $port] -path_delay $delay -group_path_count 1]
+  if {![llength $ends]} { error "views: no timed path to $port" }
+  return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+}
+
+set arrivals {}
+foreach load $loads {
+  set_load $load [get_ports $arc_ports]
+  foreach port $arc_ports {
+    foreach transition {rise fall} {
+      dict set arrivals $port $transition $load [port_arrival $port $transition $delay]
+    }
+  }
+}
+
+set shifts {}
+set pins [lmap pin $pins {
+  set name [lindex $pin 0]
+  if {$name ni $arc_ports} { set pin } else {
+    set rewritten {}
+    set table ""
+    set index {}
+    foreach line $pin {
+      if {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> table]} {
+      } elseif {[regexp {^\s*(rise|fall)_transition\s*\(} $line]} {
+        set table ""
+      } elseif {[regexp {index_1\s*\("([^"]+)"\)} $line -> values]} {
+        set index [lmap value [split $values ,] {string trim $value}]
+      } elseif {$table ne "" && [regexp {^(\s*)values\s*\("([^"]+)"\)(.*)$} $line -> indent values rest]} {
+        set old [lmap value [split $values ,] {string trim $value}]
+        set new [lmap load $index {dict get $arrivals $name $table $load}]
+        foreach before $old after $new { lappend shifts [expr {$after - $before}] }
+        set line "${indent}values(\"[join [lmap value $new {format %.5f $value}] ,]\")$rest"
+        set table ""
+      }
+      lappend rewritten $line
+    }
+    set rewritten
+  }
+}]
+if {![llength $shifts]} { error "views: no clock-to-output table found in $raw" }
+puts [format "views: %d clock-to-output arcs set to the %s paths, change %.1f to %.1f ps" \
+  [llength $arc_ports] [expr {$early ? "earliest" : "latest"}] \
+  [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
 
 # Outputs that the level ties to a constant (scan outputs before the chains are stitched) carry
 # the tie cell's function, so that the level above sees a constant and not an unclocked pin.
