@@ -23,7 +23,7 @@ SRAM_CLOCK_LEAD ?= 40
 CTS_SETTINGS = $(SRAM_CLOCK_LEAD) $(REGISTER_HOLD_MARGIN)
 
 # top scripts that the back-end stages source
-BACK_END_INPUTS := flow/mvr_top/geometry.tcl flow/mvr_top/back_end.tcl
+BACK_END_INPUTS := flow/mvr_top/geometry.tcl flow/mvr_top/back_end.tcl flow/clone.tcl flow/mvr_top/tile_gaps.tcl
 
 # GDS: the tile's own layout; the kit's fakeram SRAMs have an abstract and no layout
 MACRO_GDS = $(TILE_DIR)/final.gds

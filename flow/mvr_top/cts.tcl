@@ -818,6 +818,40 @@ refresh_port_budgets
 report_stage cts_tree
 write_db $build/cts_tree.odb
 
+# register cloning on the tree's timing
+# A copy takes the clock net of its original, and its scan input and enable too, so that it holds the
+# same value in every mode and the chains stay as they are.
+source flow/clone.tcl
+set clones [clone_registers $::env(SETUP_MARGIN) 100 30 500]
+
+# A copy can stand 100 um from its original, so its clock pin moves to the nearest leaf of its domain.
+set moved 0
+foreach clone $clones {
+  set clock [$clone findITerm CLK]
+  set domain [clock_domain [$clock getNet]]
+  if {![dict exists $leaves $domain]} continue
+  lassign [$clone getLocation] x y
+  set best ""
+  foreach leaf [dict get $leaves $domain] {
+    set net [lindex $leaf 0]
+    lassign [[[driver $net] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+    incr moved
+  }
+}
+puts "cts: clock pins of $moved of [llength $clones] register copies moved to a nearer leaf"
+legalize
+estimate_parasitics -placement
+refresh_port_budgets
+
 # setup at the slow corner, functional mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 legalize
