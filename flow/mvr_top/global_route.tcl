@@ -122,4 +122,12 @@ set path $build/reports/global_route_timing.rpt
 source [file join [file dirname [info script]] report.tcl]
 
 source [file join [file dirname [info script]] channel_report.tcl]
+
+# The tile's abstract leaves M6 slivers of 72 and 96 nm between its obstruction and its supply pins,
+# too narrow for a wire at the 72 nm spacing of a wide shape, yet the detailed router lands vias and
+# wire ends in them from the open M4 and M5 edge band (u_tile_v1_s1 at x 250.9 um, top_signoff_5).
+# The slivers are blocked at the top before the route.
+source [file join [file dirname [info script]] tile_gaps.tcl]
+block_narrow_gaps mvr_tile M6
+
 write_db $build/global_route.odb

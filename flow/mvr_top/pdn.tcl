@@ -66,5 +66,64 @@ add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
 
+# M7 to M8 vias outside their metal
+# The logic grid cuts its M7 straps back at a tile's halo, which leaves the VSS straps below the upper
+# tile row 24 to 28 nm inside the M8 strap at y 401.74, and pdngen still puts a row of 32 nm cuts
+# there (V7.AUX.1). Those vias are removed. Each strap keeps its vias to M6 and to the M8 strap at its
+# other end, which check_power_grid confirms.
+set bin [::mvr_top::dbu 10.0]
+set removed 0
+foreach name {VDD VSS} {
+  set metal {}
+  set vias {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7" && [[$via getTopLayer] getName] eq "M8"} {
+          lappend vias $shape
+        }
+      } elseif {[[$shape getTechLayer] getName] in {M7 M8}} {
+        for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+          for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+            dict lappend metal [[$shape getTechLayer] getName],$i,$j $shape
+          }
+        }
+      }
+    }
+  }
+  foreach shape $vias {
+    lassign [$shape getViaXY] x y
+    set cuts {}
+    foreach box [[$shape getBlockVia] getBoxes] {
+      if {[[$box getTechLayer] getName] ne "V7"} continue
+      lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    set inside 1
+    foreach cut $cuts {
+      lassign $cut x0 y0 x1 y1
+      foreach layer {M7 M8} {
+        set found 0
+        set key $layer,[expr {$x0 / $bin}],[expr {$y0 / $bin}]
+        if {[dict exists $metal $key]} {
+          foreach wire [dict get $metal $key] {
+            if {[$wire xMin] <= $x0 && [$wire yMin] <= $y0 && [$wire xMax] >= $x1 && [$wire yMax] >= $y1} {
+              set found 1
+              break
+            }
+          }
+        }
+        if {!$found} { set inside 0 }
+      }
+    }
+    if {!$inside} {
+      puts "mvr_top: $name V7 via at ([::mvr_top::um $x], [::mvr_top::um $y]) lies outside its M7 or M8, removed"
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+}
+puts "mvr_top: $removed M7 to M8 vias removed"
+
 source [file join [file dirname [info script]] tile_vias.tcl]
 source [file join [file dirname [info script]] bumps.tcl]
