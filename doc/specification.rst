@@ -1227,13 +1227,29 @@ that the top's netlist, Yosys and OpenROAD all see the tile's ports as buses. Th
 chains are stitched) gets the tie cell's ``function``, so that the top sees a constant and not an
 unclocked pin.
 
+The writer's clock-to-output tables do not follow the tile's own paths. On tile_route_11's final
+database they lay 14 to 32 ps above the earliest paths at FF and up to 41 ps above the latest at SS
+(``tri_out_record[31]`` at FF and 8 fF: 221 ps in the table, 193 ps on its earliest path). The top
+repairs and signs off hold with the FF view, so hold from the tiles' output registers into the top's
+registers failed by up to 37.2 ps in flat timing while the top saw it met (flat_timing_11). Each
+clock-to-output table is therefore written again from the tile's own timing, without derates, at every
+load of the table: the earliest path in the view of the hold corner (FF), with a sharp clock edge at the
+tile's clock pin, and the latest path in the SS and TT views, with 60 ps of clock slew there, the
+specification's clock slew limit. The views' constraints also leave out the outputs' 8 fF load, which a
+later ``set_load`` could only raise. The log of each view gives the number of arcs and the range of the
+change.
+
 The abstract keeps the pins and replaces the writer's obstructions. M1 to M3 are blocked over the whole
 die, and M4 and M5 over all but a band of 1 um along the die's edges. In the band the abstract gives the
 tile's own M4 and M5 shapes as drawn, from the writer's unbloated output, and a shape that touches a pin
 on its layer is that pin's net and becomes part of the pin. The top can then reach every pin without
 crossing a blockage: with M4 and M5 blocked up to the edge, the top's detailed route left 226 markers,
 all at the tiles' pins (run top_route_2). On M6 the blockage leaves the supply straps free with 0.072 um
-(the layer's wide-metal spacing) on each side, so the top's M7 vias reach every strap. Nothing is blocked
+(the layer's wide-metal spacing) on each side, so the top's M7 vias reach every strap. Those gaps,
+and the 96 nm ones at the straps' ends, are narrower than an M6 wire with its spacing, yet the top's
+detailed router put a wire into one at u_tile_v1_s1's west edge and left four markers and sign-off's one
+LVS short there (runs top_route_5 and top_signoff_5). The top's global route stage therefore blocks
+every such sliver on M6 over each tile, mirrored with it (``flow/mvr_top/tile_gaps.tcl``, 128 a tile). Nothing is blocked
 on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,
@@ -1589,6 +1605,12 @@ every tile the same number of vias whatever its row phase (12% of M7 over the ti
 either net. The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of
 0.114 um, since the default arrays break the kit's V6 spacing and the M8 to M9 rules.
 
+pdngen cuts the logic grid's M7 straps back at a tile's halo. Below the upper tile row that left eight
+VSS straps ending 24 to 28 nm inside an M8 strap, and pdngen still dropped a row of cuts there, which
+broke V7.AUX.1 (run top_signoff_5). After pdngen every M7 to M8 via with a cut outside an M7 or M8 shape
+of its own net is removed (16 vias), and each of those straps keeps its vias to M6 and to the M8 strap at
+its other end.
+
 The SRAM straps stand twice as dense as the logic's. With one pitch for both, the narrow primitive slices
 drew 10.7 mV of VDD drop (1.53%, over the top's share of 1.5%) against about 4.5 mV at the four times
 wider vertex slices of the same 5 mW, so their few straps across the M4 pins set the drop (run
@@ -1922,6 +1944,23 @@ the tile's views.
 
 The top's place stage puts a buffer behind every input port other than the clocks, with the test inputs
 freed for it, since sign-off found 14 inputs that reach logic without one (run top_signoff_1).
+
+Register cloning
+~~~~~~~~~~~~~~~~
+
+Between the tree and setup repair, ``flow/clone.tcl`` copies registers whose critical loads lie far away.
+It reads every setup path with less than ``SETUP_MARGIN`` of slack on the tree's timing and the placement
+estimate, and takes the first cell after each launching register as a critical load. A register gets a
+copy when its critical loads lie at least 30 um from it on average, and its own input has at least
+100 ps of slack for the longer wire. The copy stands at the middle of the critical loads and drives them,
+and the original keeps the rest and any port. Where every load is critical and there are four or more,
+the loads are halved across their longer spread and the half farther away goes to the copy. The copy has
+the original's inputs, scan input and enable included, so it holds the same value in every mode and the
+chains stay as they are. Its clock pin then moves to the nearest leaf of its clock domain. On
+top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
+operand registers, which the place stage sets onto their input logic), and setup after repair on the
+placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps. The tile's tree stage
+does not clone, since its signed-off pass predates the step.
 
 Flat timing
 ~~~~~~~~~~~

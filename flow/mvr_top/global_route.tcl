@@ -76,8 +76,10 @@ refresh_port_budgets
 # The tree stage's clock gate copies share the test enable net, which the case values hold constant,
 # so that electrical repair saw no slew on it and left 928.5 ps at a copy's SE pin (top_signoff_1).
 # The test inputs are therefore free during this repair.
+# Routed wires that go round the tiles came out up to twice the estimate's slew (_59682_/A at 448.5 ps
+# at SS, 44 pins over 320 ps, top_signoff_5), so this repair aims 30% under the limit.
 set cases [release_test_ports]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 200
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 200
 restore_test_ports $cases
 # Leaf wires of the tree grow when repair and legalization move registers after it: a gated leaf of
 # u_dist.tri_clk reached 269 ps of slew at SS and 51 clock pins missed sign-off's 60 ps at TT
