@@ -174,6 +174,14 @@ flat_timing_11  flat STA    +185.8   0.0         -37.2    --                 -- 
 flat_timing_12  flat STA    +3459.6  0.0         +20.4    --                 --      --
 flat_timing_13  flat STA    +4125.6  0.0         -20.4    --                 --      --
 scan_shift_9    scan flush  --       --          --       --                 --      --
+tile_views_2    views       --       --          --       --                 --      --
+top_cts_23      clock tree  -15.2    -28         not run  --                 --      not recorded
+top_cts_24      clock tree  -8.4     -10         not run  --                 --      not recorded
+top_grid_2      pdn         --       --          --       --                 --      --
+top_place_19    placement   +3.5     0           not run  not recorded       --      not recorded
+top_scan_8      scan        +0.6     0           +15.8    --                 --      not recorded
+top_cts_25      clock tree  -0.5     -1          +12.9    --                 --      128,407
+top_groute_26   route (GR)  -27.3    -51         -33.8    296 (GRT)          --      128,759
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -227,6 +235,13 @@ LVS check had shown the stream's misplaced mirrored tiles; top_signoff_5 is the 
 again, with sign-off's figures (DRC: judged markers), and flat_timing_10 to flat_timing_13 are the flat
 runs on the same pass.
 
+tile_views_2 wrote tile_route_11's views again with clock-to-output arcs from the tile's own paths.
+top_cts_23 and top_cts_24 are the tree stage's setup repair alone on top_cts_22's tree database, without and
+with register cloning, at 4 threads; their figures are after that repair, and hold was not repaired.
+top_grid_2 is a run of the top's grid stage alone on top_groute_25's floorplan with the M7 to M8 vias
+outside their metal removed. top_place_19 to top_groute_26 are the pass on tile_views_2's views with
+register cloning, the removed vias and the tile sliver blockages, at 8 threads.
+
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
 stage's starting figures, since it crashed at its first swap. tile_eco_7 to tile_eco_10 are on
@@ -235,6 +250,10 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_groute_26` (top_grid_2, top_place_19 to top_groute_26): the pass on the measured tile views,
+  with register cloning, the grid's misplaced vias removed and the tile slivers blocked.
+* :doc:`top_cts_23` (top_cts_23, top_cts_24): register cloning against setup repair alone on one tree.
+* :doc:`tile_views_2` (tile_views_2): the tile's clock-to-output arcs from its own earliest and latest paths.
 * :doc:`top_signoff_5` (top_signoff_4, top_signoff_5, flat_timing_10 to flat_timing_13, scan_shift_9):
   the pass on the signed-off tile through the whole sign-off run, flat timing and the chains, and the
   stream's fault with mirrored tiles.
