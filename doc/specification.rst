@@ -1959,8 +1959,10 @@ the original's inputs, scan input and enable included, so it holds the same valu
 chains stay as they are. Its clock pin then moves to the nearest leaf of its clock domain. On
 top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
 operand registers, which the place stage sets onto their input logic), and setup after repair on the
-placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps. The tile's tree stage
-does not clone, since its signed-off pass predates the step.
+placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps (runs top_cts_23 and
+top_cts_24). The tile's tree stage does not clone, since its signed-off pass predates the step. Run on
+tile_route_11's repaired tree database, the step found no register with a critical load there: all 87
+endpoints under the tile's 10 ps margin start at the tile's input ports.
 
 Flat timing
 ~~~~~~~~~~~
