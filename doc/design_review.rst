@@ -99,7 +99,10 @@ carried out on the design as it stands, and with what result.
        tile 368, none in a channel or edge strip (top_groute_24), whose detailed route (top_route_5)
        ended with 4 markers on one net at u_tile_v1_s1's west edge, in the gap that the tile's M6 blockage
        leaves beside its first strap. With no register on a branch clock net the total is 224, again none
-       in a channel or edge strip (top_groute_25)
+       in a channel or edge strip (top_groute_25). On the tile's measured views, with register cloning
+       and the tile's M6 slivers blocked, the total is 296 and none lies in a channel or edge strip
+       (top_groute_26); its detailed route (top_route_6) ended with 12 markers on four nets at tiles'
+       edges and none in the channels' own wiring
    * - R9
      - The SRAM inputs need 50 ps of hold at FF, more than a flip-flop's clock-to-output, which would take 3,300
        to 6,600 delay cells.

@@ -1249,7 +1249,9 @@ all at the tiles' pins (run top_route_2). On M6 the blockage leaves the supply s
 and the 96 nm ones at the straps' ends, are narrower than an M6 wire with its spacing, yet the top's
 detailed router put a wire into one at u_tile_v1_s1's west edge and left four markers and sign-off's one
 LVS short there (runs top_route_5 and top_signoff_5). The top's global route stage therefore blocks
-every such sliver on M6 over each tile, mirrored with it (``flow/mvr_top/tile_gaps.tcl``, 128 a tile). Nothing is blocked
+every such sliver on M6 over each tile, mirrored with it (``flow/mvr_top/tile_gaps.tcl``, 128 a tile).
+That did not keep the router off M6 inside the edge band: on top_route_6 it left 12 markers on four nets
+at tiles' edges, two of them across the new blockages. Nothing is blocked
 on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,

@@ -182,6 +182,12 @@ top_place_19    placement   +3.5     0           not run  not recorded       -- 
 top_scan_8      scan        +0.6     0           +15.8    --                 --      not recorded
 top_cts_25      clock tree  -0.5     -1          +12.9    --                 --      128,407
 top_groute_26   route (GR)  -27.3    -51         -33.8    296 (GRT)          --      128,759
+top_route_6     final       +10.5    0.0         -22.6    296 (GRT)          12      128,759
+flat_timing_14  flat STA    +22.6    0.0         +6.3     --                 --      --
+flat_timing_15  flat STA    +183.3   0.0         -43.2    --                 --      --
+flat_timing_16  flat STA    +3601.7  0.0         +23.3    --                 --      --
+flat_timing_17  flat STA    +4166.3  0.0         -37.6    --                 --      --
+scan_shift_10   scan flush  --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -240,7 +246,10 @@ top_cts_23 and top_cts_24 are the tree stage's setup repair alone on top_cts_22'
 with register cloning, at 4 threads; their figures are after that repair, and hold was not repaired.
 top_grid_2 is a run of the top's grid stage alone on top_groute_25's floorplan with the M7 to M8 vias
 outside their metal removed. top_place_19 to top_groute_26 are the pass on tile_views_2's views with
-register cloning, the removed vias and the tile sliver blockages, at 8 threads.
+register cloning, the removed vias and the tile sliver blockages, at 8 threads. top_route_6 is the
+detailed route of top_groute_26 to its final database at 12 threads, with the final stage's figures and the
+overflow of top_groute_26; flat_timing_14 to flat_timing_17 and scan_shift_10 are the flat runs and the
+chains' flush on it.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -250,6 +259,8 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_route_6` (top_route_6, flat_timing_14 to flat_timing_17, scan_shift_10): that pass routed
+  to GDS, with its router markers at the tiles' edges, flat timing and the chains.
 * :doc:`top_groute_26` (top_grid_2, top_place_19 to top_groute_26): the pass on the measured tile views,
   with register cloning, the grid's misplaced vias removed and the tile slivers blocked.
 * :doc:`top_cts_23` (top_cts_23, top_cts_24): register cloning against setup repair alone on one tree.
