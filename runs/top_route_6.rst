@@ -23,8 +23,13 @@ oc_valid[10]   u_tile_v1_s2     (239.41, 163.97)       M6 short with the tile
 
 The sliver blockages kept the router out of no gap: on net24801 and oc_index[33] it crossed one of them
 (``obstruction:`` in the report) as it had crossed the tile's own blockage on top_route_5. All four wires
-climb to M6 inside the 1 um edge band, as net22353 did on top_route_5. Why the router takes M6 there,
-and not M4 or M5 out of the band, was not traced in this run, and no fix was made.
+climb to M6 inside the 1 um edge band, as net22353 did on top_route_5. On oc_index[33], traced in the
+DEF, the net runs north on M7 over u_tile_v2_s3 and drops to that tile's pin ``oc_in_index[9]`` on its
+west edge (M4): M7 at x 411.088, a 0.15 um M6 stub to x 410.940, and M5 and M4 down to the pin. The stub
+lies 1.0 to 1.1 um inside the tile, where the abstract blocks M6 along the edge, since the drop from M7
+needs an M6 landing and the abstract leaves none inside the tile. Opening M6 in the edge band to the
+tile's own shapes, as M4 and M5 already are, or keeping such drops in the channels, was not tried in this
+pass.
 
 Timing
 ~~~~~~
