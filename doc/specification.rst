@@ -1958,7 +1958,10 @@ copy when its critical loads lie at least 30 um from it on average, and its own 
 and the original keeps the rest and any port. Where every load is critical and there are four or more,
 the loads are halved across their longer spread and the half farther away goes to the copy. The copy has
 the original's inputs, scan input and enable included, so it holds the same value in every mode and the
-chains stay as they are. Its clock pin then moves to the nearest leaf of its clock domain. On
+chains stay as they are. Its clock pin then moves to the nearest leaf of its clock domain. That leaf can
+lie far from the copy, and on top_route_6 87 clock pins came out over the 60 ps slew limit at TT, worst at
+a copy (164.0 ps, run top_signoff_6), so a copy still needs a leaf buffer of its own where no leaf lies
+within the cluster diameter. On
 top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
 operand registers, which the place stage sets onto their input logic), and setup after repair on the
 placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps (runs top_cts_23 and

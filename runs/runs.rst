@@ -188,6 +188,7 @@ flat_timing_15  flat STA    +183.3   0.0         -43.2    --                 -- 
 flat_timing_16  flat STA    +3601.7  0.0         +23.3    --                 --      --
 flat_timing_17  flat STA    +4166.3  0.0         -37.6    --                 --      --
 scan_shift_10   scan flush  --       --          --       --                 --      --
+top_signoff_6   sign-off    +10.5    0.0         -22.2    --                 0       --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -249,7 +250,8 @@ outside their metal removed. top_place_19 to top_groute_26 are the pass on tile_
 register cloning, the removed vias and the tile sliver blockages, at 8 threads. top_route_6 is the
 detailed route of top_groute_26 to its final database at 12 threads, with the final stage's figures and the
 overflow of top_groute_26; flat_timing_14 to flat_timing_17 and scan_shift_10 are the flat runs and the
-chains' flush on it.
+chains' flush on it. top_signoff_6 is a part of the sign-off run on top_route_6 (``--only
+drc,lvs,slack,clocks,electrical``, at 8 threads), with sign-off's figures (DRC: judged markers).
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -259,6 +261,7 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_signoff_6` (top_signoff_6): DRC, LVS, slack, clocks and electrical on top_route_6.
 * :doc:`top_route_6` (top_route_6, flat_timing_14 to flat_timing_17, scan_shift_10): that pass routed
   to GDS, with its router markers at the tiles' edges, flat timing and the chains.
 * :doc:`top_groute_26` (top_grid_2, top_place_19 to top_groute_26): the pass on the measured tile views,

@@ -22,12 +22,15 @@ grid, and 44 slew misses; the gate-level run passes.
 The top's newest pass, top_route_6, reads tile views whose clock-to-output arcs follow the tile's own
 paths (tile_views_2; the old FF view launched about 28 ps late and hid hold out of the tiles), copies
 registers with far critical loads after the tree, drops the grid's M7 to M8 vias that stood outside their
-metal, and blocks the tile abstract's M6 slivers. After its ECO stage the flow reads setup +10.5 ps at SS
-and hold -22.6 ps at FF, on an input port path. Its router left 12 markers on four nets at tiles' edges,
-where wires still climb to M6 inside the edge band. Flat timing on it (flat_timing_14 to flat_timing_17)
-meets setup and misses hold at FF by 43.2 ps on that input path, with the paths out of the tiles at
--20.0 ps on 225 endpoints in all, against -37.2 ps on 1,172 before. The open items stand in
-`signoff/pending` with their figures.
+metal, and blocks the tile abstract's M6 slivers. A part of its sign-off run (top_signoff_6: DRC, LVS,
+slack, clocks and electrical) meets setup at every corner (+10.5 ps at SS) and finds no judged DRC
+marker; hold misses by 22.2 ps at FF on one input port path (7 endpoints), port skew is 51.5 ps against
+50 on 2 registers, clock pin slew is over 60 ps at TT on 87 pins, worst at a register copy, 9 pins miss
+the slew limit at SS, and LVS finds one short where the router left 12 markers on four nets at tiles'
+edges. Flat timing on it (flat_timing_14 to flat_timing_17) meets setup and misses hold at FF by 43.2 ps
+on that input path, with the paths out of the tiles at -20.0 ps on 225 endpoints in all, against
+-37.2 ps on 1,172 before. The other checks of the top were not run on this pass. The open items stand
+in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -52,8 +55,8 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); +32.9 ps flat; -297.5 ps at top_signoff_2; +10.5 ps on the newest pass after its ECO stage (flow) | tile_signoff_7, top_signoff_5, flat_timing_10, top_signoff_2, top_route_6 |
-| hold at FF | met | +4.3 ps at sign-off | not met: -20.4 ps at the last whole sign-off run (16 endpoints, 15 in shift mode); flat -37.2 ps with 1,172 failing endpoints on top_route_5, on the paths out of the tiles; on the newest pass -22.6 ps (flow) and flat -43.2 ps with 225 failing endpoints, worst on an input port path, -20.0 ps out of the tiles | tile_signoff_7, top_signoff_5, flat_timing_11, top_route_6, flat_timing_15 |
+| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); +32.9 ps flat; -297.5 ps at top_signoff_2; +10.5 ps on the newest pass at sign-off (top_signoff_6, a part of the run), +22.6 ps flat | tile_signoff_7, top_signoff_5, flat_timing_10, top_signoff_2, top_signoff_6, flat_timing_14 |
+| hold at FF | met | +4.3 ps at sign-off | not met: -20.4 ps at the last whole sign-off run (16 endpoints, 15 in shift mode); flat -37.2 ps with 1,172 failing endpoints on top_route_5, on the paths out of the tiles; on the newest pass -22.2 ps at sign-off (7 endpoints, one input port path) and flat -43.2 ps with 225 failing endpoints, worst on that path, -20.0 ps out of the tiles | tile_signoff_7, top_signoff_5, flat_timing_11, top_signoff_6, flat_timing_15 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
@@ -64,7 +67,7 @@ run or check that made it; the run records are in `runs/`.
 | static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.199% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_5 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
 | global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips | tile_route_11, top_groute_19, top_groute_24, top_groute_26 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 12 router markers on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5); sign-off's LVS finds 1 short there, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 12 router markers on four nets at tiles' edges (top_route_6), where LVS finds 1 short and DRC no judged marker (top_signoff_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5); sign-off's LVS finds 1 short there, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_6, top_signoff_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the final netlist | signoff, bench, gatesim (top_signoff_5) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
