@@ -302,11 +302,14 @@ puts "views: $level ${corner} Liberty with [dict size $buses] buses and [dict si
 # abstract, written once, from the session of the slow corner
 if {$corner ne "SS"} exit
 
-# The tile routes on M1 to M6. The abstract blocks the whole die on M1 to M3, and on M4 and M5 all
+# The tile routes on M1 to M6. The abstract blocks the whole die on M1 to M3, and on M4 to M6 all
 # but a band along the edges, where it gives the tile's own wires as they are drawn. There the level
 # above can reach a pin without crossing a blockage, and a wire of the pin's net that touches the pin
 # becomes part of the pin. On M6 the supply straps are the pins, and the blockage keeps 0.072 um (the
 # layer's wide-metal spacing) clear of them, so that the level above can drop its M7 vias on every strap.
+# The band is open on M6 too: a top wire that comes down from M7 over the tile to an edge pin needs an
+# M6 landing, and with the band blocked on M6 the router took it 1.0 to 1.1 um inside the tile, across
+# the blockage (oc_index[33] at u_tile_v2_s3, one of 12 markers on four nets in top_route_6).
 set raw $build/${level}_raw.lef
 write_abstract_lef $raw
 set text [unescape [read_text $raw]]
@@ -392,7 +395,7 @@ foreach term [$block getBTerms] {
 
 # The drawn shapes come from the abstract written without bloating. A shape in the band that touches
 # a pin on its layer is that pin's net and is added to the pin, clipped to the band.
-set band_obs [dict create M4 {} M5 {}]
+set band_obs [dict create M4 {} M5 {} M6 {}]
 set pin_extensions {}
 set layer ""
 set in_obs 0
@@ -400,11 +403,15 @@ foreach line [split $shapes_text \n] {
   if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1; continue }
   if {!$in_obs} continue
   if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
-  if {$layer ni {M4 M5}} continue
+  if {$layer ni {M4 M5 M6}} continue
   if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} continue
   set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
   if {[inside $box $inner]} continue
   set owner ""
+  if {![dict exists $pin_boxes $layer]} {
+    dict lappend band_obs $layer $box
+    continue
+  }
   foreach pin [dict get $pin_boxes $layer] {
     if {[overlaps $box [lindex $pin 1]]} {
       set owner [lindex $pin 0]
@@ -456,8 +463,20 @@ foreach layer {M4 M5} {
     lappend obs [lef_rect $box $units]
   }
 }
+# On M6 the blockage stops at the band, whose drawn shapes stand for the tile's own wires there.
 lappend obs "    LAYER M6 ;"
+lassign $inner inner_x0 inner_y0 inner_x1 inner_y1
+set m6_inner 0
 foreach box $m6 {
+  lassign $box x0 y0 x1 y1
+  set clipped [list [expr {max($x0, $inner_x0)}] [expr {max($y0, $inner_y0)}] \
+    [expr {min($x1, $inner_x1)}] [expr {min($y1, $inner_y1)}]]
+  lassign $clipped x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} continue
+  lappend obs [lef_rect $clipped $units]
+  incr m6_inner
+}
+foreach box [dict get $band_obs M6] {
   lappend obs [lef_rect $box $units]
 }
 lappend obs "  END"
@@ -473,4 +492,4 @@ set text "[string range $text 0 $start][join $obs \n][string range $text $end en
 if {![regsub {\n  SIZE [^\n]*\n} $text "\\0  SYMMETRY X Y ;\n" text]} { error "views: the abstract has no SIZE" }
 if {![regsub {\n  FOREIGN [^\n]*\n} $text "\\0  ORIGIN 0 0 ;\n" text]} { error "views: the abstract has no FOREIGN" }
 write_text $build/$level.lef $text
-puts "views: $level abstract with [llength $straps] supply straps, [llength $m6] M6 blockages, [llength [dict get $band_obs M4]] M4 and [llength [dict get $band_obs M5]] M5 shapes in the edge band, and $extended pins extended along their wires"
+puts "views: $level abstract with [llength $straps] supply straps, $m6_inner M6 blockages inside the edge band, [llength [dict get $band_obs M4]] M4, [llength [dict get $band_obs M5]] M5 and [llength [dict get $band_obs M6]] M6 shapes in the edge band, and $extended pins extended along their wires"

@@ -20,7 +20,7 @@ TILE_SCAN_CHAINS = $(TILE_DIR)/scan_chains.txt
 
 # clock tree: the SRAM clock pins ahead of the registers, in ps
 SRAM_CLOCK_LEAD ?= 40
-CTS_SETTINGS = $(SRAM_CLOCK_LEAD) $(REGISTER_HOLD_MARGIN)
+CTS_SETTINGS = $(SRAM_CLOCK_LEAD) $(REGISTER_HOLD_MARGIN) $(PORT_HOLD_MARGIN)
 
 # top scripts that the back-end stages source
 BACK_END_INPUTS := flow/mvr_top/geometry.tcl flow/mvr_top/back_end.tcl flow/clone.tcl flow/mvr_top/tile_gaps.tcl
@@ -44,7 +44,12 @@ REPAIR_SLVT := 1
 # delay cells behind view0_ready, and setup there fell to -175.1 ps (top_groute_20).
 REGISTER_HOLD_MARGIN := 30
 export REGISTER_HOLD_MARGIN
-$(BUILD_DIR)/global_route.stamp: private STAMP_SETTINGS += $(REGISTER_HOLD_MARGIN)
+# The paths from input ports moved by up to 45 ps from the placement estimate to the global route's
+# (mesh_valid to u_input.gap_q[1] in top_groute_26: +11.6 to -33.8 ps), so they are repaired to 50 ps
+# where setup leaves room for it.
+PORT_HOLD_MARGIN := 50
+export PORT_HOLD_MARGIN
+$(BUILD_DIR)/global_route.stamp: private STAMP_SETTINGS += $(REGISTER_HOLD_MARGIN) $(PORT_HOLD_MARGIN)
 
 # detailed route: the router's markers held at about 285 from its sixth to its ninth iteration on the top
 # (top_route_1), so it stopped after its twentieth; with the tile's edge band open they were still falling

@@ -189,21 +189,35 @@ proc report_clock_groups {stage} {
 # A last pass repairs the paths between registers to REGISTER_HOLD_MARGIN, with the input ports' hold
 # checks set aside, since the routed clock arrivals moved hold by up to 68 ps from this estimate
 # (top_route_2) while the port paths, whose delay cells also lengthen setup paths, did not move.
+# Routed clocks move the port paths too: mesh_valid to u_input.gap_q[1] left 11.6 ps at the placement
+# estimate after this repair, -33.8 ps at the global route's and -22.6 ps on the routed database
+# (top_groute_26, top_route_6), where the capture leaf's wires came out 100 ps later than the port's
+# reference register. A pass before the last therefore repairs the paths from input ports alone to
+# PORT_HOLD_MARGIN, with the hold checks of every path that a register or macro launches set aside,
+# and keeps SETUP_MARGIN of setup slack on the paths that it lengthens, so that setup-bound ports such
+# as view0_ready take no delay (top_groute_20).
 proc repair_top_hold {stage} {
   set cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   if {![llength $cells]} { error "$stage: the kit's HB delay cells are not loaded" }
   unset_dont_use $cells
   set cases {}
-  foreach pass {functional free registers} {
+  foreach pass {functional free ports registers} {
     set margin $::env(HOLD_MARGIN)
+    set guard {}
     if {$pass eq "free"} { set cases [release_test_ports] }
-    if {$pass eq "registers"} {
+    if {$pass eq "ports"} {
       restore_test_ports $cases
       set cases {}
+      set margin $::env(PORT_HOLD_MARGIN)
+      set guard [list -setup_margin $::env(SETUP_MARGIN)]
+      set_false_path -hold -from [all_registers -clock_pins]
+    }
+    if {$pass eq "registers"} {
       set margin $::env(REGISTER_HOLD_MARGIN)
       set_false_path -hold -from [all_inputs]
     }
-    set status [catch {repair_timing -hold -hold_margin $margin} message options]
+    set status [catch {repair_timing -hold -hold_margin $margin {*}$guard} message options]
+    if {$pass eq "ports"} { unset_path_exceptions -hold -from [all_registers -clock_pins] }
     if {$pass eq "registers"} { unset_path_exceptions -hold -from [all_inputs] }
     puts [format "%s: hold after the %s pass %.1f ps" $stage $pass [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {$status} {

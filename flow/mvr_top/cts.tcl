@@ -825,7 +825,11 @@ source flow/clone.tcl
 set clones [clone_registers $::env(SETUP_MARGIN) 100 30 500]
 
 # A copy can stand 100 um from its original, so its clock pin moves to the nearest leaf of its domain.
+# Where that leaf's buffer stands further off than the builder's cluster diameter, the copy gets a leaf
+# buffer of its own beside it, on the leaf's input net: on the copies' original leaves, up to 100 um
+# away, the copies' clock pins reached 164.0 ps of slew at TT against 60 (top_signoff_6).
 set moved 0
+set own_leaves 0
 foreach clone $clones {
   set clock [$clone findITerm CLK]
   set domain [clock_domain [$clock getNet]]
@@ -841,13 +845,18 @@ foreach clone $clones {
       set best_distance $distance
     }
   }
-  if {$best ne [$clock getNet]} {
+  if {$best_distance > $diameter} {
+    leaf_buffer [[[[driver $best] getInst] findITerm A] getNet] [list $clock]
+    incr own_leaves
+  } elseif {$best ne [$clock getNet]} {
     $clock disconnect
     $clock connect $best
     incr moved
   }
 }
-puts "cts: clock pins of $moved of [llength $clones] register copies moved to a nearer leaf"
+puts "cts: clock pins of $moved of [llength $clones] register copies moved to a nearer leaf, $own_leaves behind\
+  a leaf buffer of their own"
+
 legalize
 estimate_parasitics -placement
 refresh_port_budgets

@@ -12,7 +12,8 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # The global router blocks M7 over any macro that has an obstruction on M6, so it would send
 # every wire around the tiles, although the tiles leave M7 to the top. For the route each tile
 # takes a copy of its abstract without the M6 obstruction, with a copy of its timing model, and a
-# routing obstruction of the top blocks M6 over the whole tile instead. The tiles get their own
+# routing obstruction of the top blocks M6 over the tile inside its 1 um edge band instead, where the
+# abstract leaves M6 to the tile's own drawn wires. The tiles get their own
 # abstract back before the database is written. Repair after the route keeps the routing view, whose
 # timing model is the tile's own.
 set block [ord::get_db_block]
@@ -53,8 +54,9 @@ set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mvr_tile"} continue
   set box [$inst getBBox]
+  set band [::mvr_top::dbu 1.0]
   lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
   if {![$inst swapMaster $route_master]} { error "global route: [$inst getName] takes no routing view" }
   lappend tiles $inst
 }
