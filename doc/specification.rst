@@ -1240,8 +1240,8 @@ later ``set_load`` could only raise. The log of each view gives the number of ar
 change.
 
 The abstract keeps the pins and replaces the writer's obstructions. M1 to M3 are blocked over the whole
-die, and M4 and M5 over all but a band of 1 um along the die's edges. In the band the abstract gives the
-tile's own M4 and M5 shapes as drawn, from the writer's unbloated output, and a shape that touches a pin
+die, and M4 to M6 over all but a band of 1 um along the die's edges. In the band the abstract gives the
+tile's own M4, M5 and M6 shapes as drawn, from the writer's unbloated output, and a shape that touches a pin
 on its layer is that pin's net and becomes part of the pin. The top can then reach every pin without
 crossing a blockage: with M4 and M5 blocked up to the edge, the top's detailed route left 226 markers,
 all at the tiles' pins (run top_route_2). On M6 the blockage leaves the supply straps free with 0.072 um
@@ -1251,7 +1251,12 @@ detailed router put a wire into one at u_tile_v1_s1's west edge and left four ma
 LVS short there (runs top_route_5 and top_signoff_5). The top's global route stage therefore blocks
 every such sliver on M6 over each tile, mirrored with it (``flow/mvr_top/tile_gaps.tcl``, 128 a tile).
 That did not keep the router off M6 inside the edge band: on top_route_6 it left 12 markers on four nets
-at tiles' edges, two of them across the new blockages. Nothing is blocked
+at tiles' edges, two of them across the new blockages. Traced on ``oc_index[33]``, a net that runs on M7
+over a tile and comes down to an edge pin on M4 needs an M6 landing, and with M6 blocked up to the edge
+the router took it 1.0 to 1.1 um inside the tile, across the blockage. The band is therefore open on M6
+as on M4 and M5 (from the pass after top_route_6): the M6 blockage stops at the band, and the tile's
+own M6 wires in the band are given as drawn (8 shapes on tile_route_11's database, run tile_views_3). The top's global
+route view blocks M6 over each tile inside the band only, to match. Nothing is blocked
 on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,
@@ -1263,7 +1268,7 @@ figure                      value
 abstract                    69.984 x 88.02 um (88.56 um up to tile_route_9)
 signal pins                 M4 (east edge) and M5 (north and south)
 supply pins                 32 M6 straps, 0.288 um
-M6 blockages                35
+M6 blockages                34, and 8 drawn shapes in the band
 buses in the Liberty        17
 constant outputs            4 (``scan_out``)
 ==========================  ==========================================
@@ -1931,10 +1936,19 @@ SRAMs and 58 ps short of hold at FF, where this repair had left every path at le
 placement estimate. That estimate crosses the tiles in straight lines, while the routed wires go round the
 tiles or over them on M7, and the routed clock arrivals differ from the estimated ones. The top therefore
 repairs setup to a margin of 50 ps (``SETUP_MARGIN`` in ``flow/mvr_top/back_end.mk``) and may use SLVT
-cells in repair (``REPAIR_SLVT``), under the cap of 32%. Hold is repaired to 10 ps on every path and then
-to 30 ps (``REGISTER_HOLD_MARGIN``) on the paths between registers, with the input ports' hold checks set
-aside for that last pass. A margin of 30 ps on every path put three delay cells behind ``view0_ready``,
-whose fan-out a setup path shares, and left -175.1 ps there (run top_groute_20).
+cells in repair (``REPAIR_SLVT``), under the cap of 32%. Hold is repaired to 10 ps on every path, then
+to 50 ps (``PORT_HOLD_MARGIN``) on the paths from input ports, with the hold checks of every path that a
+register or macro launches set aside and 50 ps of setup slack kept on the paths that the delay
+lengthens, and last to 30 ps (``REGISTER_HOLD_MARGIN``) on the paths between registers, with the input
+ports' hold checks set aside. A margin of 30 ps on every path put three delay cells behind
+``view0_ready``, whose fan-out a setup path shares, and left -175.1 ps there (run top_groute_20). The
+port pass came in after top_route_6: there the path from ``mesh_valid`` to ``u_input.gap_q[1]`` read
++57.6 ps on the tree stage's database, +11.6 ps after the global route stage's repair on the placement
+estimate (the stage repeats the clock tree's wires, and the capture leaf came later), -33.8 ps on the
+global route's estimate and -22.2 ps at sign-off (top_signoff_6), where its capture register's clock
+came 104 ps after the port's reference register. On the tree stage's database of top_route_6 the port
+pass, guarded by 50 ps of setup, gave 182 cells more and left the worst path from an input port at 23.7 ps,
+since the guard bars delay on the rest (a probe of the pass, not a flow run).
 
 Before the route, the electrical repair runs with the test inputs free. The tree stage's clock gate copies
 share the test enable net, which the case values hold constant, so that repair saw no slew there and left
@@ -1959,9 +1973,10 @@ and the original keeps the rest and any port. Where every load is critical and t
 the loads are halved across their longer spread and the half farther away goes to the copy. The copy has
 the original's inputs, scan input and enable included, so it holds the same value in every mode and the
 chains stay as they are. Its clock pin then moves to the nearest leaf of its clock domain. That leaf can
-lie far from the copy, and on top_route_6 87 clock pins came out over the 60 ps slew limit at TT, worst at
-a copy (164.0 ps, run top_signoff_6), so a copy still needs a leaf buffer of its own where no leaf lies
-within the cluster diameter. On
+lie far from the copy: on top_route_6 87 clock pins came out over the 60 ps slew limit at TT, worst at
+a copy (164.0 ps, run top_signoff_6). From the pass after it, a copy whose nearest leaf buffer stands
+further off than the cluster diameter (20 um) gets a leaf buffer of its own beside it, on that leaf's
+input net. On
 top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
 operand registers, which the place stage sets onto their input logic), and setup after repair on the
 placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps (runs top_cts_23 and

@@ -189,6 +189,7 @@ flat_timing_16  flat STA    +3601.7  0.0         +23.3    --                 -- 
 flat_timing_17  flat STA    +4166.3  0.0         -37.6    --                 --      --
 scan_shift_10   scan flush  --       --          --       --                 --      --
 top_signoff_6   sign-off    +10.5    0.0         -22.2    --                 0       --
+tile_views_3    views       --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -252,6 +253,7 @@ detailed route of top_groute_26 to its final database at 12 threads, with the fi
 overflow of top_groute_26; flat_timing_14 to flat_timing_17 and scan_shift_10 are the flat runs and the
 chains' flush on it. top_signoff_6 is a part of the sign-off run on top_route_6 (``--only
 drc,lvs,slack,clocks,electrical``, at 8 threads), with sign-off's figures (DRC: judged markers).
+tile_views_3 wrote tile_route_11's views again with M6 open in the abstract's edge band.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
