@@ -825,11 +825,12 @@ source flow/clone.tcl
 set clones [clone_registers $::env(SETUP_MARGIN) 100 30 500]
 
 # A copy can stand 100 um from its original, so its clock pin moves to the nearest leaf of its domain.
-# Where that leaf's buffer stands further off than the builder's cluster diameter, the copy gets a leaf
-# buffer of its own beside it, on the leaf's input net: on the copies' original leaves, up to 100 um
-# away, the copies' clock pins reached 164.0 ps of slew at TT against 60 (top_signoff_6).
+# Where that leaf's buffer stands further off than the builder's cluster diameter, the copies get leaf
+# buffers of their own on the leaf's input net, one for each group of them within that diameter: on
+# their original leaves, up to 100 um away, all 87 clock pins over 60 ps at TT were copies', worst
+# 164.0 ps (top_signoff_6).
 set moved 0
-set own_leaves 0
+set far_copies {}
 foreach clone $clones {
   set clock [$clone findITerm CLK]
   set domain [clock_domain [$clock getNet]]
@@ -846,16 +847,24 @@ foreach clone $clones {
     }
   }
   if {$best_distance > $diameter} {
-    leaf_buffer [[[[driver $best] getInst] findITerm A] getNet] [list $clock]
-    incr own_leaves
+    dict lappend far_copies [[[driver $best] getInst] findITerm A] $clock
   } elseif {$best ne [$clock getNet]} {
     $clock disconnect
     $clock connect $best
     incr moved
   }
 }
-puts "cts: clock pins of $moved of [llength $clones] register copies moved to a nearer leaf, $own_leaves behind\
-  a leaf buffer of their own"
+set own_leaves 0
+set far_count 0
+dict for {input iterms} $far_copies {
+  foreach group [location_groups $iterms $diameter] {
+    leaf_buffer [$input getNet] $group
+    incr own_leaves
+    incr far_count [llength $group]
+  }
+}
+puts "cts: clock pins of $moved of [llength $clones] register copies moved to a nearer leaf, $far_count behind\
+  $own_leaves leaf buffers of their own"
 
 legalize
 estimate_parasitics -placement
