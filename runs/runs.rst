@@ -190,6 +190,10 @@ flat_timing_17  flat STA    +4166.3  0.0         -37.6    --                 -- 
 scan_shift_10   scan flush  --       --          --       --                 --      --
 top_signoff_6   sign-off    +10.5    0.0         -22.2    --                 0       --
 tile_views_3    views       --       --          --       --                 --      --
+top_place_20    placement   +3.5     0           not run  not recorded       --      not recorded
+top_scan_9      scan        +0.6     0           +15.8    --                 --      not recorded
+top_cts_26      clock tree  -22.6    -248        +13.4    --                 --      128,467
+top_groute_27   route (GR)  -40.1    -326        -23.0    0 (GRT)            --      128,820
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -254,6 +258,8 @@ overflow of top_groute_26; flat_timing_14 to flat_timing_17 and scan_shift_10 ar
 chains' flush on it. top_signoff_6 is a part of the sign-off run on top_route_6 (``--only
 drc,lvs,slack,clocks,electrical``, at 8 threads), with sign-off's figures (DRC: judged markers).
 tile_views_3 wrote tile_route_11's views again with M6 open in the abstract's edge band.
+top_place_20 to top_groute_27 are the pass on tile_views_3's views, with the copies' own leaf buffers and
+the port hold pass, from the floorplan at 12 threads (synthesis unchanged; placement as top_place_19's).
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
