@@ -1938,8 +1938,7 @@ tiles or over them on M7, and the routed clock arrivals differ from the estimate
 repairs setup to a margin of 50 ps (``SETUP_MARGIN`` in ``flow/mvr_top/back_end.mk``) and may use SLVT
 cells in repair (``REPAIR_SLVT``), under the cap of 32%. Hold is repaired to 10 ps on every path, then
 to 50 ps (``PORT_HOLD_MARGIN``) on the paths from input ports, with the hold checks of every path that a
-register or macro launches set aside and 50 ps of setup slack kept on the paths that the delay
-lengthens, and last to 30 ps (``REGISTER_HOLD_MARGIN``) on the paths between registers, with the input
+register or macro launches set aside and ``-setup_margin 50``, and last to 30 ps (``REGISTER_HOLD_MARGIN``) on the paths between registers, with the input
 ports' hold checks set aside. A margin of 30 ps on every path put three delay cells behind
 ``view0_ready``, whose fan-out a setup path shares, and left -175.1 ps there (run top_groute_20). The
 port pass came in after top_route_6: there the path from ``mesh_valid`` to ``u_input.gap_q[1]`` read
@@ -1947,8 +1946,11 @@ port pass came in after top_route_6: there the path from ``mesh_valid`` to ``u_i
 estimate (the stage repeats the clock tree's wires, and the capture leaf came later), -33.8 ps on the
 global route's estimate and -22.2 ps at sign-off (top_signoff_6), where its capture register's clock
 came 104 ps after the port's reference register. On the tree stage's database of top_route_6 the port
-pass, guarded by 50 ps of setup, gave 182 cells more and left the worst path from an input port at 23.7 ps,
-since the guard bars delay on the rest (a probe of the pass, not a flow run).
+pass alone gave 182 cells more, left setup at -0.5 ps and the worst path from an input port at 23.7 ps (a
+probe of the pass, not a flow run). In the tree stage of the next pass (top_cts_26), though, it put a
+third delay cell on the path from ``mesh_vertex[448]`` to ``u_input.beat_vertex[448]``, and setup after
+the tree fell to -22.6 ps on that path, against -0.5 ps on top_cts_25: the setup margin does not keep
+setup on the paths that the pass lengthens.
 
 Before the route, the electrical repair runs with the test inputs free. The tree stage's clock gate copies
 share the test enable net, which the case values hold constant, so that repair saw no slew there and left
