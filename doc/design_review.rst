@@ -102,7 +102,10 @@ carried out on the design as it stands, and with what result.
        in a channel or edge strip (top_groute_25). On the tile's measured views, with register cloning
        and the tile's M6 slivers blocked, the total is 296 and none lies in a channel or edge strip
        (top_groute_26); its detailed route (top_route_6) ended with 12 markers on four nets at tiles'
-       edges and none in the channels' own wiring
+       edges and none in the channels' own wiring. With M6 open in the tile abstract's edge band the
+       total is 0 on every layer (top_groute_27); its detailed route (top_route_7) ended with 15
+       markers, all M6 shorts of outcode nets with a tile's VSS strap end 1.044 um inside five tiles'
+       edges, and none in the channels' own wiring
    * - R9
      - The SRAM inputs need 50 ps of hold at FF, more than a flip-flop's clock-to-output, which would take 3,300
        to 6,600 delay cells.

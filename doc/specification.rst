@@ -1256,7 +1256,11 @@ over a tile and comes down to an edge pin on M4 needs an M6 landing, and with M6
 the router took it 1.0 to 1.1 um inside the tile, across the blockage. The band is therefore open on M6
 as on M4 and M5 (from the pass after top_route_6): the M6 blockage stops at the band, and the tile's
 own M6 wires in the band are given as drawn (8 shapes on tile_route_11's database, run tile_views_3). The top's global
-route view blocks M6 over each tile inside the band only, to match. Nothing is blocked
+route view blocks M6 over each tile inside the band only, to match. On that abstract the top's global
+route had no overflow (top_groute_27, against 296), but the detailed router left 15 markers, all M6
+shorts of outcode nets with a VSS strap's end 1.044 um inside a tile's edge, where a wire comes down
+from M7 over the tile (top_route_7). A landing for such drops that keeps off the straps' ends, or drops
+kept in the channels, was not tried. Nothing is blocked
 on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,

@@ -194,6 +194,12 @@ top_place_20    placement   +3.5     0           not run  not recorded       -- 
 top_scan_9      scan        +0.6     0           +15.8    --                 --      not recorded
 top_cts_26      clock tree  -22.6    -248        +13.4    --                 --      128,467
 top_groute_27   route (GR)  -40.1    -326        -23.0    0 (GRT)            --      128,820
+top_route_7     final       +3.1     0.0         -9.6     0 (GRT)            15      128,820
+flat_timing_18  flat STA    +32.7    0.0         +19.2    --                 --      --
+flat_timing_19  flat STA    +188.2   0.0         -23.4    --                 --      --
+flat_timing_20  flat STA    +3465.0  0.0         +33.5    --                 --      --
+flat_timing_21  flat STA    +4129.7  0.0         -11.2    --                 --      --
+scan_shift_11   scan flush  --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -260,6 +266,9 @@ drc,lvs,slack,clocks,electrical``, at 8 threads), with sign-off's figures (DRC: 
 tile_views_3 wrote tile_route_11's views again with M6 open in the abstract's edge band.
 top_place_20 to top_groute_27 are the pass on tile_views_3's views, with the copies' own leaf buffers and
 the port hold pass, from the floorplan at 12 threads (synthesis unchanged; placement as top_place_19's).
+top_route_7 is the detailed route of top_groute_27 to its final database at 12 threads, with the final
+stage's figures and the overflow of top_groute_27; flat_timing_18 to flat_timing_21 (func SS, func FF,
+shift SS, shift FF) and scan_shift_11 are the flat runs and the chains' flush on it.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
