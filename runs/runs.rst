@@ -200,6 +200,7 @@ flat_timing_19  flat STA    +188.2   0.0         -23.4    --                 -- 
 flat_timing_20  flat STA    +3465.0  0.0         +33.5    --                 --      --
 flat_timing_21  flat STA    +4129.7  0.0         -11.2    --                 --      --
 scan_shift_11   scan flush  --       --          --       --                 --      --
+top_signoff_7   sign-off    +3.1     0.0         -9.6     --                 0       --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -269,6 +270,8 @@ the port hold pass, from the floorplan at 12 threads (synthesis unchanged; place
 top_route_7 is the detailed route of top_groute_27 to its final database at 12 threads, with the final
 stage's figures and the overflow of top_groute_27; flat_timing_18 to flat_timing_21 (func SS, func FF,
 shift SS, shift FF) and scan_shift_11 are the flat runs and the chains' flush on it.
+top_signoff_7 is a part of the sign-off run on top_route_7 (``--only lvs,slack,clocks,electrical,drc``, at
+11 jobs), with sign-off's figures (DRC: judged markers).
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
