@@ -19,18 +19,18 @@ top_signoff_5, on top_route_5: setup -29.9 ps at SS on 7 endpoints, hold -20.4 p
 short and 4 router markers on one net at a tile's edge, 21 judged DRC markers of one via rule in the top's
 grid, and 44 slew misses; the gate-level run passes.
 
-The top's newest pass, top_route_6, reads tile views whose clock-to-output arcs follow the tile's own
-paths (tile_views_2; the old FF view launched about 28 ps late and hid hold out of the tiles), copies
-registers with far critical loads after the tree, drops the grid's M7 to M8 vias that stood outside their
-metal, and blocks the tile abstract's M6 slivers. A part of its sign-off run (top_signoff_6: DRC, LVS,
-slack, clocks and electrical) meets setup at every corner (+10.5 ps at SS) and finds no judged DRC
-marker; hold misses by 22.2 ps at FF on one input port path (7 endpoints), port skew is 51.5 ps against
-50 on 2 registers, clock pin slew is over 60 ps at TT on 87 pins, worst at a register copy, 9 pins miss
-the slew limit at SS, and LVS finds one short where the router left 12 markers on four nets at tiles'
-edges. Flat timing on it (flat_timing_14 to flat_timing_17) meets setup and misses hold at FF by 43.2 ps
-on that input path, with the paths out of the tiles at -20.0 ps on 225 endpoints in all, against
--37.2 ps on 1,172 before. The other checks of the top were not run on this pass. The open items stand
-in `signoff/pending` with their figures.
+The top's newest pass, top_route_7, reads a tile abstract with M6 open in its 1 um edge band (tile_views_3),
+gives the register copies leaf buffers of their own, and repairs hold on the paths from input ports to
+50 ps. Its global route has no overflow on any layer; its detailed route ends with 15 router markers, all
+M6 shorts of outcode nets with a tile's VSS strap end inside five tiles' edges. A part of its sign-off run
+(top_signoff_7: DRC, LVS, slack, clocks and electrical) passes DRC and meets setup at every corner (+3.1 ps
+at SS); hold misses by 9.6 ps at FF on 6 endpoints of one scan path, clock pin slew is over 60 ps at TT on
+17 pins (worst 71.2 ps, at a register copy; 87 and 164.0 ps on top_route_6), port skew is up to 54.4 ps
+against 50 on 34 registers at FF, 5 pins miss the slew limit at SS, and LVS finds one short, VSS to three
+outcode nets, at the router's markers. Flat timing on it (flat_timing_18 to flat_timing_21) meets setup
+and misses hold at FF by 23.4 ps on 164 endpoints, worst on the paths out of u_tile_v2_s2 into view 2's
+SRAM (-43.2 ps on top_route_6). The other checks of the top were not run on this pass. The open items
+stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -55,25 +55,25 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); +32.9 ps flat; -297.5 ps at top_signoff_2; +10.5 ps on the newest pass at sign-off (top_signoff_6, a part of the run), +22.6 ps flat | tile_signoff_7, top_signoff_5, flat_timing_10, top_signoff_2, top_signoff_6, flat_timing_14 |
-| hold at FF | met | +4.3 ps at sign-off | not met: -20.4 ps at the last whole sign-off run (16 endpoints, 15 in shift mode); flat -37.2 ps with 1,172 failing endpoints on top_route_5, on the paths out of the tiles; on the newest pass -22.2 ps at sign-off (7 endpoints, one input port path) and flat -43.2 ps with 225 failing endpoints, worst on that path, -20.0 ps out of the tiles | tile_signoff_7, top_signoff_5, flat_timing_11, top_signoff_6, flat_timing_15 |
+| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); +32.9 ps flat; -297.5 ps at top_signoff_2; +3.1 ps on the newest pass at sign-off (top_signoff_7, a part of the run), +32.7 ps flat | tile_signoff_7, top_signoff_5, flat_timing_10, top_signoff_2, top_signoff_7, flat_timing_18 |
+| hold at FF | met | +4.3 ps at sign-off | not met: -20.4 ps at the last whole sign-off run (16 endpoints, 15 in shift mode); flat -37.2 ps with 1,172 failing endpoints on top_route_5, on the paths out of the tiles; on the newest pass -9.6 ps at sign-off (6 endpoints, one scan path) and flat -23.4 ps with 164 failing endpoints, worst out of u_tile_v2_s2 | tile_signoff_7, top_signoff_5, flat_timing_11, top_signoff_7, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_11, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_6 |
-| SLVT share | at most 32% of cells | 0% of 25,153 | 3.4% of 91,446 on the final database, after the ECO stage's swaps | tile_route_11, top_route_6 |
+| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_7 |
+| SLVT share | at most 32% of cells | 0% of 25,153 | 3.8% of 92,040 on the final database, after the ECO stage's swaps | tile_route_11, top_route_7 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_11 |
 | static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.199% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_5 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips | tile_route_11, top_groute_19, top_groute_24, top_groute_26 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 12 router markers on four nets at tiles' edges (top_route_6), where LVS finds 1 short and DRC no judged marker (top_signoff_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5); sign-off's LVS finds 1 short there, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_6, top_signoff_6, top_route_5, top_signoff_5, top_signoff_2 |
+| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 15 router markers, M6 shorts of outcode nets with tiles' VSS strap ends (top_route_7), where LVS finds 1 short and DRC no judged marker (top_signoff_7); 12 on four nets at tiles' edges (top_route_6), with 1 LVS short (top_signoff_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5); sign-off's LVS finds 1 short there, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_7, top_signoff_7, top_route_6, top_signoff_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the final netlist | signoff, bench, gatesim (top_signoff_5) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_10, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_11, scripts/scan_shift.sh |
 | power at TT | | 6.17 mW with the workload's activity | 289.4 mW with the 16 tiles and 17 SRAMs at 5 mW each | tile_signoff_7, top_signoff_5 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
