@@ -2003,8 +2003,20 @@ Each session reads the kit's Liberty of its corner (LVT, RVT and SLVT) and the S
 ``build/mvr_tile/final.v`` under ``build/mvr_top/final.v``, reads the top's ``final.spef``, and reads the
 tile's ``final.spef`` once for each copy with ``read_spef -path``. The mode's SDC is read after the
 parasitics with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from
-a measured mean arrival, and the top's parasitics are read again after it, because OpenSTA does not time a
-``set_load`` that follows ``read_spef``. The tile's netlist declares each bit of a bus as a port of its
+a measured mean arrival, and all the parasitics are read again after it, in the same order, because
+OpenSTA does not time a ``set_load`` that follows ``read_spef``. OpenSTA joins the two pieces of a net
+that crosses a tile's edge into one network when the top's parasitics are read before the tile's. Up to
+flat_timing_21 the script read the top's parasitics alone the second time, which drops the joined
+networks: a driver inside a tile then saw only its pins' load, 1.5 fF and no wire delay on
+``u_tile_v2_s2``'s ``tri_out_record[31]`` into view 2's SRAM, where the top's own timing on top_route_7
+reads 9.9 fF and 8.8 ps, and the annotation check, made before that read, did not see it (shown on a
+two-inverter case: 10.46 fF of load after the joined read, 0.68 fF and four partly annotated drivers after
+the top's read alone). The flat figures of flat_timing_1 to flat_timing_21 therefore time every net that
+crosses a tile's edge without one of its pieces. The annotation check now runs after the last read. On
+top_route_7's products the script as mended reads hold at FF in functional mode of -10.7 ps on 9
+endpoints (flat_timing_22), against -23.4 ps on 164 (flat_timing_19): every path across a tile's edge is
+met (worst +9.7 ps, out of ``u_tile_v0_s0``), and the misses left are the top's own, the scan path that
+sign-off also finds at -9.6 ps and the input paths from ``mesh_valid``. The tile's netlist declares each bit of a bus as a port of its
 own with an escaped name (``\in_data[0]``), which the top's bus connections do not match. The script
 therefore links a run-time copy with the buses declared again, and reads a copy of the tile's parasitics
 whose port names are changed to match.

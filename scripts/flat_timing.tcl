@@ -199,11 +199,28 @@ if {$count} {
   close $file
 }
 unset text
-read_parasitics $top_parasitics
-foreach copy $copies {
-  read_parasitics -path [get_full_name $copy] $parasitics
+# OpenSTA joins the pieces of a net that crosses a copy's edge when the top's parasitics come first and
+# the block's after them. Reading the top's alone again drops the joined network, and a driver inside a
+# copy then sees its pins' load alone: 1.5 fF and no wire delay on u_tile_v2_s2's tri_out_record[31]
+# into the top, against 9.9 fF and 8.8 ps in the top's own timing on top_route_7. So the parasitics are
+# always read whole and in this order.
+proc read_all_parasitics {} {
+  read_parasitics $::top_parasitics
+  foreach copy $::copies {
+    read_parasitics -path [get_full_name $copy] $::parasitics
+  }
 }
+read_all_parasitics
 
+# Constraints with the tree built, so that the clocks are propagated and the port delays count from the
+# mean arrival. Flat, that mean takes in the block's registers, which the top's own sign-off leaves out.
+set ::clock_tree_built 1
+set log [capture [list read_sdc $sdc]]
+set missing [regexp -all -inline -line {^.*not found.*$} $log]
+if {[llength $missing]} { fail "$sdc names objects that do not exist:\n[join $missing \n]" }
+# set_load after read_spef is not timed until the parasitics are read again, and annotation is checked on
+# what the analysis then reads.
+read_all_parasitics
 # Every driver that reaches a load must be annotated. Outputs that drive no net (the clock tree's dummy
 # loads) are listed by the report too, and are left out.
 set log [capture {report_parasitic_annotation -report_unannotated}]
@@ -224,14 +241,6 @@ if {[llength $unannotated] || $partial_count} {
     first $first"
 }
 
-# Constraints with the tree built, so that the clocks are propagated and the port delays count from the
-# mean arrival. Flat, that mean takes in the block's registers, which the top's own sign-off leaves out.
-set ::clock_tree_built 1
-set log [capture [list read_sdc $sdc]]
-set missing [regexp -all -inline -line {^.*not found.*$} $log]
-if {[llength $missing]} { fail "$sdc names objects that do not exist:\n[join $missing \n]" }
-# set_load after read_spef is not timed until the parasitics are read again.
-read_parasitics $top_parasitics
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set reference [lmap key [array names ::clock_arrival::chosen $name,*] { lindex [split $key ,] 1 }]
