@@ -2010,8 +2010,8 @@ flat_timing_21 the script read the top's parasitics alone the second time, which
 networks: a driver inside a tile then saw only its pins' load, 1.5 fF and no wire delay on
 ``u_tile_v2_s2``'s ``tri_out_record[31]`` into view 2's SRAM, where the top's own timing on top_route_7
 reads 9.9 fF and 8.8 ps, and the annotation check, made before that read, did not see it (shown on a
-two-inverter case: 10.46 fF of load after the joined read, 0.68 fF and four partly annotated drivers after
-the top's read alone). The flat figures of flat_timing_1 to flat_timing_21 therefore time every net that
+two-inverter case in ``tests/cases/spef_join``: 11.2 fF of load after the joined read, 0.68 fF and four
+partly annotated drivers after the top's read alone, 11.2 fF again after all are read again in order). The flat figures of flat_timing_1 to flat_timing_21 therefore time every net that
 crosses a tile's edge without one of its pieces. The annotation check now runs after the last read. On
 top_route_7's products the script as mended reads hold at FF in functional mode of -10.7 ps on 9
 endpoints (flat_timing_22), against -23.4 ps on 164 (flat_timing_19): every path across a tile's edge is
