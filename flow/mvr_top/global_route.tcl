@@ -98,15 +98,50 @@ check_placement -verbose
 set report $build/reports/global_route_congestion.rpt
 file delete -force $report
 # Ten congestion iterations took 5 min 41 s on the placed top with the tiles' routing view and left an
-# overflow of 1,043, against 2,214 after three.
-set iterations 10
+# overflow of 1,043, against 2,214 after three. On the same flow and inputs, ten left none under
+# top_groute_27 and 617 (499 on M5) under the next pass's tree, whose repair had differed slightly
+# (105 register copies against 108), after 3 min 45 s, so the route may take thirty.
+set iterations 30
 if {[info exists ::env(CONGESTION_ITERATIONS)]} { set iterations $::env(CONGESTION_ITERATIONS) }
 tee -variable route_log [list global_route -allow_congestion -congestion_iterations $iterations \
   -congestion_report_file $report -verbose]
-write_guides $build/global_route.guide
 estimate_parasitics -global_routing
 refresh_port_budgets
 report_stage global_route_initial
+
+# repair against the route's estimate
+# The repair above reads the placement estimate. Against the route's, slew missed on wires that go
+# round the tiles (5 pins over 320 ps at SS at sign-off on top_route_7) and hold at FF read -23.0 ps
+# (top_groute_27), of which -9.6 ps was left on the routed database, on a scan path from the
+# distribution into view 1 with a register pass margin of 30 ps. With the route at or near no overflow,
+# the few nets that this repair changes are routed again incrementally, so electrical and hold repair
+# run once more here, the hold repair to HOLD_MARGIN with no setup slack taken below zero. The
+# incremental route allows congestion as the route does, or it stops at any overflow left (GRT-0116).
+set cases [release_test_ports]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/global_route_repair_design.rpt
+restore_test_ports $cases
+estimate_parasitics -global_routing
+refresh_port_budgets
+puts [format "global_route: after electrical repair on the route's estimate, setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+unset_dont_use $cells
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/global_route_repair_hold.rpt
+apply_dont_use
+check_placement -verbose
+write_guides $build/global_route.guide
+estimate_parasitics -global_routing
+refresh_port_budgets
+puts [format "global_route: after hold repair on the route's estimate, setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # tiles back to their own abstract
 set tile_master [[ord::get_db] findMaster mvr_tile]
@@ -133,5 +168,6 @@ source [file join [file dirname [info script]] channel_report.tcl]
 # The slivers are blocked at the top before the route.
 source [file join [file dirname [info script]] tile_gaps.tcl]
 block_narrow_gaps mvr_tile M6
+block_tile_cuts mvr_tile V6 1.0
 
 write_db $build/global_route.odb

@@ -164,3 +164,80 @@ proc block_narrow_gaps {master_name layer_name} {
   puts "$master_name: [llength $blockages] narrow $layer_name gaps per instance, $count blockages"
   return $blockages
 }
+
+# Cuts over the tiles' inside
+# Inside its edge band the abstract leaves M6 to the tile's supply pins and to its blockage, so a via
+# from a top M7 wire there lands on a supply strap or in the blockage. The router took such drops at
+# the end of a VSS strap 1.044 um inside the tile, 0.1 um past the band (15 shorts of outcode nets at
+# five tiles, top_route_7). The cut layer is blocked over each tile inside the band, except under the
+# top's own M7 supply straps and one spacing round them, where the grid's vias to the tile's straps
+# stand, so that no blockage overlaps a supply via.
+proc block_tile_cuts {master_name cut_name band_um} {
+  set block [ord::get_db_block]
+  set cut [[ord::get_db_tech] findLayer $cut_name]
+  if {$cut eq "NULL" || [$cut getType] ne "CUT"} { error "block_tile_cuts: $cut_name is no cut layer" }
+  set metal [$cut getUpperLayer]
+  set master [[ord::get_db] findMaster $master_name]
+  set band [::mvr_top::dbu $band_um]
+  set clear [::mvr_top::dbu 0.1]
+
+  # supply shapes on the metal above the cut
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $metal} continue
+        lappend straps [list [expr {[$shape xMin] - $clear}] [expr {[$shape yMin] - $clear}] \
+          [expr {[$shape xMax] + $clear}] [expr {[$shape yMax] + $clear}]]
+      }
+    }
+  }
+  if {![llength $straps]} { error "block_tile_cuts: no supply shape on [$metal getName]" }
+
+  set count 0
+  set tiles 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    incr tiles
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] + $band}]
+    set y0 [expr {[$box yMin] + $band}]
+    set x1 [expr {[$box xMax] - $band}]
+    set y1 [expr {[$box yMax] - $band}]
+    # columns between the straps' edges, and in each the heights that no strap covers
+    set local {}
+    set xs [list $x0 $x1]
+    foreach strap $straps {
+      lassign $strap a0 b0 a1 b1
+      if {$a1 <= $x0 || $a0 >= $x1 || $b1 <= $y0 || $b0 >= $y1} continue
+      lappend local $strap
+      lappend xs [expr {max($x0, $a0)}] [expr {min($x1, $a1)}]
+    }
+    set xs [lsort -integer -unique $xs]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      set left [lindex $xs $i]
+      set right [lindex $xs $i+1]
+      set covered {}
+      foreach strap $local {
+        lassign $strap a0 b0 a1 b1
+        if {$a0 <= $left && $a1 >= $right} { lappend covered [list [expr {max($y0, $b0)}] [expr {min($y1, $b1)}]] }
+      }
+      set y $y0
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span bottom top
+        if {$bottom > $y} {
+          odb::dbObstruction_create $block $cut $left $y $right $bottom
+          incr count
+        }
+        set y [expr {max($y, $top)}]
+      }
+      if {$y < $y1} {
+        odb::dbObstruction_create $block $cut $left $y $right $y1
+        incr count
+      }
+    }
+  }
+  if {!$tiles} { error "block_tile_cuts: no instance of $master_name" }
+  puts "$master_name: $count $cut_name blockages over $tiles instances inside the [format %.1f $band_um] um edge band"
+  return $count
+}
