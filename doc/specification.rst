@@ -1258,9 +1258,13 @@ as on M4 and M5 (from the pass after top_route_6): the M6 blockage stops at the 
 own M6 wires in the band are given as drawn (8 shapes on tile_route_11's database, run tile_views_3). The top's global
 route view blocks M6 over each tile inside the band only, to match. On that abstract the top's global
 route had no overflow (top_groute_27, against 296), but the detailed router left 15 markers, all M6
-shorts of outcode nets with a VSS strap's end 1.044 um inside a tile's edge, where a wire comes down
-from M7 over the tile (top_route_7). A landing for such drops that keeps off the straps' ends, or drops
-kept in the channels, was not tried. Nothing is blocked
+shorts of outcode nets with a VSS strap's end 1.044 um inside a tile's edge (top_route_7). Traced on
+``oc_code[27]`` at ``u_tile_v3_s1``: the wire runs up M5 in the band, jogs east on M6 and climbs at
+x 251.024 um, 1.11 um inside the tile, to an M7 track over the tile, so its V6 via and M6 end land on the
+strap. Inside the band the abstract leaves M6 only to supply straps and blockage, so no signal via from
+M7 has a landing there. From top_groute_28 on the top's global route stage therefore blocks V6 over each
+tile inside the band, except under the top's own M7 supply straps and 0.1 um round them, where the
+grid's vias to the tile's straps stand (``block_tile_cuts``, 33 rectangles a tile). Nothing is blocked
 on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,
@@ -1930,8 +1934,16 @@ before it routes, and repeats wires longer than 200 um: a scan input port's wire
 the die unbuffered within the port's limits and failed setup by 464 ps (top_cts_11). Against the routed
 estimate every change routes its nets again and the router works on the whole overflow each time, so
 electrical repair had not ended after 27 minutes and setup repair had made no report after 14 (top_cts_13
-and top_cts_15's first global routes, both stopped). The routed estimate is therefore reported and left to
-the ECO stage and to sign-off. The stage reads the tile's views of both corners.
+and top_cts_15's first global routes, both stopped). Setup repair on the routed estimate is therefore
+left to the ECO stage's swaps and to sign-off. With the route at no overflow, though, the few nets that a
+repair changes route again quickly, so from top_groute_28 on electrical repair (10% margins) and hold
+repair (to ``HOLD_MARGIN``, 10 ps, with ``-setup_margin 0``) run once more after the route against its
+estimate, each followed by an incremental route that allows congestion as the route does: top_route_7
+had kept -9.6 ps of hold at FF, on a scan path that read -23.0 ps on top_groute_27's estimate. On
+top_groute_28 the hold repair took functional hold on the route's estimate from -18.1 to +8.8 ps with 37
+delay cells, and electrical repair found one slew violation. The route takes up to thirty congestion
+iterations: with ten it left 617 of overflow on top_groute_28's first start, where the previous pass's
+left none. The stage reads the tile's views of both corners.
 ``reports/cts_tree_macro_clocks.rpt`` and ``reports/cts_macro_clocks.rpt`` give every macro clock pin's
 arrival against its aim.
 

@@ -201,6 +201,11 @@ flat_timing_20  flat STA    +3465.0  0.0         +33.5    --                 -- 
 flat_timing_21  flat STA    +4129.7  0.0         -11.2    --                 --      --
 scan_shift_11   scan flush  --       --          --       --                 --      --
 top_signoff_7   sign-off    +3.1     0.0         -9.6     --                 0       --
+flat_timing_22  flat STA    +200.4   0.0         -10.7    --                 --      --
+top_place_21    placement   +3.5     0           not run  not recorded       --      not recorded
+top_scan_10     scan        +0.6     0           +15.8    --                 --      not recorded
+top_cts_27      clock tree  -22.6    -218        +13.4    --                 --      128,464
+top_groute_28   route (GR)  -20.0    -515        +8.8     0 (GRT)            --      128,832
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -272,6 +277,10 @@ stage's figures and the overflow of top_groute_27; flat_timing_18 to flat_timing
 shift SS, shift FF) and scan_shift_11 are the flat runs and the chains' flush on it.
 top_signoff_7 is a part of the sign-off run on top_route_7 (``--only lvs,slack,clocks,electrical,drc``, at
 11 jobs), with sign-off's figures (DRC: judged markers).
+flat_timing_22 is the mended flat timing script on top_route_7's products, functional mode at FF alone,
+with the nets across the tiles' edges joined. top_place_21 to top_groute_28 are the pass with repair
+on the global route's estimate, thirty congestion iterations and the tiles' V6 blocked inside their edge
+bands, from synthesis at 12 threads; top_groute_28's figures are after its repair on the route's estimate.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -281,6 +290,9 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_groute_28` (top_place_21 to top_groute_28): repair once more on the global route's estimate,
+  thirty congestion iterations and V6 blocked over the tiles inside their edge bands.
+* :doc:`flat_timing_22` (flat_timing_22): flat timing with the nets across the tiles' edges joined.
 * :doc:`top_signoff_6` (top_signoff_6): DRC, LVS, slack, clocks and electrical on top_route_6.
 * :doc:`top_route_6` (top_route_6, flat_timing_14 to flat_timing_17, scan_shift_10): that pass routed
   to GDS, with its router markers at the tiles' edges, flat timing and the chains.
