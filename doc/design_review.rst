@@ -105,7 +105,10 @@ carried out on the design as it stands, and with what result.
        edges and none in the channels' own wiring. With M6 open in the tile abstract's edge band the
        total is 0 on every layer (top_groute_27); its detailed route (top_route_7) ended with 15
        markers, all M6 shorts of outcode nets with a tile's VSS strap end 1.044 um inside five tiles'
-       edges, and none in the channels' own wiring
+       edges, and none in the channels' own wiring. With thirty congestion iterations the next pass's
+       total is 0 again (top_groute_28; 617 after ten), and its detailed route (top_route_8) ended with
+       28 markers at the same kind of place in four tiles, with V6 now blocked there: the route's guide
+       brings such a net down in the column of 0.57 um cells that straddles the edge band's inner edge
    * - R9
      - The SRAM inputs need 50 ps of hold at FF, more than a flip-flop's clock-to-output, which would take 3,300
        to 6,600 delay cells.

@@ -206,6 +206,13 @@ top_place_21    placement   +3.5     0           not run  not recorded       -- 
 top_scan_10     scan        +0.6     0           +15.8    --                 --      not recorded
 top_cts_27      clock tree  -22.6    -218        +13.4    --                 --      128,464
 top_groute_28   route (GR)  -20.0    -515        +8.8     0 (GRT)            --      128,832
+top_route_8     final       +8.0     0.0         +0.2     0 (GRT)            28      128,832
+flat_timing_23  flat STA    +9.9     0.0         +29.7    --                 --      --
+flat_timing_24  flat STA    +203.8   0.0         -6.8     --                 --      --
+flat_timing_25  flat STA    +3368.4  0.0         +33.5    --                 --      --
+flat_timing_26  flat STA    +4052.8  0.0         +1.3     --                 --      --
+scan_shift_12   scan flush  --       --          --       --                 --      --
+top_signoff_8   sign-off    +8.4     0.0         +0.2     --                 0       --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -281,6 +288,12 @@ flat_timing_22 is the mended flat timing script on top_route_7's products, funct
 with the nets across the tiles' edges joined. top_place_21 to top_groute_28 are the pass with repair
 on the global route's estimate, thirty congestion iterations and the tiles' V6 blocked inside their edge
 bands, from synthesis at 12 threads; top_groute_28's figures are after its repair on the route's estimate.
+top_route_8 is the detailed route of top_groute_28 to its final database at 12 threads, with the final
+stage's figures and the overflow of top_groute_28; flat_timing_23 to flat_timing_26 (func SS, func FF,
+shift SS, shift FF), with the mended script, and scan_shift_12 are the flat runs and the chains' flush on
+it.
+top_signoff_8 is a part of the sign-off run on top_route_8 (``--only lvs,slack,clocks,electrical,drc``, at
+9 jobs), with sign-off's figures (DRC: judged markers).
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -290,6 +303,9 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_signoff_8` (top_signoff_8): DRC, LVS, slack, clocks and electrical on top_route_8.
+* :doc:`top_route_8` (top_route_8, flat_timing_23 to flat_timing_26, scan_shift_12): that pass routed to
+  GDS, its flat timing with the edge nets joined, and the chains' flush.
 * :doc:`top_groute_28` (top_place_21 to top_groute_28): repair once more on the global route's estimate,
   thirty congestion iterations and V6 blocked over the tiles inside their edge bands.
 * :doc:`flat_timing_22` (flat_timing_22): flat timing with the nets across the tiles' edges joined.
