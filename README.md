@@ -19,18 +19,18 @@ top_signoff_5, on top_route_5: setup -29.9 ps at SS on 7 endpoints, hold -20.4 p
 short and 4 router markers on one net at a tile's edge, 21 judged DRC markers of one via rule in the top's
 grid, and 44 slew misses; the gate-level run passes.
 
-The top's newest pass, top_route_7, reads a tile abstract with M6 open in its 1 um edge band (tile_views_3),
-gives the register copies leaf buffers of their own, and repairs hold on the paths from input ports to
-50 ps. Its global route has no overflow on any layer; its detailed route ends with 15 router markers, all
-M6 shorts of outcode nets with a tile's VSS strap end inside five tiles' edges. A part of its sign-off run
-(top_signoff_7: DRC, LVS, slack, clocks and electrical) passes DRC and meets setup at every corner (+3.1 ps
-at SS); hold misses by 9.6 ps at FF on 6 endpoints of one scan path, clock pin slew is over 60 ps at TT on
-17 pins (worst 71.2 ps, at a register copy; 87 and 164.0 ps on top_route_6), port skew is up to 54.4 ps
-against 50 on 34 registers at FF, 5 pins miss the slew limit at SS, and LVS finds one short, VSS to three
-outcode nets, at the router's markers. Flat timing on it (flat_timing_18 to flat_timing_21) meets setup
-and misses hold at FF by 23.4 ps on 164 endpoints, worst on the paths out of u_tile_v2_s2 into view 2's
-SRAM (-43.2 ps on top_route_6). The other checks of the top were not run on this pass. The open items
-stand in `signoff/pending` with their figures.
+The top's newest pass, top_route_8, repairs slew and hold once more after the global route against its
+estimate, lets the route take thirty congestion iterations, and blocks V6 over the tiles inside their edge
+bands. Its global route has no overflow; its detailed route ends with 28 router markers at tiles' VSS
+strap ends on eight outcode nets (15 on top_route_7), which the cut blockage did not move. A part of its
+sign-off run (top_signoff_8: DRC, LVS, slack, clocks and electrical) passes DRC and meets setup and hold in
+both modes at every corner (+8.4 ps of setup at SS, +0.2 ps of hold at FF; hold missed by 9.6 ps on
+top_route_7); clock pin slew is over 60 ps at TT on 17 pins (worst 74.4 ps, at a register copy), port
+skew is 52.3 ps at SS and 50.8 ps at FF against 50 on one register each (34 over at FF before), 4 pins miss the slew limit at SS and 1 at TT and FF, and LVS finds one short,
+VSS to three outcode nets, at the router's markers. Flat timing on it, with the script mended to keep
+both pieces of every net across a tile's edge (flat_timing_23 to flat_timing_26), meets setup and misses
+hold at FF by 6.8 ps on one input path, from mesh_valid. The other checks of the top were not run on this
+pass. The open items stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -55,25 +55,25 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); +32.9 ps flat; -297.5 ps at top_signoff_2; +3.1 ps on the newest pass at sign-off (top_signoff_7, a part of the run), +32.7 ps flat | tile_signoff_7, top_signoff_5, flat_timing_10, top_signoff_2, top_signoff_7, flat_timing_18 |
-| hold at FF | met | +4.3 ps at sign-off | not met: -20.4 ps at the last whole sign-off run (16 endpoints, 15 in shift mode); flat -37.2 ps with 1,172 failing endpoints on top_route_5, on the paths out of the tiles; on the newest pass -9.6 ps at sign-off (6 endpoints, one scan path) and flat -23.4 ps with 164 failing endpoints, worst out of u_tile_v2_s2 | tile_signoff_7, top_signoff_5, flat_timing_11, top_signoff_7, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); -297.5 ps at top_signoff_2; +8.4 ps on the newest pass at sign-off (top_signoff_8, a part of the run), +9.9 ps flat | tile_signoff_7, top_signoff_5, top_signoff_2, top_signoff_8, flat_timing_23 |
+| hold at FF | met | +4.3 ps at sign-off | not met at the last whole sign-off run (-20.4 ps, 16 endpoints, 15 in shift mode); met on the newest pass at sign-off, +0.2 ps in both modes (top_signoff_8, a part of the run); flat -6.8 ps on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps on top_route_5, -23.4 ps on top_route_7) | tile_signoff_7, top_signoff_5, top_signoff_8, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_11, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_7 |
-| SLVT share | at most 32% of cells | 0% of 25,153 | 3.8% of 92,040 on the final database, after the ECO stage's swaps | tile_route_11, top_route_7 |
+| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_8 |
+| SLVT share | at most 32% of cells | 0% of 25,153 | 3.7% of 92,160 on the final database, after the ECO stage's swaps | tile_route_11, top_route_8 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_11 |
 | static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.199% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_5 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 15 router markers, M6 shorts of outcode nets with tiles' VSS strap ends (top_route_7), where LVS finds 1 short and DRC no judged marker (top_signoff_7); 12 on four nets at tiles' edges (top_route_6), with 1 LVS short (top_signoff_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5); sign-off's LVS finds 1 short there, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_7, top_signoff_7, top_route_6, top_signoff_6, top_route_5, top_signoff_5, top_signoff_2 |
+| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), where LVS finds 1 short and DRC no judged marker (top_signoff_8); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_8, top_signoff_8, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the final netlist | signoff, bench, gatesim (top_signoff_5) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_11, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_12, scripts/scan_shift.sh |
 | power at TT | | 6.17 mW with the workload's activity | 289.4 mW with the 16 tiles and 17 SRAMs at 5 mW each | tile_signoff_7, top_signoff_5 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
@@ -87,7 +87,7 @@ The open items, with their figures, are listed in `signoff/pending`.
 | `rtl/` | SystemVerilog RTL of both levels, one module per file; `mvr_pkg.sv` holds `SLOTS` and the tile latency |
 | `models/` | simulation models of the three SRAM macros |
 | `model/` | bit-exact reference model in Python, its self-test, and the generators of the test cases |
-| `tests/cases/` | generated test cases (each file names its generator) |
+| `tests/cases/` | test cases: the generated ones name their generator; `spef_join/` is a hand-written case of how OpenSTA joins a net's parasitics across a block's edge |
 | `tb/` | self-checking testbenches of the tile and the top |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the level settings in `flow/mvr_tile/` and `flow/mvr_top/` |
