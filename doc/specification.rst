@@ -1264,8 +1264,14 @@ x 251.024 um, 1.11 um inside the tile, to an M7 track over the tile, so its V6 v
 strap. Inside the band the abstract leaves M6 only to supply straps and blockage, so no signal via from
 M7 has a landing there. From top_groute_28 on the top's global route stage therefore blocks V6 over each
 tile inside the band, except under the top's own M7 supply straps and 0.1 um round them, where the
-grid's vias to the tile's straps stand (``block_tile_cuts``, 33 rectangles a tile). Nothing is blocked
-on M7 and above, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
+grid's vias to the tile's straps stand (``block_tile_cuts``, 33 rectangles a tile). That did not move
+the drops: on top_route_8 the router left 28 markers at the same kind of place, 13 of them V6 cuts on the
+new blockage. The global route's cells are 0.57 um wide, and its guide gives such a net M7 and M6 in the
+column of cells that straddles the band's inner edge (0.11 um of band, the rest inside the tile), which
+the view's M6 blockage, starting at that edge, leaves with most of its M6 capacity; the detailed router
+keeps to the guide and takes the first M7 tracks past the band. Blocking M6 in the route's view from the
+middle of the band inward was not tried. Nothing is blocked on M7 and above, so the top may route over a
+tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,
 so the band holds the tile's vias only through their metal.
