@@ -242,10 +242,12 @@ $(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/scan.stamp
 	TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) $(call timed,scan) $(OPENROAD) -log $(BUILD_DIR)/logs/scan.log \
 	  $(call stage_script,scan)
 
-# clock tree, then setup and hold repair
+# clock tree, then register cloning, setup and hold repair
+# flow/clone.tcl goes last. The top lists it among its back-end inputs and make drops the repeat, so the
+# top's stamp still hashes the same files in the same order.
 $(BUILD_DIR)/cts.stamp: private STAMP_SETTINGS += $(BACK_END_SETTINGS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS))
 $(BUILD_DIR)/cts.stamp: FORCE flow/common.tcl $(call stage_script,cts) flow/scan_order.tcl $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
-		$(BACK_END_INPUTS)
+		$(BACK_END_INPUTS) flow/clone.tcl
 	$(stamp)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(HOLD_LIBS) $(BACK_END_MACRO_LIBS)

@@ -1384,6 +1384,8 @@ the nearest leaf net of its own tree (three in run tile_route_11). After the tre
 mean, and picks the register nearest it as the reference, when it is read, so every stage reads it again each
 time the wires get new parasitics. Read over bare clock nets it chose a register 16 ps earlier than sign-off
 does, and the flow read +14.5 ps on ``k_data[29]`` where sign-off reads -1.6 ps (run tile_signoff_2).
+Registers whose critical loads lie at least 10 um away are then copied, as the top's are (see Register
+cloning), before setup repair.
 
 Setup is repaired at SS in functional mode. Hold is repaired at SS and FF together, with ``scan_en`` and
 ``test_mode`` free, so that the shift paths from each flip-flop to the next one's scan input are repaired
@@ -2004,9 +2006,13 @@ input net. On
 top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
 operand registers, which the place stage sets onto their input logic), and setup after repair on the
 placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps (runs top_cts_23 and
-top_cts_24). The tile's tree stage does not clone, since its signed-off pass predates the step. Run on
-tile_route_11's repaired tree database, the step found no register with a critical load there: all 87
-endpoints under the tile's 10 ps margin start at the tile's input ports.
+top_cts_24). The tile's tree stage runs the same step with a minimum distance of 10 um, since the tile
+is 70 um wide and nearer loads would save less wire than a copy's own pins add. A copy's clock pin moves
+to the nearest leaf net of its own tree. The tile gives a copy no leaf buffer of its own, so the stage's
+log gives the distance to the farthest such leaf buffer. On tile_route_11's tree (run tile_cts_3) the
+step copied nothing: only three endpoints had less than the 10 ps margin before repair, all of them
+output ports, with the first cell after each register 1.7 to 8.2 um away. On the repaired tree database
+all 87 endpoints under the margin start at the tile's input ports.
 
 Flat timing
 ~~~~~~~~~~~

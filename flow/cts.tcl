@@ -60,9 +60,9 @@ foreach net [[ord::get_db_block] getNets] {
     lappend leaves [list $net $x $y [tree_root $net]]
   }
 }
-foreach iterm $stray {
-  lassign [[$iterm getInst] getLocation] x y
-  set root [tree_root [$iterm getNet]]
+# the nearest leaf net of a tree to an instance, and its buffer's distance
+proc nearest_leaf {leaves root inst} {
+  lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -74,6 +74,10 @@ foreach iterm $stray {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance]
+}
+foreach iterm $stray {
+  lassign [nearest_leaf $leaves [tree_root [$iterm getNet]] [$iterm getInst]] best best_distance
   if {$best eq ""} { error "cts: no leaf net for [[$iterm getInst] getName]" }
   puts [format "cts: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
     [[$iterm getNet] getName] [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
@@ -92,6 +96,35 @@ read_clocked_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 refresh_port_budgets
 report_stage cts_tree
+
+# register cloning on the tree's timing
+# A copy keeps its original's clock, scan input and enable nets, so it holds the same value in every mode
+# and the chains stay as they are. The tile is 70 um wide, so a copy is made for critical loads 10 um
+# or more away, not the top's 30 um. Nearer than that a copy takes under 2 fF of wire off its original,
+# about what its own pins add to the input, scan and clock nets.
+source flow/clone.tcl
+set clones [clone_registers $::env(SETUP_MARGIN) 100 10 500]
+
+# A copy stands at the middle of its critical loads, away from its original's leaf, so its clock pin
+# moves to the nearest leaf net of the same tree.
+set moved 0
+set farthest 0
+foreach clone $clones {
+  set clock [$clone findITerm CLK]
+  lassign [nearest_leaf $leaves [tree_root [$clock getNet]] $clone] best best_distance
+  if {$best eq ""} continue
+  set farthest [expr {max($farthest, $best_distance)}]
+  if {$best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+    incr moved
+  }
+}
+puts [format "cts: clock pins of %d of %d register copies moved to a nearer leaf, farthest %.1f um from its buffer" \
+  $moved [llength $clones] [expr {$farthest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+detailed_placement
+estimate_parasitics -placement
+refresh_port_budgets
 
 # setup at the slow corner, functional mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
