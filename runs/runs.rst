@@ -213,6 +213,7 @@ flat_timing_25  flat STA    +3368.4  0.0         +33.5    --                 -- 
 flat_timing_26  flat STA    +4052.8  0.0         +1.3     --                 --      --
 scan_shift_12   scan flush  --       --          --       --                 --      --
 top_signoff_8   sign-off    +8.4     0.0         +0.2     --                 0       --
+tile_cts_3      clock tree  +8.3     0.0         +10.0    --                 --      3,644
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -294,6 +295,8 @@ shift SS, shift FF), with the mended script, and scan_shift_12 are the flat runs
 it.
 top_signoff_8 is a part of the sign-off run on top_route_8 (``--only lvs,slack,clocks,electrical,drc``, at
 9 jobs), with sign-off's figures (DRC: judged markers).
+tile_cts_3 is the tile's tree stage alone with register cloning, on a copy of tile_route_11's databases at
+4 threads. It copied no register, and its figures are those after the stage's repair.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -303,6 +306,8 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`tile_cts_3` (tile_cts_3): register cloning in the tile's tree stage, which found no register to
+  copy on tile_route_11's tree.
 * :doc:`top_signoff_8` (top_signoff_8): DRC, LVS, slack, clocks and electrical on top_route_8.
 * :doc:`top_route_8` (top_route_8, flat_timing_23 to flat_timing_26, scan_shift_12): that pass routed to
   GDS, its flat timing with the edge nets joined, and the chains' flush.
