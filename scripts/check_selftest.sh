@@ -248,9 +248,14 @@ if [ -f $top/final.v ] && [ -f $top/final.spef ] && [ -f $tile/final.v ] && [ -f
     $tile/final.spef > "$work/flat_tile/final.spef"
   expect flat_timing_parasitics "parasitics miss" \
     flat TOP_DIR=$top BLOCK_DIR=$work/flat_tile FLAT_DIR=$work/flat_parasitics
+  # a path report that cannot be written, as on a full disk
+  mkdir -p "$work/flat_report"
+  ln -sf /dev/full "$work/flat_report/func_SS.rpt"
+  expect flat_timing_report "path report" flat TOP_DIR=$top BLOCK_DIR=$tile FLAT_DIR=$work/flat_report
 else
   echo "FAIL flat_timing_parasitics: needs the final netlist and parasitics of both levels"
-  failures=$((failures + 1))
+  echo "FAIL flat_timing_report: needs the final netlist and parasitics of both levels"
+  failures=$((failures + 2))
 fi
 
 # four-state reset simulation: one control register's reset removed from a copy of the RTL, at each level

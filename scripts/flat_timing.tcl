@@ -9,7 +9,9 @@ set block mvr_tile
 file mkdir $out
 set report $out/${mode}_$corner.rpt
 set summary $out/${mode}_$corner.txt
-file delete -force $report $summary
+foreach path [list $report $summary] {
+  if {[file isfile $path]} { file delete $path }
+}
 
 # The kit's Liberty puts timing groups on some output pins, which OpenSTA ignores.
 suppress_msg 1212
@@ -279,6 +281,11 @@ foreach {side label} {max setup min hold} {
   }
   report_checks -path_delay $side -through $boundary -fields {slew cap input fanout} -digits 1 >> $report
 }
+
+# OpenSTA drops a report that it cannot write without an error: a full disk once left the shift SS
+# report empty while the summary was complete.
+set written [expr {[file isfile $report] ? [regexp -all {slack \((MET|VIOLATED)\)} [read_text $report]] : 0}]
+if {$written < 4} { fail "the path report $report holds $written of at least 4 paths" }
 
 if {[llength $failed]} { fail "negative slack: [join $failed {, }]" }
 note "\nflat timing $mode $corner: passed"
