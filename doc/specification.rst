@@ -1944,12 +1944,19 @@ estimate every change routes its nets again and the router works on the whole ov
 electrical repair had not ended after 27 minutes and setup repair had made no report after 14 (top_cts_13
 and top_cts_15's first global routes, both stopped). Setup repair on the routed estimate is therefore
 left to the ECO stage's swaps and to sign-off. With the route at no overflow, though, the few nets that a
-repair changes route again quickly, so from top_groute_28 on electrical repair (10% margins) and hold
+repair changes route again quickly, so from top_groute_28 on electrical repair and hold
 repair (to ``HOLD_MARGIN``, 10 ps, with ``-setup_margin 0``) run once more after the route against its
 estimate, each followed by an incremental route that allows congestion as the route does: top_route_7
 had kept -9.6 ps of hold at FF, on a scan path that read -23.0 ps on top_groute_27's estimate. On
 top_groute_28 the hold repair took functional hold on the route's estimate from -18.1 to +8.8 ps with 37
-delay cells, and electrical repair found one slew violation. The route takes up to thirty congestion
+delay cells, and electrical repair, with 10% margins, found one slew violation; yet on the routed
+database a 148 um net between two BUFx16f repeaters reached 362.9 ps at SS at its far end (wire48888/A,
+top_signoff_8). From top_groute_31 on this repair aims 30% under the slew limit, as the repair before the
+route does, and put 170 buffers on 126 nets with 12 delay cells left to the hold repair after it.
+Repeating every wire at 120 um instead of 200 um put 2,805 repeaters on 1,566 nets before the route
+against 1,433 on 777, and the hold repair on the route's estimate then added seven delay cells to one
+setup path, which fell to -58.0 ps (top_groute_30), so the repeat distance stays 200 um. The route takes
+up to thirty congestion
 iterations: with ten it left 617 of overflow on top_groute_28's first start, where the previous pass's
 left none. The stage reads the tile's views of both corners.
 ``reports/cts_tree_macro_clocks.rpt`` and ``reports/cts_macro_clocks.rpt`` give every macro clock pin's
@@ -2002,7 +2009,11 @@ chains stay as they are. Its clock pin then moves to the nearest leaf of its clo
 lie far from the copy: on top_route_6 87 clock pins came out over the 60 ps slew limit at TT, worst at
 a copy (164.0 ps, run top_signoff_6). From the pass after it, a copy whose nearest leaf buffer stands
 further off than the cluster diameter (20 um) gets a leaf buffer of its own beside it, on that leaf's
-input net. On
+input net, one for each group of copies within that diameter. A group of more than the builder's cluster
+size (20 pins) is halved along its longer side until each part fits, since 29 copies on one BUFx8 over
+19 by 36 um reached 74.4 ps of clock slew at TT, and those copies' pins were all 17 over 60 ps
+(top_signoff_8). On top_cts_28's tree the 101 copies so placed took 17 leaf buffers of their own
+instead of 15. On
 top_groute_25's tree, 167 of 232 registers with critical loads were copied (mostly the distribution's
 operand registers, which the place stage sets onto their input logic), and setup after repair on the
 placement estimate went from -15.2 to -8.4 ps and its total from -27.8 to -10.2 ps (runs top_cts_23 and
@@ -2058,7 +2069,14 @@ The script fails when:
 * reading parasitics gives a warning, or a driver that has loads is left without parasitics;
 * the SDC names an object that does not exist, or a clock's port delays do not count from its tree;
 * ``check_setup`` finds an unclocked register or a timing loop;
+* the path report holds fewer than four paths, since OpenSTA drops a report that it cannot write without
+  an error (a full disk once left the shift SS report empty while its summary was complete);
 * setup or hold slack is negative.
+
+``scripts/check_selftest.sh`` gives the script a top folder without final products, a tile's parasitics
+with one net cut out, and a path report linked to ``/dev/full``. The last case was run alone on
+top_route_8's products and failed as expected (``the path report ... holds 0 of at least 4 paths``); the
+whole self-test was not run again.
 
 Each session writes ``build/flat_timing/<mode>_<corner>.txt``, with the worst setup and hold slack, the
 total negative slack, the count of failing endpoints and the ten worst setup and hold paths that cross a
