@@ -854,10 +854,25 @@ foreach clone $clones {
     incr moved
   }
 }
+# A group within the diameter can still hold more pins than the builder's clusters: 29 copies on one
+# BUFx8 leaf over 19 by 36 um reached 74.4 ps of clock slew at TT (top_signoff_8). Such a group is
+# halved along its longer side until each part holds at most CTS_CLUSTER_SIZE pins.
+proc cluster_parts {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  set xs [lmap iterm $iterms {lindex [center $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [center $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [center $iterm] $axis] $iterm}]] \
+    {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_parts [lrange $sorted 0 $half-1] $size] [cluster_parts [lrange $sorted $half end] $size]]
+}
 set own_leaves 0
 set far_count 0
 dict for {input iterms} $far_copies {
-  foreach group [location_groups $iterms $diameter] {
+  foreach group [concat {*}[lmap group [location_groups $iterms $diameter] \
+      {cluster_parts $group $::env(CTS_CLUSTER_SIZE)}]] {
     leaf_buffer [$input getNet] $group
     incr own_leaves
     incr far_count [llength $group]

@@ -12,10 +12,14 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # The global router blocks M7 over any macro that has an obstruction on M6, so it would send
 # every wire around the tiles, although the tiles leave M7 to the top. For the route each tile
 # takes a copy of its abstract without the M6 obstruction, with a copy of its timing model, and a
-# routing obstruction of the top blocks M6 over the tile inside its 1 um edge band instead, where the
-# abstract leaves M6 to the tile's own drawn wires. The tiles get their own
-# abstract back before the database is written. Repair after the route keeps the routing view, whose
-# timing model is the tile's own.
+# routing obstruction of the top blocks M6 over the tile instead. The tiles get their own abstract back
+# before the database is written. Repair after the route keeps the routing view, whose timing model is
+# the tile's own.
+# The obstruction starts 0.4 um inside the tile's edge, not at the inner edge of its 1 um band. The
+# router's cells are 0.57 um wide, and a cell that the obstruction only partly covers keeps its M6, so
+# with the obstruction at 1 um the guide brought wires down to M6 in the cell that straddles the band's
+# inner edge, and the detailed router landed them on the tile's VSS strap ends 1.044 um inside the
+# edge (28 markers on top_route_8). From 0.4 um inward no cell that keeps M6 reaches past the band.
 set block [ord::get_db_block]
 set tile_lef [lsearch -inline -glob $::env(MACRO_LEFS) */mvr_tile.lef]
 set file [open $tile_lef]
@@ -54,7 +58,7 @@ set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mvr_tile"} continue
   set box [$inst getBBox]
-  set band [::mvr_top::dbu 1.0]
+  set band [::mvr_top::dbu 0.4]
   lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
     [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
   if {![$inst swapMaster $route_master]} { error "global route: [$inst getName] takes no routing view" }
@@ -65,8 +69,8 @@ if {[llength $tiles] != 16} { error "global route: found [llength $tiles] tiles,
 # repair before the route
 # A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
 # port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
-# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
-# 200 um. Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
+# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Long wires are therefore repeated.
+# Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
 # and setup repair after it had made no report after 14 minutes on top_cts_15's: every change routes its
 # nets again, and the router then works on the whole overflow each time. Against the placement estimate
 # the electrical repair took 19 s on top_cts_12's database (603 buffers on 410 nets). Electrical, setup
@@ -80,8 +84,11 @@ refresh_port_budgets
 # The test inputs are therefore free during this repair.
 # Routed wires that go round the tiles came out up to twice the estimate's slew (_59682_/A at 448.5 ps
 # at SS, 44 pins over 320 ps, top_signoff_5), so this repair aims 30% under the limit.
+# Wires are repeated every 120 um. At every 200 um a routed net of 148 um between two BUFx16f repeaters
+# reached 362.9 ps at SS at the far one (wire48888/A, top_signoff_8), where the driver's own slew was
+# 10.4 ps at TT, and the slew of such a wire grows with the square of its length.
 set cases [release_test_ports]
-repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 200
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 120
 restore_test_ports $cases
 # Leaf wires of the tree grow when repair and legalization move registers after it: a gated leaf of
 # u_dist.tri_clk reached 269 ps of slew at SS and 51 clock pins missed sign-off's 60 ps at TT
