@@ -20,6 +20,9 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # with the obstruction at 1 um the guide brought wires down to M6 in the cell that straddles the band's
 # inner edge, and the detailed router landed them on the tile's VSS strap ends 1.044 um inside the
 # edge (28 markers on top_route_8). From 0.4 um inward no cell that keeps M6 reaches past the band.
+# The router still stacks vias from M7 to M5 in a cell that has no M6 capacity, since a via uses none,
+# so 7 nets kept M6 in a cell around a strap end. M7 is therefore blocked as well in a strip from 0.4 to
+# 1.8 um inside the tile's east and west edges, so that no M7 wire ends above a strap end.
 set block [ord::get_db_block]
 set tile_lef [lsearch -inline -glob $::env(MACRO_LEFS) */mvr_tile.lef]
 set file [open $tile_lef]
@@ -61,6 +64,12 @@ foreach inst [$block getInsts] {
   set band [::mvr_top::dbu 0.4]
   lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
     [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+  set strip [::mvr_top::dbu 1.8]
+  foreach {x0 x1} [list [expr {[$box xMin] + $band}] [expr {[$box xMin] + $strip}] \
+      [expr {[$box xMax] - $strip}] [expr {[$box xMax] - $band}]] {
+    lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+      $x0 [$box yMin] $x1 [$box yMax]]
+  }
   if {![$inst swapMaster $route_master]} { error "global route: [$inst getName] takes no routing view" }
   lappend tiles $inst
 }
