@@ -93,11 +93,8 @@ refresh_port_budgets
 # The test inputs are therefore free during this repair.
 # Routed wires that go round the tiles came out up to twice the estimate's slew (_59682_/A at 448.5 ps
 # at SS, 44 pins over 320 ps, top_signoff_5), so this repair aims 30% under the limit.
-# Wires are repeated every 120 um. At every 200 um a routed net of 148 um between two BUFx16f repeaters
-# reached 362.9 ps at SS at the far one (wire48888/A, top_signoff_8), where the driver's own slew was
-# 10.4 ps at TT, and the slew of such a wire grows with the square of its length.
 set cases [release_test_ports]
-repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 120
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 200
 restore_test_ports $cases
 # Leaf wires of the tree grow when repair and legalization move registers after it: a gated leaf of
 # u_dist.tri_clk reached 269 ps of slew at SS and 51 clock pins missed sign-off's 60 ps at TT
@@ -133,9 +130,14 @@ report_stage global_route_initial
 # the few nets that this repair changes are routed again incrementally, so electrical and hold repair
 # run once more here, the hold repair to HOLD_MARGIN with no setup slack taken below zero. The
 # incremental route allows congestion as the route does, or it stops at any overflow left (GRT-0116).
+# This repair aims 30% under the limit as well. With 10%, a routed net of 148 um between two BUFx16f
+# repeaters reached 362.9 ps at SS at the far one (wire48888/A, top_signoff_8), where the driver's own
+# slew was 10.4 ps at TT. Repeating every wire at 120 um instead doubled the repeaters (2,805 on 1,566
+# nets), hold read -55.0 ps at FF on the route's estimate against -18.1, and its repair then put seven
+# delay cells on one setup path (-58.0 ps, run top_groute_30).
 set cases [release_test_ports]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_design.rpt
