@@ -12,10 +12,17 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # The global router blocks M7 over any macro that has an obstruction on M6, so it would send
 # every wire around the tiles, although the tiles leave M7 to the top. For the route each tile
 # takes a copy of its abstract without the M6 obstruction, with a copy of its timing model, and a
-# routing obstruction of the top blocks M6 over the tile inside its 1 um edge band instead, where the
-# abstract leaves M6 to the tile's own drawn wires. The tiles get their own
-# abstract back before the database is written. Repair after the route keeps the routing view, whose
-# timing model is the tile's own.
+# routing obstruction of the top blocks M6 over the tile instead. The tiles get their own abstract back
+# before the database is written. Repair after the route keeps the routing view, whose timing model is
+# the tile's own.
+# The obstruction starts 0.4 um inside the tile's edge, not at the inner edge of its 1 um band. The
+# router's cells are 0.57 um wide, and a cell that the obstruction only partly covers keeps its M6, so
+# with the obstruction at 1 um the guide brought wires down to M6 in the cell that straddles the band's
+# inner edge, and the detailed router landed them on the tile's VSS strap ends 1.044 um inside the
+# edge (28 markers on top_route_8). From 0.4 um inward no cell that keeps M6 reaches past the band.
+# The router still stacks vias from M7 to M5 in a cell that has no M6 capacity, since a via uses none,
+# so 7 nets kept M6 in a cell around a strap end. M7 is therefore blocked as well in a strip from 0.4 to
+# 1.8 um inside the tile's east and west edges, so that no M7 wire ends above a strap end.
 set block [ord::get_db_block]
 set tile_lef [lsearch -inline -glob $::env(MACRO_LEFS) */mvr_tile.lef]
 set file [open $tile_lef]
@@ -54,9 +61,15 @@ set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mvr_tile"} continue
   set box [$inst getBBox]
-  set band [::mvr_top::dbu 1.0]
+  set band [::mvr_top::dbu 0.4]
   lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
     [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+  set strip [::mvr_top::dbu 1.8]
+  foreach {x0 x1} [list [expr {[$box xMin] + $band}] [expr {[$box xMin] + $strip}] \
+      [expr {[$box xMax] - $strip}] [expr {[$box xMax] - $band}]] {
+    lappend tile_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+      $x0 [$box yMin] $x1 [$box yMax]]
+  }
   if {![$inst swapMaster $route_master]} { error "global route: [$inst getName] takes no routing view" }
   lappend tiles $inst
 }
@@ -65,8 +78,8 @@ if {[llength $tiles] != 16} { error "global route: found [llength $tiles] tiles,
 # repair before the route
 # A wire from a scan input port to its tile crosses half the die unbuffered: its 98 fF stay inside the
 # port's slew and load limits, so electrical repair left it, and setup repair did not buffer it either
-# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Wires are therefore repeated every
-# 200 um. Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
+# (u_tile_v2_s3/scan_in[0] at -464.1 ps after top_cts_11's tree). Long wires are therefore repeated.
+# Against the routed estimate the repair had not ended after 27 minutes on top_cts_13's database,
 # and setup repair after it had made no report after 14 minutes on top_cts_15's: every change routes its
 # nets again, and the router then works on the whole overflow each time. Against the placement estimate
 # the electrical repair took 19 s on top_cts_12's database (603 buffers on 410 nets). Electrical, setup
@@ -117,9 +130,14 @@ report_stage global_route_initial
 # the few nets that this repair changes are routed again incrementally, so electrical and hold repair
 # run once more here, the hold repair to HOLD_MARGIN with no setup slack taken below zero. The
 # incremental route allows congestion as the route does, or it stops at any overflow left (GRT-0116).
+# This repair aims 30% under the limit as well. With 10%, a routed net of 148 um between two BUFx16f
+# repeaters reached 362.9 ps at SS at the far one (wire48888/A, top_signoff_8), where the driver's own
+# slew was 10.4 ps at TT. Repeating every wire at 120 um instead doubled the repeaters (2,805 on 1,566
+# nets), hold read -55.0 ps at FF on the route's estimate against -18.1, and its repair then put seven
+# delay cells on one setup path (-58.0 ps, run top_groute_30).
 set cases [release_test_ports]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_design.rpt
