@@ -1269,9 +1269,14 @@ the drops: on top_route_8 the router left 28 markers at the same kind of place, 
 new blockage. The global route's cells are 0.57 um wide, and its guide gives such a net M7 and M6 in the
 column of cells that straddles the band's inner edge (0.11 um of band, the rest inside the tile), which
 the view's M6 blockage, starting at that edge, leaves with most of its M6 capacity; the detailed router
-keeps to the guide and takes the first M7 tracks past the band. Blocking M6 in the route's view from the
-middle of the band inward was not tried. Nothing is blocked on M7 and above, so the top may route over a
-tile on M7 only. The abstract states ``ORIGIN 0 0`` and
+keeps to the guide and takes the first M7 tracks past the band. From top_groute_29 on, the route's view
+blocks M6 from 0.4 um inside each tile's edge, so that no cell that keeps M6 reaches past the band. The
+router still stacked vias from M7 to M5 in cells with no M6 capacity, since a via takes none, and 7 nets
+kept an M6 guide within 0.1 um of a strap end, against 25 on top_groute_28. From top_groute_30 on the
+route's view also blocks M7 in a strip from 0.4 to 1.8 um inside each tile's east and west edges, and no
+M6 guide comes within 0.1 um of a strap end (4 nets within 0.2 um, against 37). These blockages are the
+route's alone, and the detailed router sees the tile's own abstract. The tiles leave M7 and above to the
+top, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored
 tile one width west of its place in the top's GDS (run top_signoff_1). The writer gives no cut shapes,
 so the band holds the tile's vias only through their metal.
