@@ -218,6 +218,7 @@ top_cts_28      clock tree  -22.6    -220        +13.4    --                 -- 
 top_groute_29   route (GR)  -43.6    -604        +9.8     0 (GRT)            --      129,139
 top_groute_30   route (GR)  -58.0    -1,180      +9.9     0 (GRT)            --      129,149
 top_groute_31   route (GR)  -20.0    -436        +8.8     0 (GRT)            --      128,860
+top_signoff_9   sign-off    +8.4     0.0         +0.2     --                 0       --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -305,6 +306,7 @@ top_cts_28 to top_groute_31 are the pass from top_groute_28's scan database with
 buffers held to the cluster size and the route view's blockages at the tiles' strap ends, at 12 threads.
 top_groute_29 and top_groute_30 repeated wires every 120 um and were not routed further; the global route
 figures are after the repair on the route's estimate.
+top_signoff_9 is the whole sign-off run on top_route_8, at 10 jobs, with sign-off's figures.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -314,6 +316,7 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_signoff_9` (top_signoff_9): the whole sign-off run on top_route_8.
 * :doc:`top_groute_31` (top_cts_28 to top_groute_31): M6 and M7 blocked in the global route's view near
   the tiles' strap ends, the copies' leaf buffers held to the cluster size, and the repeat distance.
 * :doc:`tile_cts_3` (tile_cts_3): register cloning in the tile's tree stage, which found no register to

@@ -15,22 +15,21 @@ The design is **not signed off**. The tile is: it was rebuilt with the vertex la
 after eight cycles in reset and its tree builder's stray flip-flops moved onto leaf nets (tile_route_11),
 and its whole sign-off run passes every check (tile_signoff_7, `SIGNOFF PASS`), on a route with no marker,
 with setup met by 10.2 ps at SS and hold by 3.5 ps at FF. The top's last whole sign-off run is
-top_signoff_5, on top_route_5: setup -29.9 ps at SS on 7 endpoints, hold -20.4 ps at FF on 16, one LVS
-short and 4 router markers on one net at a tile's edge, 21 judged DRC markers of one via rule in the top's
-grid, and 44 slew misses; the gate-level run passes.
+top_signoff_9, on top_route_8: 24 checks pass, among them slack (setup +8.4 ps at SS and hold +0.2 ps at
+FF in both modes), DRC, IR drop, power and the gate-level runs. Routing and LVS are open on the router's
+28 markers at tiles' VSS strap ends on eight outcode nets, where LVS finds one short, VSS to three of
+them. Clocks are open on 17 clock pins over 60 ps at TT (worst 74.4 ps, register copies on one leaf
+buffer) and port skew of 52.3 ps at SS and 50.8 ps at FF on one register each, and electrical on slew over
+320 ps at 4 pins at SS and 1 at TT and FF. The levels check fails because that build folder held no run
+of the tile's own on the tile's GDS; the tile's whole run (tile_signoff_7) was made in another one. Flat
+timing on top_route_8 (flat_timing_23 to flat_timing_26) meets setup and misses hold at FF by 6.8 ps on
+one input path, from mesh_valid.
 
-The top's newest pass, top_route_8, repairs slew and hold once more after the global route against its
-estimate, lets the route take thirty congestion iterations, and blocks V6 over the tiles inside their edge
-bands. Its global route has no overflow; its detailed route ends with 28 router markers at tiles' VSS
-strap ends on eight outcode nets (15 on top_route_7), which the cut blockage did not move. A part of its
-sign-off run (top_signoff_8: DRC, LVS, slack, clocks and electrical) passes DRC and meets setup and hold in
-both modes at every corner (+8.4 ps of setup at SS, +0.2 ps of hold at FF; hold missed by 9.6 ps on
-top_route_7); clock pin slew is over 60 ps at TT on 17 pins (worst 74.4 ps, at a register copy), port
-skew is 52.3 ps at SS and 50.8 ps at FF against 50 on one register each (34 over at FF before), 4 pins miss the slew limit at SS and 1 at TT and FF, and LVS finds one short,
-VSS to three outcode nets, at the router's markers. Flat timing on it, with the script mended to keep
-both pieces of every net across a tile's edge (flat_timing_23 to flat_timing_26), meets setup and misses
-hold at FF by 6.8 ps on one input path, from mesh_valid. The other checks of the top were not run on this
-pass. The open items stand in `signoff/pending` with their figures.
+The next pass (top_cts_28 to top_groute_31) holds M6 and M7 off the tiles' strap ends in the global route's
+view, so that no M6 guide comes within 0.1 um of a strap end (25 nets on top_groute_28), puts at most one
+cluster's pins on a register copy's own leaf buffer, and aims the electrical repair after the route 30%
+under the slew limit. Its global route has no overflow, with setup -20.0 ps and hold +8.8 ps on the
+route's estimate. The open items stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -55,8 +54,8 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | -29.9 ps at the last whole sign-off run (7 endpoints); -297.5 ps at top_signoff_2; +8.4 ps on the newest pass at sign-off (top_signoff_8, a part of the run), +9.9 ps flat | tile_signoff_7, top_signoff_5, top_signoff_2, top_signoff_8, flat_timing_23 |
-| hold at FF | met | +4.3 ps at sign-off | not met at the last whole sign-off run (-20.4 ps, 16 endpoints, 15 in shift mode); met on the newest pass at sign-off, +0.2 ps in both modes (top_signoff_8, a part of the run); flat -6.8 ps on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps on top_route_5, -23.4 ps on top_route_7) | tile_signoff_7, top_signoff_5, top_signoff_8, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | +8.4 ps at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps on 7 endpoints at top_signoff_5; +9.9 ps flat | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_23 |
+| hold at FF | met | +4.3 ps at sign-off | met at the last whole sign-off run, +0.2 ps in both modes (top_signoff_9); -20.4 ps on 16 endpoints at top_signoff_5; flat -6.8 ps on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps on top_route_5, -23.4 ps on top_route_7) | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
@@ -64,17 +63,17 @@ run or check that made it; the run records are in `runs/`.
 | register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_8 |
 | SLVT share | at most 32% of cells | 0% of 25,153 | 3.7% of 92,160 on the final database, after the ECO stage's swaps | tile_route_11, top_route_8 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_11 |
-| static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.199% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_5 |
+| static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_9 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
 | global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), where LVS finds 1 short and DRC no judged marker (top_signoff_8); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_8, top_signoff_8, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
-| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the final netlist | signoff, bench, gatesim (top_signoff_5) |
+| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the synthesized and the final netlist | signoff, bench, gatesim (top_signoff_9) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
 | scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_12, scripts/scan_shift.sh |
-| power at TT | | 6.17 mW with the workload's activity | 289.4 mW with the 16 tiles and 17 SRAMs at 5 mW each | tile_signoff_7, top_signoff_5 |
+| power at TT | | 6.17 mW with the workload's activity | 191.2 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate (289.4 mW at top_signoff_5) | tile_signoff_7, top_signoff_9, top_signoff_5 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The open items, with their figures, are listed in `signoff/pending`.
