@@ -219,6 +219,8 @@ top_groute_29   route (GR)  -43.6    -604        +9.8     0 (GRT)            -- 
 top_groute_30   route (GR)  -58.0    -1,180      +9.9     0 (GRT)            --      129,149
 top_groute_31   route (GR)  -20.0    -436        +8.8     0 (GRT)            --      128,860
 top_signoff_9   sign-off    +8.4     0.0         +0.2     --                 0       --
+tile_signoff_8  sign-off    +12.0    0.0         +4.3     --                 0       3,618
+top_signoff_10  sign-off    --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -307,6 +309,8 @@ buffers held to the cluster size and the route view's blockages at the tiles' st
 top_groute_29 and top_groute_30 repeated wires every 120 um and were not routed further; the global route
 figures are after the repair on the route's estimate.
 top_signoff_9 is the whole sign-off run on top_route_8, at 10 jobs, with sign-off's figures.
+tile_signoff_8 is the tile's whole sign-off run on tile_route_11's GDS again, in the next pass's build
+folder, and top_signoff_10 the top's levels check alone in that folder.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -316,7 +320,8 @@ router's count from the routed database.
 
 Records:
 
-* :doc:`top_signoff_9` (top_signoff_9): the whole sign-off run on top_route_8.
+* :doc:`top_signoff_9` (top_signoff_9, tile_signoff_8, top_signoff_10): the whole sign-off run on
+  top_route_8, and the levels check with the tile's run beside it.
 * :doc:`top_groute_31` (top_cts_28 to top_groute_31): M6 and M7 blocked in the global route's view near
   the tiles' strap ends, the copies' leaf buffers held to the cluster size, and the repeat distance.
 * :doc:`tile_cts_3` (tile_cts_3): register cloning in the tile's tree stage, which found no register to

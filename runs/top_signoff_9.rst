@@ -53,8 +53,14 @@ that the router dropped onto the straps, and nothing else.
 
 The levels check looks under ``build/signoff`` for the tile's own run on the GDS that the top reads. The
 tile's whole run (tile_signoff_7) was made in another build folder, so this one held none, although the
-tile's GDS is that run's. The tile's whole run is repeated in the next pass's build folder, whose tile
-is a copy of this one.
+tile's GDS is that run's. ``make signoff`` runs the tile's sign-off first in the same folder, so the check
+finds it there.
+
+The tile's whole run was therefore made again in the next pass's build folder, whose tile is a copy of
+this one (tile_signoff_8: ``signoff run signoff/mvr_tile.toml -j 3 --record``, 18 min, ``SIGNOFF PASS``,
+26 checks passed, with tile_signoff_7's figures: setup +12.0 ps, hold +4.3 ps, 0 router markers, IR drop
+0.302%). ``signoff run signoff/mvr_top.toml --only levels`` in that folder then passes (top_signoff_10:
+``PASS  levels  1 of 1 items passed``), so the levels check has no pending row.
 
 Power is 191.2 mW against 289.4 mW in top_signoff_5, on top_route_5; the macros' part comes from their
 Liberty, so it is an estimate. The cause of the change was not traced. The checks that the project runs

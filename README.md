@@ -20,8 +20,9 @@ FF in both modes), DRC, IR drop, power and the gate-level runs. Routing and LVS 
 28 markers at tiles' VSS strap ends on eight outcode nets, where LVS finds one short, VSS to three of
 them. Clocks are open on 17 clock pins over 60 ps at TT (worst 74.4 ps, register copies on one leaf
 buffer) and port skew of 52.3 ps at SS and 50.8 ps at FF on one register each, and electrical on slew over
-320 ps at 4 pins at SS and 1 at TT and FF. The levels check fails because that build folder held no run
-of the tile's own on the tile's GDS; the tile's whole run (tile_signoff_7) was made in another one. Flat
+320 ps at 4 pins at SS and 1 at TT and FF. The levels check failed because that build folder held no run
+of the tile's own on the tile's GDS; with the tile's whole run made again beside it (tile_signoff_8,
+`SIGNOFF PASS`) the check passes (top_signoff_10). Flat
 timing on top_route_8 (flat_timing_23 to flat_timing_26) meets setup and misses hold at FF by 6.8 ps on
 one input path, from mesh_valid.
 
