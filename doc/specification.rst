@@ -1274,7 +1274,8 @@ blocks M6 from 0.4 um inside each tile's edge, so that no cell that keeps M6 rea
 router still stacked vias from M7 to M5 in cells with no M6 capacity, since a via takes none, and 7 nets
 kept an M6 guide within 0.1 um of a strap end, against 25 on top_groute_28. From top_groute_30 on the
 route's view also blocks M7 in a strip from 0.4 to 1.8 um inside each tile's east and west edges, and no
-M6 guide comes within 0.1 um of a strap end (4 nets within 0.2 um, against 37). These blockages are the
+M6 guide comes within 0.1 um of a strap end (4 nets within 0.2 um, against 37). The detailed route of
+that guide ended with no marker (top_route_9). These blockages are the
 route's alone, and the detailed router sees the tile's own abstract. The tiles leave M7 and above to the
 top, so the top may route over a tile on M7 only. The abstract states ``ORIGIN 0 0`` and
 ``SYMMETRY X Y``, which the writer leaves out. Without the origin, KLayout's DEF reader put each mirrored

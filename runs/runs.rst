@@ -221,6 +221,7 @@ top_groute_31   route (GR)  -20.0    -436        +8.8     0 (GRT)            -- 
 top_signoff_9   sign-off    +8.4     0.0         +0.2     --                 0       --
 tile_signoff_8  sign-off    +12.0    0.0         +4.3     --                 0       3,618
 top_signoff_10  sign-off    --       --          --       --                 --      --
+top_route_9     final       +4.3     0.0         +4.0     0 (GRT)            0       128,860
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -311,6 +312,8 @@ figures are after the repair on the route's estimate.
 top_signoff_9 is the whole sign-off run on top_route_8, at 10 jobs, with sign-off's figures.
 tile_signoff_8 is the tile's whole sign-off run on tile_route_11's GDS again, in the next pass's build
 folder, and top_signoff_10 the top's levels check alone in that folder.
+top_route_9 is the detailed route of top_groute_31 to its final database at 12 threads, with the final
+stage's figures and the overflow of top_groute_31.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -322,6 +325,7 @@ Records:
 
 * :doc:`top_signoff_9` (top_signoff_9, tile_signoff_8, top_signoff_10): the whole sign-off run on
   top_route_8, and the levels check with the tile's run beside it.
+* :doc:`top_route_9` (top_route_9): that pass routed to GDS with no router marker.
 * :doc:`top_groute_31` (top_cts_28 to top_groute_31): M6 and M7 blocked in the global route's view near
   the tiles' strap ends, the copies' leaf buffers held to the cluster size, and the repeat distance.
 * :doc:`tile_cts_3` (tile_cts_3): register cloning in the tile's tree stage, which found no register to

@@ -29,8 +29,10 @@ one input path, from mesh_valid.
 The next pass (top_cts_28 to top_groute_31) holds M6 and M7 off the tiles' strap ends in the global route's
 view, so that no M6 guide comes within 0.1 um of a strap end (25 nets on top_groute_28), puts at most one
 cluster's pins on a register copy's own leaf buffer, and aims the electrical repair after the route 30%
-under the slew limit. Its global route has no overflow, with setup -20.0 ps and hold +8.8 ps on the
-route's estimate. The open items stand in `signoff/pending` with their figures.
+under the slew limit. Its global route has no overflow, and its detailed route ends with no router
+marker (top_route_9), with setup +4.3 ps at SS and hold +4.0 ps at FF on the flow's own timing after the
+ECO stage's swaps. Sign-off, flat timing and the chains' flush have not been run on it yet. The open items
+stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -67,7 +69,7 @@ run or check that made it; the run records are in `runs/`.
 | static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_9 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
 | global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on the newest pass (top_route_9, not yet judged by sign-off); 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the synthesized and the final netlist | signoff, bench, gatesim (top_signoff_9) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
