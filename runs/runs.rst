@@ -222,6 +222,11 @@ top_signoff_9   sign-off    +8.4     0.0         +0.2     --                 0  
 tile_signoff_8  sign-off    +12.0    0.0         +4.3     --                 0       3,618
 top_signoff_10  sign-off    --       --          --       --                 --      --
 top_route_9     final       +4.3     0.0         +4.0     0 (GRT)            0       128,860
+top_signoff_11  sign-off    --       --          --       --                 --      --
+scan_shift_13   scan flush  --       --          --       --                 --      --
+flat_timing_27  flat STA    +14.1    0.0         +29.7    --                 --      --
+flat_timing_28  flat STA    +216.3   0.0         -1.6     --                 --      --
+flat_timing_29  flat STA    +3474.8  0.0         +33.5    --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -325,7 +330,8 @@ Records:
 
 * :doc:`top_signoff_9` (top_signoff_9, tile_signoff_8, top_signoff_10): the whole sign-off run on
   top_route_8, and the levels check with the tile's run beside it.
-* :doc:`top_route_9` (top_route_9): that pass routed to GDS with no router marker.
+* :doc:`top_route_9` (top_route_9, top_signoff_11, scan_shift_13, flat_timing_27 to flat_timing_29):
+  that pass routed to GDS with no router marker, LVS clean, its chains and flat timing.
 * :doc:`top_groute_31` (top_cts_28 to top_groute_31): M6 and M7 blocked in the global route's view near
   the tiles' strap ends, the copies' leaf buffers held to the cluster size, and the repeat distance.
 * :doc:`tile_cts_3` (tile_cts_3): register cloning in the tile's tree stage, which found no register to

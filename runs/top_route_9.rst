@@ -41,7 +41,13 @@ flow's figures on the tile's views.
 The checks on the final database pass: floorplan, SLVT 3.7% (3,418 of 92,345 cells) and register fanout
 (largest 10 loads).
 
-Not run on this pass: the whole sign-off run, flat timing and the flush of the chains. LVS alone was
-started on the GDS (top_signoff_11).
+``signoff run signoff/mvr_top.toml --only lvs -j 10`` on the GDS (top_signoff_11, 810 s) passes every
+item: no short and no open net (top_signoff_9: 1 short, VSS to three outcode nets). Its verdict is
+``SIGNOFF FAIL`` only because the lvs row of the pending list now covers nothing, so the row was removed.
+The flush of the 17 chains through the final netlists passes (scan_shift_13, every chain 0 wrong bits).
+Flat timing with the script as mended at 65e240c: func SS setup +14.1 ps and hold +29.7 ps
+(flat_timing_27), func FF setup +216.3 ps and hold -1.6 ps on 2 endpoints (flat_timing_28, not traced),
+shift SS setup +3,474.8 ps and hold +33.5 ps (flat_timing_29); shift FF had not ended when this record
+was written. The whole sign-off run has not been made on this pass.
 
 .. image:: top_route_9.png

@@ -31,7 +31,9 @@ view, so that no M6 guide comes within 0.1 um of a strap end (25 nets on top_gro
 cluster's pins on a register copy's own leaf buffer, and aims the electrical repair after the route 30%
 under the slew limit. Its global route has no overflow, and its detailed route ends with no router
 marker (top_route_9), with setup +4.3 ps at SS and hold +4.0 ps at FF on the flow's own timing after the
-ECO stage's swaps. Sign-off, flat timing and the chains' flush have not been run on it yet. The open items
+ECO stage's swaps. Sign-off's LVS passes on it (top_signoff_11), its 17 chains flush (scan_shift_13), and
+flat timing meets setup and misses hold at FF by 1.6 ps on 2 endpoints (flat_timing_28). The whole
+sign-off run has not been made on it yet. The open items
 stand in `signoff/pending` with their figures.
 
 ## RTL freeze
