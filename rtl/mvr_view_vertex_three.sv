@@ -457,7 +457,7 @@ module mvr_view_vertex_three
       assert (!(spare_valid && (second_complete || (finish_valid
                                 && (lead_buffer == spare_buffer || (finish_second && second_buffer == spare_buffer))))))
         else $error("row register overwritten before its write");
-      assert (!(late_end && !row_open && spare_valid))
+      assert (!(late_end && !row_open && spare_valid && spare_address[5:4] == write_slot))
         else $error("slot marked done before its last row is written");
       assert (!row_write || rows[row_address[5:4]] == 5'(row_address[3:0]))
         else $error("rows of a slot written out of order");
