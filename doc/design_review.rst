@@ -4,7 +4,9 @@ Paua-MVR design review
 The plan was reviewed before design work by reading it against the requirements with concrete cases. Each row
 gives the failing case, its severity, the fix taken into the design, and the test or run that covers it. Rows
 R11 to R15 come from a second reading of the plan. The status column says whether that test or run has been
-carried out on the design as it stands, and with what result.
+carried out on the design as it stands, and with what result. Its SS and FF slack figures of the top are
+estimates that rest on the SRAMs' typical-only Liberty view ``tt_1.0_25.0`` (see the specification, Top
+implementation).
 
 .. list-table::
    :header-rows: 1

@@ -82,6 +82,10 @@ all of these hold, and ``mesh_ready`` is low for it until they do:
 * at least ``MIN_ADMIT_INTERVAL`` cycles (8) have passed since the previous admission;
 * the core domain is out of reset.
 
+``mesh_ready`` is high for a waiting first beat from the cycle after all of these hold (with ``SLOTS`` = 3,
+once the gearbox also has room). A view's vertex slot and primitive region are free from the cycle in which
+the last triangle beat of the meshlet that held them appears on its port.
+
 With ``SLOTS`` = 4, once a meshlet is admitted, ``mesh_ready`` stays high for every later beat of it.
 With ``SLOTS`` = 3 the input takes at most three beats in every four cycles. A meshlet of 64 vertices and
 126 triangles of the previous meshlet, sent back to back, is taken at one beat a cycle, one meshlet in every
@@ -143,7 +147,7 @@ Order on a port:
 
 * each stream is in meshlet order, and in row or record order within a meshlet;
 * every vertex beat of m is sent before every triangle beat of m;
-* every triangle beat of m is sent before any vertex beat of m+2;
+* every triangle beat of m is sent before any vertex beat of m+2 or of a later meshlet;
 * otherwise the two streams interleave in an order that is not specified. When beats of both streams are
   ready in one cycle, the vertex beat goes first.
 
@@ -212,7 +216,7 @@ writes are served as usual. The core copies the staging set into the active set 
 first meshlet admitted after the core has loaded the new transform into every tile takes the new windows
 for its header test and the new transform for all of its vertices, and every later meshlet does too. No
 meshlet mixes old and new constants. ``pending`` clears, and bits 15:8 of ``status`` take that meshlet's
-number, some ring cycles after that admission. Without input the commit stays pending.
+number, at the 3rd or 4th ``ring_clk`` edge after that admission. Without input the commit stays pending.
 
 A commit takes effect at the first meshlet admitted at least 64 cycles and 6 ring cycles after the ring edge
 that took the commit write, or at an earlier one. The core loads a commit's transform no sooner than 32 cycles
@@ -230,23 +234,30 @@ the meshlet input and the view port valid bits directly and the rest of the doma
 stages of a reset tree. ``test_mode`` takes the pin in place of the synchronizer's output and of every
 stage of the tree.
 
-================  =========================================  ===========================================
-reset             minimum low time, both clocks running       takes effect
-================  =========================================  ===========================================
-``core_rst_n``    16 cycles and 8 ring cycles                ports from the 2nd or 3rd ``core_clk``
-                                                             edge, the rest from the 4th or 5th
-``ring_rst_n``    16 cycles and 8 ring cycles                from the 2nd or 3rd ``ring_clk`` edge
-================  =========================================  ===========================================
+================  ============================  ==============================================================
+reset             minimum low time, both         takes effect
+                  clocks running
+================  ============================  ==============================================================
+``core_rst_n``    16 cycles and 8 ring cycles   ``mesh_ready`` and every ``view<V>_valid`` are low after the
+                                                3rd ``core_clk`` edge after the pin falls (the 4th when a
+                                                synchronizer resolves late), the rest of the domain is reset
+                                                two edges later, and after the pin rises ``mesh_ready`` is
+                                                high no sooner than after the 6th (7th) edge
+``ring_rst_n``    16 cycles and 8 ring cycles   no packet is taken or passed from the 3rd (4th) ``ring_clk``
+                                                edge after the pin falls until the 3rd (4th) edge after it
+                                                rises
+================  ============================  ==============================================================
 
-A reset takes effect, and ends, the number of edges in the table after the pin changes. While the core domain
-is in reset, ``mesh_ready`` and every ``view<V>_valid`` are low. A beat taken in the cycles between the pin's
+While the core domain is in reset, ``mesh_ready`` and every ``view<V>_valid`` are low. A beat taken in the cycles between the pin's
 fall and the reset taking effect is lost. While the ring domain is in reset, no packet is taken or passed,
 ``ring_out_valid`` is low, and the other ring outputs hold values that are not specified.
 
 A core reset alone discards every meshlet in flight and every beat not yet taken at a view port, restarts the
 meshlet numbers at 0, and returns the active constants to their reset values. A commit that is pending at the
-ring stays pending and is carried out after the reset, at the first meshlet admitted once the core has
-reloaded the tiles. The ring keeps running and passes packets throughout.
+ring stays pending and is carried out after the reset, at the latest at the first meshlet admitted 64 cycles
+and 6 ring cycles after the reset ends, also for a commit written during the reset. The ring keeps running
+and passes packets throughout. A meshlet cut by a core reset is abandoned: the sender starts again with a
+first beat, and a view port's stream cut by the reset ends without its last beat.
 
 A ring reset alone clears ``pending`` and ``overrun`` and the status meshlet number, and drops the packets in
 its node. A commit that had not yet taken effect in the core is abandoned, and the active constants are

@@ -361,7 +361,7 @@ Input and admission
 taken exactly when ``mesh_ready`` is high and needs no skid register. With four slots ``mesh_ready`` stays
 high inside a meshlet (after a first beat and up to its last beat). With three it also follows the gearbox
 (see Gearbox). At a meshlet boundary it is high in
-cycle *c* only if, in cycle *c* - 1, every view's ``room`` was high and at least ``MIN_ADMIT_INTERVAL``
+cycle *c* exactly when, in cycle *c* - 1, every view's ``room`` was high and at least ``MIN_ADMIT_INTERVAL``
 cycles will have passed since the previous admission by cycle *c*. It is low while the core domain is in
 reset and in the cycle after the reset ends.
 
@@ -874,7 +874,7 @@ of m wait for every triangle beat of the meshlet before it. The newest row of a 
 later row is written or the slot is done, because only then is it known whether the row is the last. A triangle group of m is offered when every vertex beat of m has been offered and the group is
 assembled. When both are possible the vertex beat is offered. These rules give the order of the interface:
 each stream in meshlet order, every vertex beat of m before every triangle beat of m, and every triangle
-beat of m before any vertex beat of m+2.
+beat of m before any vertex beat of m+2 or of a later meshlet.
 
 A triangle group is 16 records, four rows of both primitive slices. Rows 0 to 2 of the group are read into
 an assembly register in consecutive cycles, and row 3 is read in the cycle of the offer and goes straight to
@@ -1471,6 +1471,13 @@ top's stages depend on those views, so ``make`` brings the tile's flow up to dat
 Synthesis reads every RTL file under the top, the tile's children included, because the SystemVerilog
 reader parses the tile's body although the tile stays a black box.
 
+The kit's SRAM macros have one Liberty view each, at the typical condition ``tt_1.0_25.0`` (0.7 V, 25 C).
+The constraints derate their delay arcs by 10% early and late, and at SS and FF their setup and hold checks
+keep the typical values. Every SS and FF slack figure of the top in this specification, of the
+flow's stages and of sign-off alike, is therefore an estimate that rests on that typical-only view. The
+top's GDS holds the 17 SRAM cells empty, because the kit has no layout of them, so DRC and LVS judge the
+SRAM sites by their LEF abstracts.
+
 ==================  ===================================================================================
 target              content
 ==================  ===================================================================================
@@ -2038,7 +2045,8 @@ Sign-off times each level alone, and the top sees the tile only through its timi
 ``scripts/flat_timing.tcl`` times the top and its tiles as one design in OpenSTA, so that the paths from
 the top's registers into a tile, from a tile to the top and from tile to tile (the outcode exchange) run
 through both netlists and the tiles' own clock trees. ``make flat-timing`` runs it in one session for each
-mode (func and shift) and corner (SS and FF), as sign-off does.
+mode (func and shift) and corner (SS and FF), as sign-off does. Its slack figures are estimates that rest
+on the SRAMs' typical-only view ``tt_1.0_25.0`` (see Top implementation).
 
 Each session reads the kit's Liberty of its corner (LVT, RVT and SLVT) and the SRAM Liberty, links
 ``build/mvr_tile/final.v`` under ``build/mvr_top/final.v``, reads the top's ``final.spef``, and reads the
@@ -2486,8 +2494,9 @@ Known gaps
 * Vertex lanes and records at or above the count are not checked.
 * Commits in traffic use constant sets that give beats of one shape, so a switch that also changes which
   views pass or which triangles survive is only tested with the input idle.
-* The interface gives no bound for a commit carried across a core reset. The testbench admits the first
-  meshlet at least 64 cycles and 7 ring cycles after the reset ends and expects the commit there.
+* A commit carried across a core reset is checked only at a first meshlet admitted at least 64 cycles and
+  7 ring cycles after the reset ends, one ring cycle past the interface's bound, so whether an earlier
+  meshlet takes it is not checked.
 * ``mesh_ready`` for a first beat is checked only in the steady state of ``workload``. Elsewhere a stall of
   the input at a meshlet boundary is allowed whenever every expected beat still arrives before the time-out.
 * ``scan_out`` is not checked. The ``test_mode`` bypass of the reset synchronizers is exercised only for the

@@ -6,7 +6,9 @@ SS corner (0.63 V, 100 C) in functional mode, with placement parasitics unless t
 Clocks are ideal before the clock tree, so hold figures are not yet meaningful. For a tile run, overflow
 is the routability estimate of global placement. For a top run it is the global router's total overflow
 (GRT), with the congestion iterations given in the record. A DRC figure of a route is the router's own
-marker count, and that of a sign-off run the markers of the rules that sign-off judges.
+marker count, and that of a sign-off run the markers of the rules that sign-off judges. The slack figures
+of top runs, of top sign-off runs and of flat timing are estimates that rest on the SRAMs' typical-only
+Liberty view ``tt_1.0_25.0``, whose setup and hold checks keep their typical values at SS and FF.
 
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 run             stage       WNS ps   TNS ps      hold ps  overflow           DRC     area um2

@@ -16,7 +16,7 @@ after eight cycles in reset and its tree builder's stray flip-flops moved onto l
 and its whole sign-off run passes every check (tile_signoff_7, `SIGNOFF PASS`), on a route with no marker,
 with setup met by 10.2 ps at SS and hold by 3.5 ps at FF. The top's last whole sign-off run is
 top_signoff_9, on top_route_8: 24 checks pass, among them slack (setup +8.4 ps at SS and hold +0.2 ps at
-FF in both modes), DRC, IR drop, power and the gate-level runs. Routing and LVS are open on the router's
+FF in both modes, estimates on the SRAMs' typical-only view), DRC, IR drop, power and the gate-level runs. Routing and LVS are open on the router's
 28 markers at tiles' VSS strap ends on eight outcode nets, where LVS finds one short, VSS to three of
 them. Clocks are open on 17 clock pins over 60 ps at TT (worst 74.4 ps, register copies on one leaf
 buffer) and port skew of 52.3 ps at SS and 50.8 ps at FF on one register each, and electrical on slew over
@@ -24,15 +24,16 @@ buffer) and port skew of 52.3 ps at SS and 50.8 ps at FF on one register each, a
 of the tile's own on the tile's GDS; with the tile's whole run made again beside it (tile_signoff_8,
 `SIGNOFF PASS`) the check passes (top_signoff_10). Flat
 timing on top_route_8 (flat_timing_23 to flat_timing_26) meets setup and misses hold at FF by 6.8 ps on
-one input path, from mesh_valid.
+one input path, from mesh_valid (estimates on the SRAMs' typical-only view).
 
 The next pass (top_cts_28 to top_groute_31) holds M6 and M7 off the tiles' strap ends in the global route's
 view, so that no M6 guide comes within 0.1 um of a strap end (25 nets on top_groute_28), puts at most one
 cluster's pins on a register copy's own leaf buffer, and aims the electrical repair after the route 30%
 under the slew limit. Its global route has no overflow, and its detailed route ends with no router
 marker (top_route_9), with setup +4.3 ps at SS and hold +4.0 ps at FF on the flow's own timing after the
-ECO stage's swaps. Sign-off's LVS passes on it (top_signoff_11), its 17 chains flush (scan_shift_13), and
-flat timing meets setup and misses hold at FF by 1.6 ps on 2 endpoints (flat_timing_28). The whole
+ECO stage's swaps (estimates on the SRAMs' typical-only view). Sign-off's LVS passes on it (top_signoff_11), its 17 chains flush (scan_shift_13), and
+flat timing meets setup and misses hold at FF by 1.6 ps on 2 endpoints (flat_timing_28, an estimate on
+the SRAMs' typical-only view). The whole
 sign-off run has not been made on it yet. The open items
 stand in `signoff/pending` with their figures.
 
@@ -52,15 +53,22 @@ a failing test, named in its commit. Two such changes followed:
 
 ## Targets and results
 
-Figures are at the SS corner (0.63 V, 100 C). Runs up to placement have placement parasitics and ideal
+Figures are at the SS corner (0.63 V, 100 C). The kit's three SRAM macros (`fakeram7_64x256`,
+`fakeregfile_128x64`, `fakeram7_256x32`) have one Liberty view each, `tt_1.0_25.0` (0.7 V, 25 C). Their
+delay arcs are derated by 10% early and late, and at SS and FF their setup and hold checks keep the typical
+values. Every SS and
+FF slack figure of the top and of flat timing, here and in the specification, the run records and the
+pending list, is therefore an estimate that rests on that typical-only view, and is marked "est." in the
+table. The top's GDS holds the 17 SRAM cells empty (the kit has no layout of them), so sign-off's DRC and
+LVS judged the SRAM sites by their LEF abstracts. Runs up to placement have placement parasitics and ideal
 clocks; runs after the clock tree have propagated clocks and global-route parasitics, and sign-off runs
 extracted parasitics. Each figure names the
 run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | +8.4 ps at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps on 7 endpoints at top_signoff_5; +9.9 ps flat | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_23 |
-| hold at FF | met | +4.3 ps at sign-off | met at the last whole sign-off run, +0.2 ps in both modes (top_signoff_9); -20.4 ps on 16 endpoints at top_signoff_5; flat -6.8 ps on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps on top_route_5, -23.4 ps on top_route_7) | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_23 |
+| hold at FF | met | +4.3 ps at sign-off | met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
