@@ -2415,6 +2415,13 @@ Runs
      - A core reset in each of the 80 cycles after a commit edge, with the input idle, after which the commit
        must take effect at meshlet 0. Then a ring reset in each of ten ring cycles after a commit in traffic,
        which may abandon the commit or let it take effect at one meshlet, never mixed.
+   * - ``straddle_flush``
+     - Seven meshlets under the reset constants with every port ready, for the three-slot vertex store.
+       Meshlet 3 has 17 vertices and ends on the pair 15 and 16, which closes row 3 and opens row 4, so row 4
+       waits a cycle in the spare write register. Meshlet 4 has no vertices, and its end marks its own slot
+       done in that cycle. The lengths of meshlets 0 to 2 and the testbench's start-up timing set the gearbox
+       phase that brings the two together, so a change to either can move them apart. The run is part of
+       ``scripts/sim_slots3.sh`` only, because sign-off's bench runs ``SLOTS`` = 4.
 
 Commits and resets
 ~~~~~~~~~~~~~~~~~~
@@ -2443,8 +2450,8 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``signoff run signoff/mvr_top.toml`` with ``--only bench``, ``--only coverage``
-and ``--only mutants`` and ``SLOTS`` = 4. The seven runs passed in 22.9 s of simulation together, and
-``workload`` gave a meshlet interval of 32 cycles.
+and ``--only mutants`` and ``SLOTS`` = 4. The bench there has every run above except ``straddle_flush``. The
+seven runs passed in 22.9 s of simulation together, and ``workload`` gave a meshlet interval of 32 cycles.
 
 ================================  ===============  ==========
 figure                            result           bar
@@ -2475,8 +2482,8 @@ the read is always 0. The load valid inverted in the decode of constant 7 (set 1
 loads the idle ``k_*`` bus into it, which holds that set and select only after a load of that constant,
 with the same data.
 
-All seven runs also passed on a copy of the RTL with ``SLOTS`` = 3, built as ``scripts/sim_slots3.sh`` builds
-it, with a meshlet interval of 43.00 cycles.
+The seven runs and ``straddle_flush`` also passed on a copy of the RTL with ``SLOTS`` = 3, built as
+``scripts/sim_slots3.sh`` builds it, with a meshlet interval of 43.00 cycles.
 
 Known gaps
 ~~~~~~~~~~

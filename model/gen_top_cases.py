@@ -1016,9 +1016,24 @@ def reset_commit():
     return run
 
 
+def straddle_flush():
+    run = Run("straddle_flush", 81)
+    rng = run.rng
+
+    # Meshlet 3's last pair, 15 and 16, straddles rows 3 and 4, so with three slots row 4 waits a cycle in the
+    # spare write register. Meshlet 4 has no vertices and ends in that cycle. The lengths of meshlets 0 to 2
+    # set the gearbox phase that brings the two together.
+    plan = [(20, 126), (27, 79), (0, 1), (17, 12), (0, 0), (25, 0), (0, 0)]
+    for vertex_count, triangle_count in plan:
+        run.add(meshlet(rng, vertex_count, triangle_count))
+    run.allow()
+    run.wait_done()
+    return run
+
+
 def build(names, folder):
     runs = {"workload": workload, "stalls": stalls, "culling": culling, "shapes": shapes, "ring": ring, "resets": resets,
-            "reset_commit": reset_commit}
+            "reset_commit": reset_commit, "straddle_flush": straddle_flush}
     for name in names:
         run = runs[name]()
         sizes = write_run(run, folder)
@@ -1031,7 +1046,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    build(arguments.runs or ["workload", "stalls", "culling", "shapes", "ring", "resets", "reset_commit"], arguments.out)
+    build(arguments.runs or ["workload", "stalls", "culling", "shapes", "ring", "resets", "reset_commit", "straddle_flush"],
+          arguments.out)
 
 
 if __name__ == "__main__":

@@ -29,7 +29,8 @@ if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 fi
 
 status=0
-for run in "workload" "stalls +seed=3" "culling" "shapes" "ring +ring_ps=10037" "resets +ring_ps=10037 +verilator+rand+reset+2" "reset_commit +ring_ps=9973"; do
+for run in "workload" "stalls +seed=3" "culling" "shapes" "ring +ring_ps=10037" \
+    "resets +ring_ps=10037 +verilator+rand+reset+2" "reset_commit +ring_ps=9973" "straddle_flush"; do
   name=${run%% *}
   timeout 600 "$out/obj/bench" +test=$run +period_ns=1 > "$out/run.$name.log" 2>&1
   if grep -q '^BENCH PASS$' "$out/run.$name.log" && ! grep -q -e '%Error' -e 'BENCH FAIL' "$out/run.$name.log"; then
