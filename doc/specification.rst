@@ -1102,8 +1102,24 @@ netlists and parasitics (see Flat timing under Top implementation). The static d
 its share of the 2% (0.5% in the tile, 1.5% in the top) is judged by sign-off's own drop analysis, which
 takes the share as the level's limit, so the project has no script of its own for it.
 
-``make ci-flow`` runs the tile through global placement with these checks and the floorplan and SLVT checks
-below. It took 4 minutes 16 seconds on 4 threads from an empty build folder.
+``make ci-flow`` runs the tile through global placement with these checks, then the floorplan and SLVT
+checks on ``global_place.odb``. It took 1 minute 57 seconds on 4 threads from an empty build folder.
+``scripts/check_floorplan.tcl`` holds the tile's database and the flow's settings to the floorplan and scan
+targets. It fails on any of these:
+
+* an aspect beyond 1:2, or a utilization (standard cells and taps over the core) outside 55% to 70%;
+* a margin under 1.08 um between the core and the die edge, or a row outside the core;
+* a port off the edge, layer or span that the pin table gives it (see Pins);
+* a ``TOP_LAYER`` other than M6, a layer range of ``set_routing_layers`` in the flow's scripts that ends
+  above it, a signal wire or supply shape above M6, or a supply pin on another layer;
+* a ``SCAN_CHAINS`` other than 4, other than four ``scan_in`` and four ``scan_out`` ports, or a flip-flop
+  without a scan input.
+
+The check reads ``TOP_LAYER`` and ``SCAN_CHAINS`` from the environment that make gives the stages, so it
+runs under make (``make checks``). A setting, a script or a layer range that it cannot read fails it.
+``scripts/check_selftest.sh`` feeds it the placed tile with ``core_clk`` moved to the west edge and with a
+row in the core margin, a copy of the flow whose detailed route takes the clock up to M7, and three chains
+in the settings.
 
 Size and utilization
 ~~~~~~~~~~~~~~~~~~~~

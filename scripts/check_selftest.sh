@@ -10,7 +10,7 @@ mkdir -p "$work"
 failures=0
 
 export LEVEL=mvr_tile NUM_THREADS=${NUM_THREADS:-4} FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export PLATFORM_DIR=$FLOW_HOME/platforms/asap7 CORNER=SS TOP_LAYER=M6 MACRO_LEFS= MACRO_LIBS= BLACKBOXES=
+export PLATFORM_DIR=$FLOW_HOME/platforms/asap7 CORNER=SS TOP_LAYER=M6 SCAN_CHAINS=4 MACRO_LEFS= MACRO_LIBS= BLACKBOXES=
 export BUILD_DIR=$work
 export FLOW_LIBS="$(ls $tile/lib/*_SS_*.lib | tr '\n' ' ')"
 export SDC_FUNC=constraints/mvr_tile_func.sdc SDC_SHIFT=constraints/mvr_tile_shift.sdc
@@ -104,6 +104,36 @@ write_db $work/aspect.odb
 TCL
 $openroad "$work/aspect.tcl" > "$work/aspect_build.log" 2>&1
 expect floorplan_aspect "beyond 1:" env DB=$work/aspect.odb $openroad scripts/check_floorplan.tcl
+
+# tile pin side: core_clk moved to the west edge
+cat > "$work/pin_side.tcl" <<TCL
+read_db $tile/place.odb
+place_pin -pin_name core_clk -layer M4 -pin_size {0.192 0.024} -location {0 40} -force_to_die_boundary -placed_status
+write_db $work/pin_side.odb
+TCL
+$openroad "$work/pin_side.tcl" > "$work/pin_side_build.log" 2>&1
+expect floorplan_pin_side "not the north" env DB=$work/pin_side.odb $openroad scripts/check_floorplan.tcl
+
+# tile keep-out: a row in the margin between the core and the die edge
+cat > "$work/margin.tcl" <<TCL
+read_db $tile/place.odb
+set block [ord::get_db_block]
+set site [[lindex [\$block getRows] 0] getSite]
+odb::dbRow_create \$block ROW_MARGIN \$site 0 0 R0 HORIZONTAL 10 [\$site getWidth]
+write_db $work/margin.odb
+TCL
+$openroad "$work/margin.tcl" > "$work/margin_build.log" 2>&1
+expect floorplan_keepout "reaches outside the core" env DB=$work/margin.odb $openroad scripts/check_floorplan.tcl
+
+# tile routing layers: a copy of the flow and the check, with the detailed route's clock range up to M7
+mkdir -p "$work/layers/scripts"
+cp -r flow "$work/layers/"
+cp scripts/check_floorplan.tcl "$work/layers/scripts/"
+sed -i 's/-clock M4-\$::env(TOP_LAYER)/-clock M4-M7/' "$work/layers/flow/detail_route.tcl"
+expect floorplan_layers "routes above M6" env DB=$tile/place.odb $openroad "$work/layers/scripts/check_floorplan.tcl"
+
+# tile scan chains: three in the settings
+expect floorplan_chains "3 chains, not 4" env SCAN_CHAINS=3 DB=$tile/place.odb $openroad scripts/check_floorplan.tcl
 
 # register fanout: 40 scan inputs moved onto one register's output
 cat > "$work/fanout.tcl" <<TCL
