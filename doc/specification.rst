@@ -1851,13 +1851,33 @@ from global placement (``top_groute_2``) stopped on a wrapped edge counter at th
 edge. The keep-outs, view 2's stage in the south band, the ``scan_en`` tree and the tile's routing view
 (runs ``top_place_4`` to ``top_place_8``) replaced the regions. The run records give the figures.
 
-``scripts/top_floorplan_check.tcl`` holds the placed database and ``flow/mvr_top/config.mk`` to the
-floorplan: no instance, row, supply shape, signal wire, pin or fill in the notch, an obstruction on every
-layer and a placement blockage over it, 16 tiles with every channel between neighbours at most 12 um and
-the east tile of each quad mirrored, no SRAM pin edge against another macro, every port on its edge (view
-ports under their own view's SRAMs, ring ports west of the notch), signal pins and wires on M1 to M7,
-supply pins on M9, and the flow's top layer M7. It fails when the database, the settings or any of the 16
-tiles and 17 SRAMs cannot be found.
+``scripts/top_floorplan_check.tcl`` holds a database of the top and the flow's settings to the floorplan
+and scan targets. It fails on any of these:
+
+* an instance, row, supply shape, signal wire, pin or fill in the notch, or a notch without a routing
+  obstruction on each of M1 to M9 and a placement blockage;
+* a row within 2 um of a tile or SRAM;
+* a channel between neighbouring tiles wider than 12 um, or a quad whose east tiles are not mirrored
+  (MY) or whose west tiles are;
+* an SRAM pin edge against another macro;
+* a port off its edge (view ports under their own view's SRAMs, ring ports west of the notch), a core
+  chain's port more than 250 um from its tile's scan input, or a signal pin above M7;
+* a ``SCAN_CHAINS`` other than 17, other than 17 ``scan_in`` and 17 ``scan_out`` ports, or a flip-flop
+  without a scan input;
+* a ``TOP_LAYER`` other than M7, a layer range of ``set_routing_layers`` in the flow's scripts that ends
+  above it, a signal wire above M7, a supply pin off M9 or a supply shape above M9.
+
+It also fails when the database, a setting or any of the 16 tiles and 17 SRAMs cannot be found, and it
+reads the settings from make's environment as the tile's check does. ``make top-place`` runs it on the
+placed database and ``make top-signoff`` on the final one. On the floorplan's database, which has no grid
+yet, the check says so in its log and leaves the supply pins and shapes alone.
+``scripts/check_selftest.sh`` feeds the check copies of the floorplan's database with ``mesh_valid``
+moved to the north edge, ``u_tile_v0_s1`` unmirrored, the same tile 4 um further east (a channel of
+13.96 um), the notch's M5 obstruction removed and a row 0.54 um east of a tile, the settings with M8 as
+the top layer and with 16 chains, and a copy of the flow whose global route takes signals up to M8.
+These cases and the tile's were run alone, on the tile's placement and the top's floorplan built from an
+empty build folder, and each failed with its message. The whole self-test needs the routed layout and was
+not run.
 
 Scan chains
 ~~~~~~~~~~~

@@ -125,15 +125,80 @@ TCL
 $openroad "$work/margin.tcl" > "$work/margin_build.log" 2>&1
 expect floorplan_keepout "reaches outside the core" env DB=$work/margin.odb $openroad scripts/check_floorplan.tcl
 
-# tile routing layers: a copy of the flow and the check, with the detailed route's clock range up to M7
+# routing layer settings: a copy of the flow and the checks, with the detailed route's clock range up to
+# M7 and the top's global route signal range up to M8
 mkdir -p "$work/layers/scripts"
 cp -r flow "$work/layers/"
-cp scripts/check_floorplan.tcl "$work/layers/scripts/"
+cp scripts/check_floorplan.tcl scripts/top_floorplan_check.tcl "$work/layers/scripts/"
 sed -i 's/-clock M4-\$::env(TOP_LAYER)/-clock M4-M7/' "$work/layers/flow/detail_route.tcl"
+sed -i 's/-signal M2-\$::env(TOP_LAYER)/-signal M2-M8/' "$work/layers/flow/mvr_top/global_route.tcl"
+
+# tile routing layers
 expect floorplan_layers "routes above M6" env DB=$tile/place.odb $openroad "$work/layers/scripts/check_floorplan.tcl"
 
 # tile scan chains: three in the settings
 expect floorplan_chains "3 chains, not 4" env SCAN_CHAINS=3 DB=$tile/place.odb $openroad scripts/check_floorplan.tcl
+
+# top floorplan: each case changes one item of the floorplan's database or of the top's settings
+top_check() {
+  env TOP_LAYER=M7 SCAN_CHAINS=17 "$@" $openroad scripts/top_floorplan_check.tcl
+}
+top_case() {
+  { echo "read_db build/mvr_top/floorplan.odb"; echo "set block [ord::get_db_block]"; cat; echo "write_db $work/$1.odb"; } \
+    > "$work/$1.tcl"
+  $openroad "$work/$1.tcl" > "$work/$1_build.log" 2>&1
+}
+
+# top pin side: mesh_valid moved to the north edge
+top_case top_pin_side <<'TCL'
+place_pin -pin_name mesh_valid -layer M5 -pin_size {0.024 0.192} -location {100 500} -force_to_die_boundary -placed_status
+TCL
+expect top_floorplan_pin_side "mesh_valid is on the north edge" top_check DB=$work/top_pin_side.odb
+
+# top tile orientation: the east tile of view 0's north row unmirrored
+top_case top_orientation <<'TCL'
+set tile [$block findInst u_tile_v0_s1]
+$tile setPlacementStatus PLACED
+$tile setOrient R0
+$tile setPlacementStatus LOCKED
+TCL
+expect top_floorplan_orientation "u_tile_v0_s1 is R0" top_check DB=$work/top_orientation.odb
+
+# top channel: the same tile 4 um further east
+top_case top_channel <<'TCL'
+set tile [$block findInst u_tile_v0_s1]
+lassign [$tile getLocation] x y
+$tile setPlacementStatus PLACED
+$tile setLocation [expr {$x + 4000}] $y
+$tile setPlacementStatus LOCKED
+TCL
+expect top_floorplan_channel "channel between u_tile_v0_s0 and u_tile_v0_s1 is 13.9" top_check DB=$work/top_channel.odb
+
+# top notch keep-out: the obstruction on M5 removed
+top_case top_notch <<'TCL'
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
+}
+TCL
+expect top_floorplan_notch "no routing obstruction on M5" top_check DB=$work/top_notch.odb
+
+# top macro halo: a row 0.54 um east of a tile
+top_case top_halo <<'TCL'
+set box [[$block findInst u_tile_v0_s0] getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+odb::dbRow_create $block ROW_HALO $site [expr {[$box xMax] + 540}] [$box yMin] R0 HORIZONTAL 10 [$site getWidth]
+TCL
+expect top_floorplan_halo "within 2 um of u_tile_v0_s0" top_check DB=$work/top_halo.odb
+
+# top routing layers: M8 as the top layer, then the copy of the flow
+expect top_floorplan_top_layer "up to M8, not M7" \
+  env TOP_LAYER=M8 SCAN_CHAINS=17 DB=build/mvr_top/floorplan.odb $openroad scripts/top_floorplan_check.tcl
+expect top_floorplan_layers "mvr_top/global_route.tcl: .* routes above M7" \
+  env TOP_LAYER=M7 SCAN_CHAINS=17 DB=build/mvr_top/floorplan.odb $openroad "$work/layers/scripts/top_floorplan_check.tcl"
+
+# top scan chains: sixteen in the settings
+expect top_floorplan_chains "16 chains, not 17" \
+  env TOP_LAYER=M7 SCAN_CHAINS=16 DB=build/mvr_top/floorplan.odb $openroad scripts/top_floorplan_check.tcl
 
 # register fanout: 40 scan inputs moved onto one register's output
 cat > "$work/fanout.tcl" <<TCL
@@ -261,6 +326,7 @@ expect top_scan_swap "SCAN FAIL" \
 for check in floorplan slvt fanout stages; do
   expect missing_$check "rror" env DB=$work/none.odb $openroad scripts/check_$check.tcl
 done
+expect missing_top_floorplan "cannot check" top_check DB=$work/none.odb
 
 # flat timing: the top's final products missing, then one net's parasitics cut from a copy of the tile's
 top=build/mvr_top

@@ -1,4 +1,5 @@
-#   DB=build/mvr_top/place.odb openroad -no_init -exit scripts/top_floorplan_check.tcl
+#   make LEVEL=mvr_top checks CHECK_DB=build/mvr_top/place.odb CHECKS=top_floorplan
+# The flow's settings come from the environment that make gives the stages.
 
 set failures {}
 proc fail {message} {
@@ -10,9 +11,6 @@ proc run {} {
   if {![info exists ::env(DB)] || ![file readable $::env(DB)]} {
     error "no readable database in DB"
   }
-  set config [file join [file dirname [info script]] .. flow mvr_top config.mk]
-  if {[info exists ::env(CONFIG)]} { set config $::env(CONFIG) }
-  if {![file readable $config]} { error "no flow settings at $config" }
   read_db $::env(DB)
   set block [ord::get_db_block]
   if {$block eq "NULL" || [$block getName] ne "mvr_top"} { error "$::env(DB) holds no mvr_top" }
@@ -95,6 +93,23 @@ proc run {} {
   }
   if {!$blocked} { fail "no placement blockage over the notch" }
 
+  # macro halos: no row within 2 um of a tile or SRAM
+  set halo [expr {2 * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macros {
+      set macro [$inst getBBox]
+      if {[$box xMin] < [$macro xMax] + $halo && [$box xMax] > [$macro xMin] - $halo
+          && [$box yMin] < [$macro yMax] + $halo && [$box yMax] > [$macro yMin] - $halo} {
+        fail "row [$row getName] lies within 2 um of [$inst getName]"
+      }
+    }
+  }
+
   # tiles: 16, east column of each quad mirrored, channels at most 12 um
   set tiles {}
   foreach inst [$block getInsts] {
@@ -141,10 +156,6 @@ proc run {} {
   puts [format "tiles: widest channel %.3f um" [expr {double($worst) / $dbu}]]
 
   # SRAMs: the pin edge faces a gap, not another macro
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-  }
   set srams 0
   foreach inst $macros {
     if {![string match fake* [[$inst getMaster] getName]]} continue
@@ -171,6 +182,8 @@ proc run {} {
   if {$srams != 17} { error "found $srams SRAMs, expected 17" }
 
   # ports: edges and layers
+  set top_layer M7
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
   set view_span {}
   foreach view {0 1 2 3} {
     set low $width
@@ -186,20 +199,13 @@ proc run {} {
   set ports 0
   foreach term [$block getBTerms] {
     set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND}} {
-      foreach bpin [$term getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[[$box getTechLayer] getName] ne "M9"} { fail "supply pin $name is on [[$box getTechLayer] getName]" }
-        }
-      }
-      continue
-    }
+    if {[$term getSigType] in {POWER GROUND}} continue
     set bpins [$term getBPins]
     if {![llength $bpins]} { fail "port $name has no pin"; continue }
     incr ports
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
-    if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { fail "port $name is on $layer" }
+    if {[[$box getTechLayer] getRoutingLevel] > $top_level} { fail "port $name is on $layer" }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set side [expr {[$box xMin] <= 0 ? "west" : [$box yMin] <= 0 ? "south" : [$box yMax] >= $height ? "north" : [$box xMax] >= $width ? "east" : "inside"}]
@@ -225,13 +231,50 @@ proc run {} {
   }
   puts "ports: $ports checked"
 
-  # signal routing layers, from the flow's settings
-  set file [open $config]
-  set settings [read $file]
-  close $file
-  if {![regexp -line {^TOP_LAYER\s*:?=\s*(\S+)} $settings -> top_layer]} { error "$config sets no TOP_LAYER" }
-  if {$top_layer ne "M7"} { fail "the flow routes signals up to $top_layer, not M7" }
-  set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+  # scan chains: every flip-flop a scan flip-flop, and the flow's 17 chains with their ports
+  set chains 17
+  if {$::env(SCAN_CHAINS) != $chains} { fail "the flow stitches $::env(SCAN_CHAINS) chains, not $chains" }
+  set scan_ports {in 0 out 0}
+  foreach term [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\\?\[\d+\\?\]$} [$term getName] -> direction]} { dict incr scan_ports $direction }
+  }
+  dict for {direction count} $scan_ports {
+    if {$count != $chains} { fail "the top has $count scan_$direction ports, not $chains" }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      fail "flip-flop [$inst getName] ([[$inst getMaster] getName]) has no scan input"
+    }
+  }
+  puts "scan: $chains chains"
+
+  # signal routing layers, in the flow's settings
+  if {$::env(TOP_LAYER) ne $top_layer} { fail "the flow routes signals up to $::env(TOP_LAYER), not $top_layer" }
+  set level_layer {$::env(TOP_LAYER)}
+  set flow [file join [file dirname [info script]] .. flow]
+  set settings 0
+  foreach path [glob -directory $flow -tails *.tcl mvr_top/*.tcl] {
+    set file [open [file join $flow $path]]
+    set text [read $file]
+    close $file
+    foreach line [regexp -all -inline -line {^\s*set_routing_layers\s.*$} $text] {
+      set ranges [regexp -all -inline {\-(?:signal|clock)\s+[^\s-]+-(\S+)} $line]
+      if {![llength $ranges] || [llength $ranges] != 2 * [regexp -all {\-(signal|clock)\M} $line]} {
+        error "flow/$path: cannot read the layer ranges of '[string trim $line]'"
+      }
+      foreach {-> high} $ranges {
+        set layer [[ord::get_db_tech] findLayer $high]
+        if {$high ne $level_layer && ($layer eq "NULL" || [$layer getRoutingLevel] > $top_level)} {
+          fail "flow/$path: '[string trim $line]' routes above $top_layer"
+        }
+      }
+      incr settings
+    }
+  }
+  if {!$settings} { error "no set_routing_layers in the flow's scripts" }
+  puts "layers: $settings layer settings up to $top_layer"
+
+  # signal routing layers, in the database
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -246,14 +289,34 @@ proc run {} {
       }
     }
   }
+
+  # supply: pins on M9 and no shape above it
+  # The floorplan's database has no grid yet, and the line says so.
+  set supply_pins 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} { fail "supply pin [$term getName] is on [[$box getTechLayer] getName]" }
+        incr supply_pins
+      }
+    }
+  }
+  set supply_shapes 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} continue
+        incr supply_shapes
         if {[[$box getTechLayer] getRoutingLevel] > 9} { fail "[$net getName] has a shape above M9" }
       }
     }
+  }
+  if {$supply_pins || $supply_shapes} {
+    puts "supply: $supply_pins pins, $supply_shapes shapes"
+  } else {
+    puts "supply: no grid in this database, supply pins and shapes not judged"
   }
 }
 
