@@ -89,7 +89,7 @@ timed = /usr/bin/time -a -o $(BUILD_DIR)/logs/stage_times.log -f "$(1) %e s %M k
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE synth floorplan pdn global_place place scan cts global_route detail_route eco final gds \
-	report views checks tile-place tile tile-signoff scan-shift top-scan-shift top-place top-early ci-flow check-selftest \
+	report views checks tile-place tile tile-signoff scan-shift top-scan-shift top-place top-early ci-flow ci-top-floorplan check-selftest \
 	reset-xcheck model lint clean-level flat-timing top-signoff signoff
 
 synth: $(BUILD_DIR)/synth.v
@@ -347,6 +347,12 @@ $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/views.stamp $(call kit_libs,$(FLOW_VTS
 ci-flow:
 	$(MAKE) LEVEL=mvr_tile global_place
 	$(MAKE) LEVEL=mvr_tile checks CHECK_DB=$(BUILD_DIR)/global_place.odb CHECKS="floorplan slvt"
+
+# continuous integration: the top's floorplan and its check, after top-early
+# The top's grid takes about five minutes more, so the supply pins and shapes are judged by top-place.
+ci-top-floorplan:
+	$(MAKE) LEVEL=mvr_top floorplan
+	$(MAKE) LEVEL=mvr_top checks CHECK_DB=build/mvr_top/floorplan.odb CHECKS=top_floorplan
 
 # flat timing of the top with every copy of the tile, from both final netlists and parasitics, in one
 # OpenSTA session for each mode and corner

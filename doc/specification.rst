@@ -1869,8 +1869,10 @@ and scan targets. It fails on any of these:
 
 It also fails when the database, a setting or any of the 16 tiles and 17 SRAMs cannot be found, and it
 reads the settings from make's environment as the tile's check does. ``make top-place`` runs it on the
-placed database and ``make top-signoff`` on the final one. On the floorplan's database, which has no grid
-yet, the check says so in its log and leaves the supply pins and shapes alone.
+placed database and ``make top-signoff`` on the final one. In CI, ``make ci-top-floorplan`` builds the
+top's floorplan after ``make top-early`` and runs the check on ``floorplan.odb``, in 17 seconds on 4
+threads from the synthesized top. That database has no grid yet, so the check says so in its log and
+leaves the supply pins and shapes to ``make top-place``. The grid stage would add about 5 minutes to CI.
 ``scripts/check_selftest.sh`` feeds the check copies of the floorplan's database with ``mesh_valid``
 moved to the north edge, ``u_tile_v0_s1`` unmirrored, the same tile 4 um further east (a channel of
 13.96 um), the notch's M5 obstruction removed and a row 0.54 um east of a tile, the settings with M8 as

@@ -116,7 +116,8 @@ which the project needs and does not contain.
 | `make top-place TILE_VIEW_SOURCE=final` | the same with the routed tile's views |
 | `make LEVEL=mvr_top global_route` | top: scan chains, clock tree with repair and global route, after `top-place` |
 | `make top-scan-shift` | flush of the top's 17 chains on the global-routed top and the tile's scan netlist |
-| `make ci-flow` | the tile through global placement with the flow's fail conditions |
+| `make ci-flow` | the tile through global placement with the flow's fail conditions, the floorplan check and the SLVT check |
+| `make ci-top-floorplan` | the top's floorplan after `top-early`, with the top's floorplan check |
 | `make flat-timing` | the top and its 16 tiles timed as one design from both final netlists and parasitics, each mode at SS and FF, in `build/flat_timing/` |
 | `signoff run signoff/mvr_tile.toml --only lock,design,bench` | tile testbench on the RTL |
 | `signoff run signoff/mvr_top.toml --only lock,design,bench` | top testbench on the RTL |
