@@ -1102,8 +1102,24 @@ netlists and parasitics (see Flat timing under Top implementation). The static d
 its share of the 2% (0.5% in the tile, 1.5% in the top) is judged by sign-off's own drop analysis, which
 takes the share as the level's limit, so the project has no script of its own for it.
 
-``make ci-flow`` runs the tile through global placement with these checks and the floorplan and SLVT checks
-below. It took 4 minutes 16 seconds on 4 threads from an empty build folder.
+``make ci-flow`` runs the tile through global placement with these checks, then the floorplan and SLVT
+checks on ``global_place.odb``. It took 1 minute 57 seconds on 4 threads from an empty build folder.
+``scripts/check_floorplan.tcl`` holds the tile's database and the flow's settings to the floorplan and scan
+targets. It fails on any of these:
+
+* an aspect beyond 1:2, or a utilization (standard cells and taps over the core) outside 55% to 70%;
+* a margin under 1.08 um between the core and the die edge, or a row outside the core;
+* a port off the edge, layer or span that the pin table gives it (see Pins);
+* a ``TOP_LAYER`` other than M6, a layer range of ``set_routing_layers`` in the flow's scripts that ends
+  above it, a signal wire or supply shape above M6, or a supply pin on another layer;
+* a ``SCAN_CHAINS`` other than 4, other than four ``scan_in`` and four ``scan_out`` ports, or a flip-flop
+  without a scan input.
+
+The check reads ``TOP_LAYER`` and ``SCAN_CHAINS`` from the environment that make gives the stages, so it
+runs under make (``make checks``). A setting, a script or a layer range that it cannot read fails it.
+``scripts/check_selftest.sh`` feeds it the placed tile with ``core_clk`` moved to the west edge and with a
+row in the core margin, a copy of the flow whose detailed route takes the clock up to M7, and three chains
+in the settings.
 
 Size and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -1842,13 +1858,35 @@ from global placement (``top_groute_2``) stopped on a wrapped edge counter at th
 edge. The keep-outs, view 2's stage in the south band, the ``scan_en`` tree and the tile's routing view
 (runs ``top_place_4`` to ``top_place_8``) replaced the regions. The run records give the figures.
 
-``scripts/top_floorplan_check.tcl`` holds the placed database and ``flow/mvr_top/config.mk`` to the
-floorplan: no instance, row, supply shape, signal wire, pin or fill in the notch, an obstruction on every
-layer and a placement blockage over it, 16 tiles with every channel between neighbours at most 12 um and
-the east tile of each quad mirrored, no SRAM pin edge against another macro, every port on its edge (view
-ports under their own view's SRAMs, ring ports west of the notch), signal pins and wires on M1 to M7,
-supply pins on M9, and the flow's top layer M7. It fails when the database, the settings or any of the 16
-tiles and 17 SRAMs cannot be found.
+``scripts/top_floorplan_check.tcl`` holds a database of the top and the flow's settings to the floorplan
+and scan targets. It fails on any of these:
+
+* an instance, row, supply shape, signal wire, pin or fill in the notch, or a notch without a routing
+  obstruction on each of M1 to M9 and a placement blockage;
+* a row within 2 um of a tile or SRAM;
+* a channel between neighbouring tiles wider than 12 um, or a quad whose east tiles are not mirrored
+  (MY) or whose west tiles are;
+* an SRAM pin edge against another macro;
+* a port off its edge (view ports under their own view's SRAMs, ring ports west of the notch), a core
+  chain's port more than 250 um from its tile's scan input, or a signal pin above M7;
+* a ``SCAN_CHAINS`` other than 17, other than 17 ``scan_in`` and 17 ``scan_out`` ports, or a flip-flop
+  without a scan input;
+* a ``TOP_LAYER`` other than M7, a layer range of ``set_routing_layers`` in the flow's scripts that ends
+  above it, a signal wire above M7, a supply pin off M9 or a supply shape above M9.
+
+It also fails when the database, a setting or any of the 16 tiles and 17 SRAMs cannot be found, and it
+reads the settings from make's environment as the tile's check does. ``make top-place`` runs it on the
+placed database and ``make top-signoff`` on the final one. In CI, ``make ci-top-floorplan`` builds the
+top's floorplan after ``make top-early`` and runs the check on ``floorplan.odb``, in 17 seconds on 4
+threads from the synthesized top. That database has no grid yet, so the check says so in its log and
+leaves the supply pins and shapes to ``make top-place``. The grid stage would add about 5 minutes to CI.
+``scripts/check_selftest.sh`` feeds the check copies of the floorplan's database with ``mesh_valid``
+moved to the north edge, ``u_tile_v0_s1`` unmirrored, the same tile 4 um further east (a channel of
+13.96 um), the notch's M5 obstruction removed and a row 0.54 um east of a tile, the settings with M8 as
+the top layer and with 16 chains, and a copy of the flow whose global route takes signals up to M8.
+These cases and the tile's were run alone, on the tile's placement and the top's floorplan built from an
+empty build folder, and each failed with its message. The whole self-test needs the routed layout and was
+not run.
 
 Scan chains
 ~~~~~~~~~~~
