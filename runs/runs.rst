@@ -229,6 +229,9 @@ scan_shift_13   scan flush  --       --          --       --                 -- 
 flat_timing_27  flat STA    +14.1    0.0         +29.7    --                 --      --
 flat_timing_28  flat STA    +216.3   0.0         -1.6     --                 --      --
 flat_timing_29  flat STA    +3474.8  0.0         +33.5    --                 --      --
+slots3_1        function    --       --          --       --                 --      --
+slots3_2        function    --       --          --       --                 --      --
+top_func_2      function    --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -330,6 +333,8 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_func_2` (slots3_1, slots3_2, top_func_2): the three-slot vertex store's done check on a legal
+  stream, before and after it was narrowed to the spare row's slot, and the unchanged synthesized netlists.
 * :doc:`top_signoff_9` (top_signoff_9, tile_signoff_8, top_signoff_10): the whole sign-off run on
   top_route_8, and the levels check with the tile's run beside it.
 * :doc:`top_route_9` (top_route_9, top_signoff_11, scan_shift_13, flat_timing_27 to flat_timing_29):

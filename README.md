@@ -42,7 +42,7 @@ stand in `signoff/pending` with their figures.
 The RTL is frozen at commit 7bd74ff ("Top RTL: descriptor reads registered ahead of the arbitration and
 the grant registered ahead of the RAM; view sequencer landing fields registered on their own"), the last
 change that the runs called for. A later change to `rtl/` needs a reason from a report, a review finding or
-a failing test, named in its commit. Two such changes followed:
+a failing test, named in its commit. Three such changes followed:
 
 * 1356a9e, the tile's vertex lane arms its operand-order assertions after eight cycles in reset, for the
   gate-level run's failure of seed 2 (top_signoff_2). It changes the tile's synthesized netlist, so the tile
@@ -50,6 +50,12 @@ a failing test, named in its commit. Two such changes followed:
 * 69f10e5, view 3's back end takes every input one cycle later through a register stage
   (`mvr_view_stage`), since view 3's results crossed the lower band inside the cycle and missed setup by
   124.9 ps at global route (top_groute_21).
+* 219f7ea, the three-slot vertex store's check that no slot is marked done while its last row waits in the
+  spare write register compares that row's slot with the slot marked done, since it stopped a legal
+  stream (a zero-vertex meshlet that ends in the cycle after a meshlet whose last vertex pair straddles a
+  row) in the three-slot simulation. The module is elaborated only with `SLOTS` = 3, and synthesis ignores
+  assertions: the synthesized netlists of both levels are byte for byte those of the commit before it
+  (top_func_2), so the change needs no new layout.
 
 ## Targets and results
 
@@ -70,7 +76,7 @@ run or check that made it; the run records are in `runs/`.
 | core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_23 |
 | hold at FF | met | +4.3 ps at sign-off | met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
-| throughput with 3 slots | 43 cycles | | 43.00 cycles | scripts/sim_slots3.sh |
+| throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_11, scripts/check_stages.tcl |
 | register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_8 |
@@ -81,7 +87,7 @@ run or check that made it; the run records are in `runs/`.
 | global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
 | detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on the newest pass (top_route_9, not yet judged by sign-off); 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
-| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run passes on the synthesized and the final netlist | signoff, bench, gatesim (top_signoff_9) |
+| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL and every gate-level run on the synthesized netlist (top_func_2); every gate-level run on the final netlist of top_route_8 (top_signoff_9), none yet on a later one | signoff, bench, gatesim (top_func_2, top_signoff_9) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
