@@ -232,6 +232,8 @@ flat_timing_29  flat STA    +3474.8  0.0         +33.5    --                 -- 
 slots3_1        function    --       --          --       --                 --      --
 slots3_2        function    --       --          --       --                 --      --
 top_func_2      function    --       --          --       --                 --      --
+tile_route_12   final       +10.7    0.0         +3.6     0 (GRT)            0       3,618
+tile_signoff_9  sign-off    +10.5    0.0         +3.6     --                 0       3,618
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -333,6 +335,8 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`tile_route_12` (tile_route_12, tile_signoff_9): the tile built again from the committed files on a
+  new machine, and its whole sign-off run.
 * :doc:`top_func_2` (slots3_1, slots3_2, top_func_2): the three-slot vertex store's done check on a legal
   stream, before and after it was narrowed to the spare row's slot, and the unchanged synthesized netlists.
 * :doc:`top_signoff_9` (top_signoff_9, tile_signoff_8, top_signoff_10): the whole sign-off run on

@@ -1,16 +1,16 @@
 name,figure,value
-mvr_tile,cell_area_um2,3618.35
+mvr_tile,cell_area_um2,3618.25
 mvr_tile,core_area_um2,5823.37
 mvr_tile,die_area_um2,6159.99
 mvr_tile,excepted_endpoints,0
 mvr_tile,exceptions,4
-mvr_tile,hold_slack_ns,0.004305
+mvr_tile,hold_slack_ns,0.003595
 mvr_tile,period_ns,1
-mvr_tile,power_mw,6.16797
-mvr_tile,setup_slack_ns,0.012015
+mvr_tile,power_mw,6.16267
+mvr_tile,setup_slack_ns,0.010546
 mvr_tile,synth_cells,23227
 mvr_tile,timed_endpoints,15290
-mvr_tile,wire_length_um,136571
+mvr_tile,wire_length_um,136618
 mvr_top,bench_meshlet_interval_cycles,32
 mvr_top,cell_area_um2,14578.8
 mvr_top,core_area_um2,244373

@@ -9,12 +9,14 @@ primitive slots for each of four views), with 17 SRAM macros.
 
 ![The placed top (run top_place_12): 16 tiles in quads, the SRAM row in the south band, the notch at the northeast](runs/top_place_12.png)
 
-![The routed tile (run tile_route_11)](runs/tile_route_11.png)
+![The routed tile (run tile_route_12)](runs/tile_route_12.png)
 
-The design is **not signed off**. The tile is: it was rebuilt with the vertex lane's assertions armed
-after eight cycles in reset and its tree builder's stray flip-flops moved onto leaf nets (tile_route_11),
-and its whole sign-off run passes every check (tile_signoff_7, `SIGNOFF PASS`), on a route with no marker,
-with setup met by 10.2 ps at SS and hold by 3.5 ps at FF. The top's last whole sign-off run is
+The design is **not signed off**. The tile is: built from the committed files on an empty build folder
+(tile_route_12), it passes every check of its whole sign-off run (tile_signoff_9, `SIGNOFF PASS`), on a
+route with no marker, with setup met by 10.5 ps at SS and hold by 3.6 ps at FF. The top's passes up to
+top_route_9 were built on the views of the tile's previous build (tile_route_11, `SIGNOFF PASS` at
+tile_signoff_7 with +12.0 and +4.3 ps), which differs from tile_route_12 from the tree stage's repairs
+on. The top's last whole sign-off run is
 top_signoff_9, on top_route_8: 24 checks pass, among them slack (setup +8.4 ps at SS and hold +0.2 ps at
 FF in both modes, estimates on the SRAMs' typical-only view), DRC, IR drop, power and the gate-level runs. Routing and LVS are open on the router's
 28 markers at tiles' VSS strap ends on eight outcode nets, where LVS finds one short, VSS to three of
@@ -73,26 +75,26 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +12.0 ps at sign-off | +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_23 |
-| hold at FF | met | +4.3 ps at sign-off | met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_7, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_9, top_signoff_9, top_signoff_5, flat_timing_23 |
+| hold at FF | met | +3.6 ps at sign-off | met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
-| stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_11, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_11, top_route_8 |
-| SLVT share | at most 32% of cells | 0% of 25,153 | 3.7% of 92,160 on the final database, after the ECO stage's swaps | tile_route_11, top_route_8 |
-| tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_11 |
-| static IR drop | 0.5% tile, 1.5% top | 0.302% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_7, top_signoff_9 |
+| stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_12, scripts/check_stages.tcl |
+| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_8 |
+| SLVT share | at most 32% of cells | 0% of 25,151 | 3.7% of 92,160 on the final database, after the ECO stage's swaps | tile_route_12, top_route_8 |
+| tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_12 |
+| static IR drop | 0.5% tile, 1.5% top | 0.319% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_9, top_signoff_9 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_11, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on the newest pass (top_route_9, not yet judged by sign-off); 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_11, tile_signoff_7, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
-| synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_7, top_groute_16 (signoff, size) |
+| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_12, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on the newest pass (top_route_9, not yet judged by sign-off); 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_12, tile_signoff_9, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_9, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL and every gate-level run on the synthesized netlist (top_func_2); every gate-level run on the final netlist of top_route_8 (top_signoff_9), none yet on a later one | signoff, bench, gatesim (top_func_2, top_signoff_9) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_11, scan_shift_12, scripts/scan_shift.sh |
-| power at TT | | 6.17 mW with the workload's activity | 191.2 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate (289.4 mW at top_signoff_5) | tile_signoff_7, top_signoff_9, top_signoff_5 |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_12, scripts/scan_shift.sh |
+| power at TT | | 6.16 mW with the workload's activity | 191.2 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate (289.4 mW at top_signoff_5) | tile_signoff_9, top_signoff_9, top_signoff_5 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The open items, with their figures, are listed in `signoff/pending`.
