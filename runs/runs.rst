@@ -234,6 +234,8 @@ slots3_2        function    --       --          --       --                 -- 
 top_func_2      function    --       --          --       --                 --      --
 tile_route_12   final       +10.7    0.0         +3.6     0 (GRT)            0       3,618
 tile_signoff_9  sign-off    +10.5    0.0         +3.6     --                 0       3,618
+ci_checks_1     self-test   --       --          --       --                 --      --
+ci_checks_2     CI          --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -335,6 +337,8 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`ci_checks_1` (ci_checks_1, ci_checks_2): the floorplan and scan targets held in CI, each new item
+  seen to fail on a bad input, and CI's time.
 * :doc:`tile_route_12` (tile_route_12, tile_signoff_9): the tile built again from the committed files on a
   new machine, and its whole sign-off run.
 * :doc:`top_func_2` (slots3_1, slots3_2, top_func_2): the three-slot vertex store's done check on a legal
