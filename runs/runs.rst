@@ -236,6 +236,13 @@ tile_route_12   final       +10.7    0.0         +3.6     0 (GRT)            0  
 tile_signoff_9  sign-off    +10.5    0.0         +3.6     --                 0       3,618
 ci_checks_1     self-test   --       --          --       --                 --      --
 ci_checks_2     CI          --       --          --       --                 --      --
+top_place_22    placement   -202.7   -907        not run  not recorded       --      126,023
+top_cts_29      clock tree  -51.7    -1,248      +17.1    --                 --      128,431
+top_groute_32   route (GR)  -49.0    -4,302      +11.5    0 (GRT)            --      128,824
+top_route_10    final       -69.6    -501        +5.8     0 (GRT)            0       128,824
+top_signoff_12  sign-off    --       --          --       --                 --      --
+top_signoff_13  sign-off    -69.6    -498        +5.7     --                 --      --
+scan_shift_14   scan flush  --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -328,6 +335,15 @@ tile_signoff_8 is the tile's whole sign-off run on tile_route_11's GDS again, in
 folder, and top_signoff_10 the top's levels check alone in that folder.
 top_route_9 is the detailed route of top_groute_31 to its final database at 12 threads, with the final
 stage's figures and the overflow of top_groute_31.
+slots3_1 and slots3_2 are the three-slot simulation before and after the vertex store's done check was
+narrowed, and top_func_2 the netlist comparison and sign-off's bench and gate-level runs on the
+synthesized top. tile_route_12 is the tile built again on an empty build folder (detailed route at 12
+threads), with the final stage's figures, and tile_signoff_9 its whole sign-off run at 2 jobs.
+ci_checks_1 is the self-test's new floorplan cases alone, and ci_checks_2 CI on a clean clone.
+top_place_22 to top_route_10 are the top built again from synthesis on an empty build folder at 12
+threads, on tile_route_12's views, with each stage's own figures and the final stage's for top_route_10.
+top_signoff_12 is sign-off's gate-level check on it and top_signoff_13 its slack, clock and electrical
+checks, at 6 jobs, with sign-off's figures (setup at SS, hold at FF).
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -337,6 +353,9 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_route_10` (top_place_22 to top_route_10, top_signoff_12, top_signoff_13, scan_shift_14): the
+  top built again from the committed files on tile_route_12's views, its setup miss behind a series chain
+  of repair buffers, and sign-off's gate-level, slack, clock and electrical checks on it.
 * :doc:`ci_checks_1` (ci_checks_1, ci_checks_2): the floorplan and scan targets held in CI, each new item
   seen to fail on a bad input, and CI's time.
 * :doc:`tile_route_12` (tile_route_12, tile_signoff_9): the tile built again from the committed files on a

@@ -52,10 +52,11 @@ command                             result
                                     part errs, since this build has no routed top
 ==================================  ==========================================================
 
-What was not run
-~~~~~~~~~~~~~~~~
+Final netlist
+~~~~~~~~~~~~~
 
-The top's gate-level runs on a final netlist were not made again here: the build folders of top_route_9
-were lost with the machine, and the top had not been routed again when this record was written. Since
-the synthesized netlist is unchanged, no layout has to be rebuilt for the change. The last gate-level
-runs on a final netlist of the top are top_signoff_9's, on top_route_8, where every run passed.
+The build folders of top_route_9 were lost with the machine, so its final netlist was not simulated
+again. The top built again from the same synthesized netlist (top_route_10, see its record) gives the
+final netlist of top_signoff_12, where sign-off's gate-level check passes 14 of 14 items: the seven runs
+on the synthesized and on the final netlist, each from seed1, seed2, seed3 and ones. The tile's whole
+sign-off run on its rebuilt layout (tile_signoff_9) passes its bench and gate-level checks too.

@@ -35,9 +35,16 @@ under the slew limit. Its global route has no overflow, and its detailed route e
 marker (top_route_9), with setup +4.3 ps at SS and hold +4.0 ps at FF on the flow's own timing after the
 ECO stage's swaps (estimates on the SRAMs' typical-only view). Sign-off's LVS passes on it (top_signoff_11), its 17 chains flush (scan_shift_13), and
 flat timing meets setup and misses hold at FF by 1.6 ps on 2 endpoints (flat_timing_28, an estimate on
-the SRAMs' typical-only view). The whole
-sign-off run has not been made on it yet. The open items
-stand in `signoff/pending` with their figures.
+the SRAMs' typical-only view). Its whole sign-off run was not made before its build folder was lost.
+
+Built again from the committed files, on an empty build folder and tile_route_12's views, the same
+synthesized netlist and flow give top_route_10: no overflow, no router marker, hold +5.8 ps at FF, but
+setup -69.6 ps at SS (estimates on the SRAMs' typical-only view), at a primitive slice's write mask
+behind a chain of 26 buffers in series that repair built on a fanout net. Sign-off's slack check agrees
+(top_signoff_13, -69.6 ps on 32 endpoints). Its clock and electrical checks pass there, with clock pin
+slew at most 38.1 ps, port skew at most 49.8 ps (FF) and slew at most 316.4 ps (SS), so those two pending
+rows are gone. The gate-level runs pass on top_route_10's final netlist (top_signoff_12). The open items stand in `signoff/pending` with
+their figures.
 
 ## RTL freeze
 
@@ -75,25 +82,25 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_9, top_signoff_9, top_signoff_5, flat_timing_23 |
-| hold at FF | met | +3.6 ps at sign-off | met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | -69.6 ps est. on 32 endpoints on the top built from the committed files (top_signoff_13, on top_route_10); +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_23 |
+| hold at FF | met | +3.6 ps at sign-off | +5.7 ps est. in both modes on top_route_10 (top_signoff_13); met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_12, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_8 |
-| SLVT share | at most 32% of cells | 0% of 25,151 | 3.7% of 92,160 on the final database, after the ECO stage's swaps | tile_route_12, top_route_8 |
+| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_10 |
+| SLVT share | at most 32% of cells | 0% of 25,151 | 3.4% of 92,236 on the final database, after the ECO stage's swaps | tile_route_12, top_route_10 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_12 |
 | static IR drop | 0.5% tile, 1.5% top | 0.319% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_9, top_signoff_9 |
 | channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 and top_route_8 | tile_route_12, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on the newest pass (top_route_9, not yet judged by sign-off); 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_12, tile_signoff_9, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 to top_route_10 | tile_route_12, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28, top_groute_31, top_groute_32 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on top_route_10 and top_route_9, neither yet judged by sign-off's routing check; 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_12, tile_signoff_9, top_route_10, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_9, top_groute_16 (signoff, size) |
-| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL and every gate-level run on the synthesized netlist (top_func_2); every gate-level run on the final netlist of top_route_8 (top_signoff_9), none yet on a later one | signoff, bench, gatesim (top_func_2, top_signoff_9) |
+| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL and every gate-level run on the synthesized netlist (top_func_2); every gate-level run on the final netlists of top_route_10 (top_signoff_12) and top_route_8 (top_signoff_9) | signoff, bench, gatesim (top_func_2, top_signoff_12, top_signoff_9) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_12, scripts/scan_shift.sh |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_14, scripts/scan_shift.sh |
 | power at TT | | 6.16 mW with the workload's activity | 191.2 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate (289.4 mW at top_signoff_5) | tile_signoff_9, top_signoff_9, top_signoff_5 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
