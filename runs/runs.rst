@@ -243,6 +243,10 @@ top_route_10    final       -69.6    -501        +5.8     0 (GRT)            0  
 top_signoff_12  sign-off    --       --          --       --                 --      --
 top_signoff_13  sign-off    -69.6    -498        +5.7     --                 --      --
 scan_shift_14   scan flush  --       --          --       --                 --      --
+flat_timing_30  flat STA    -59.6    -394        +29.2    --                 --      --
+flat_timing_31  flat STA    +214.6   0.0         +1.1     --                 --      --
+flat_timing_32  flat STA    +3507.8  0.0         +33.5    --                 --      --
+flat_timing_33  flat STA    +4119.2  0.0         +5.9     --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -343,7 +347,9 @@ ci_checks_1 is the self-test's new floorplan cases alone, and ci_checks_2 CI on 
 top_place_22 to top_route_10 are the top built again from synthesis on an empty build folder at 12
 threads, on tile_route_12's views, with each stage's own figures and the final stage's for top_route_10.
 top_signoff_12 is sign-off's gate-level check on it and top_signoff_13 its slack, clock and electrical
-checks, at 6 jobs, with sign-off's figures (setup at SS, hold at FF).
+checks, at 6 jobs, with sign-off's figures (setup at SS, hold at FF). scan_shift_14 is the flush of its
+chains, and flat_timing_30 to flat_timing_33 (func SS, func FF, shift SS, shift FF) its flat timing with
+tile_route_12.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -353,9 +359,10 @@ router's count from the routed database.
 
 Records:
 
-* :doc:`top_route_10` (top_place_22 to top_route_10, top_signoff_12, top_signoff_13, scan_shift_14): the
-  top built again from the committed files on tile_route_12's views, its setup miss behind a series chain
-  of repair buffers, and sign-off's gate-level, slack, clock and electrical checks on it.
+* :doc:`top_route_10` (top_place_22 to top_route_10, top_signoff_12, top_signoff_13, scan_shift_14,
+  flat_timing_30 to flat_timing_33): the top built again from the committed files on tile_route_12's
+  views, its setup miss behind a series chain of repair buffers, sign-off's gate-level, slack, clock and
+  electrical checks on it, its chains' flush and its flat timing.
 * :doc:`ci_checks_1` (ci_checks_1, ci_checks_2): the floorplan and scan targets held in CI, each new item
   seen to fail on a bad input, and CI's time.
 * :doc:`tile_route_12` (tile_route_12, tile_signoff_9): the tile built again from the committed files on a

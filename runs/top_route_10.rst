@@ -104,3 +104,24 @@ own leaf buffers held to 20 pins no clock pin is over the slew limit, and with t
 30% under the slew limit no pin is over it. The port skew at FF passes by
 0.2 ps, on ``u_view0.u_sequencer.fill_count[1]``, so the margin is thin; the register that missed before
 (``u_view0.u_sequencer.read_live``) is no longer the worst.
+
+Flat timing
+~~~~~~~~~~~
+
+flat_timing_30 to flat_timing_33 are ``make flat-timing NUM_THREADS=8`` on the final netlists and
+parasitics of top_route_10 and tile_route_12 (func SS, func FF, shift SS, shift FF; estimates on the
+SRAMs' typical-only view):
+
+=========  ======================================  ===========================
+run        setup                                   hold
+=========  ======================================  ===========================
+func SS    -59.6 ps, 20 endpoints, -393.8 ps       +29.2 ps
+func FF    +214.6 ps                               +1.1 ps
+shift SS   +3507.8 ps                              +33.5 ps
+shift FF   +4119.2 ps                              +5.9 ps
+=========  ======================================  ===========================
+
+The func SS misses are the write mask paths that sign-off reports, from ``u_tile_v0_s2/tri_out_keep`` and
+``u_tile_v2_s3/tri_out_keep``. Hold is met in every run; the worst at func FF is ``scan_in[14]`` to
+``u_tile_v3_s2``'s first chain input (+1.1 ps), where top_route_9's flat run had -1.6 ps on two
+endpoints.

@@ -43,7 +43,9 @@ setup -69.6 ps at SS (estimates on the SRAMs' typical-only view), at a primitive
 behind a chain of 26 buffers in series that repair built on a fanout net. Sign-off's slack check agrees
 (top_signoff_13, -69.6 ps on 32 endpoints). Its clock and electrical checks pass there, with clock pin
 slew at most 38.1 ps, port skew at most 49.8 ps (FF) and slew at most 316.4 ps (SS), so those two pending
-rows are gone. The gate-level runs pass on top_route_10's final netlist (top_signoff_12). The open items stand in `signoff/pending` with
+rows are gone. The gate-level runs pass on top_route_10's final netlist (top_signoff_12), its 17 chains
+flush (scan_shift_14), and flat timing misses setup at SS by 59.6 ps on the same write mask paths and
+meets hold in every run (flat_timing_30 to flat_timing_33, estimates on the SRAMs' typical-only view). The open items stand in `signoff/pending` with
 their figures.
 
 ## RTL freeze
@@ -82,8 +84,8 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | -69.6 ps est. on 32 endpoints on the top built from the committed files (top_signoff_13, on top_route_10); +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_23 |
-| hold at FF | met | +3.6 ps at sign-off | +5.7 ps est. in both modes on top_route_10 (top_signoff_13); met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat -6.8 ps est. on one input path from mesh_valid (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | -69.6 ps est. on 32 endpoints on the top built from the committed files (top_signoff_13, on top_route_10); +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat on top_route_8; -59.6 ps est. flat on top_route_10 | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_23, flat_timing_30 |
+| hold at FF | met | +3.6 ps at sign-off | +5.7 ps est. in both modes on top_route_10 (top_signoff_13); met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat +1.1 ps est. on top_route_10 and -6.8 ps est. on one input path from mesh_valid on top_route_8 (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_31, flat_timing_24, flat_timing_11, flat_timing_19 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
