@@ -1,5 +1,5 @@
 The tile built again from the committed files (tile_route_12, tile_signoff_9)
-============================================================================
+=============================================================================
 
 The build folders of tile_route_11 and of the top's passes were lost with the machine. Run tile_route_12
 is ``make tile`` on an empty build folder at 219f7ea, whose tile inputs are those of tile_route_11 with

@@ -1,5 +1,5 @@
 The top built again from the committed files (top_place_22 to top_route_10)
-==========================================================================
+===========================================================================
 
 The build folders of top_route_9 were lost with the machine. This pass is ``make LEVEL=mvr_top
 TILE_VIEW_SOURCE=final NUM_THREADS=12 gds`` on an empty build folder at 219f7ea, on the views of
