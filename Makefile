@@ -220,7 +220,7 @@ $(BUILD_DIR)/global_place.stamp: FORCE flow/common.tcl flow/global_place.tcl $(S
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/global_place.log flow/global_place.tcl
 
-$(BUILD_DIR)/place.stamp: FORCE flow/common.tcl flow/place.tcl $(SDC_FUNC) \
+$(BUILD_DIR)/place.stamp: FORCE flow/common.tcl flow/place.tcl flow/chains.tcl $(SDC_FUNC) \
 		$(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/geometry.tcl) $(BUILD_DIR)/global_place.odb
 	$(stamp)
 
@@ -234,7 +234,7 @@ BACK_END_LIBS = $(if $(BACK_END_MACRO_LIBS),MACRO_LIBS="$(BACK_END_MACRO_LIBS)")
 
 # scan chains stitched by location
 $(BUILD_DIR)/scan.stamp: private STAMP_SETTINGS += $(BACK_END_SETTINGS)
-$(BUILD_DIR)/scan.stamp: FORCE flow/common.tcl $(call stage_script,scan) $(SDC_FUNC) $(BUILD_DIR)/place.odb \
+$(BUILD_DIR)/scan.stamp: FORCE flow/common.tcl $(call stage_script,scan) flow/chains.tcl $(SDC_FUNC) $(BUILD_DIR)/place.odb \
 		$(TILE_SCAN_CHAINS) $(BACK_END_INPUTS)
 	$(stamp)
 
@@ -246,7 +246,7 @@ $(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/scan.stamp
 # flow/clone.tcl goes last. The top lists it among its back-end inputs and make drops the repeat, so the
 # top's stamp still hashes the same files in the same order.
 $(BUILD_DIR)/cts.stamp: private STAMP_SETTINGS += $(BACK_END_SETTINGS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS))
-$(BUILD_DIR)/cts.stamp: FORCE flow/common.tcl $(call stage_script,cts) flow/scan_order.tcl $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
+$(BUILD_DIR)/cts.stamp: FORCE flow/common.tcl $(call stage_script,cts) flow/chains.tcl flow/scan_order.tcl $(SDC_FUNC) $(BUILD_DIR)/scan.odb \
 		$(BACK_END_INPUTS) flow/clone.tcl
 	$(stamp)
 
@@ -256,7 +256,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(HOLD_LIBS) $(BACK_END_MACRO_LIBS)
 
 # global route of the clock tree database
 $(BUILD_DIR)/global_route.stamp: private STAMP_SETTINGS += $(BACK_END_SETTINGS)
-$(BUILD_DIR)/global_route.stamp: FORCE flow/common.tcl $(call stage_script,global_route) $(SDC_FUNC) \
+$(BUILD_DIR)/global_route.stamp: FORCE flow/common.tcl $(call stage_script,global_route) flow/chains.tcl $(SDC_FUNC) \
 		$(wildcard flow/$(LEVEL)/channel_report.tcl) $(BUILD_DIR)/cts.odb $(BACK_END_INPUTS)
 	$(stamp)
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint scan
 read_constraints $::env(SDC_FUNC)
 load_wire_rc
@@ -128,16 +129,19 @@ refresh_port_budgets
 
 # setup at the slow corner, functional mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+rebuild_series_chains repair_timing
 detailed_placement
 
 # hold at the fast corner, in both modes
 estimate_parasitics -placement
 refresh_port_budgets
 repair_hold
+rebuild_series_chains repair_hold
 detailed_placement
 estimate_parasitics -placement
 refresh_port_budgets
 repair_setup_after_hold
+rebuild_series_chains repair_setup_after_hold
 detailed_placement
 check_placement -verbose
 
@@ -145,5 +149,6 @@ estimate_parasitics -placement
 refresh_port_budgets
 check_constraints
 report_stage cts
+check_series_chains cts
 
 write_db $build/cts.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint cts
 read_clocked_constraints $::env(SDC_FUNC)
 load_wire_rc
@@ -23,6 +24,7 @@ report_stage global_route_initial
 # repair against the routed estimate
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+rebuild_series_chains repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_design.rpt
@@ -30,8 +32,11 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 estimate_parasitics -global_routing
 refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+rebuild_series_chains repair_timing
 repair_hold
+rebuild_series_chains repair_hold
 repair_setup_after_hold
+rebuild_series_chains repair_setup_after_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_timing.rpt
@@ -49,5 +54,6 @@ estimate_parasitics -global_routing
 refresh_port_budgets
 check_constraints
 report_stage global_route
+check_series_chains global_route
 
 write_db $build/global_route.odb

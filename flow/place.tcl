@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint global_place
 read_constraints $::env(SDC_FUNC)
 load_wire_rc
@@ -15,6 +16,7 @@ estimate_parasitics -placement
 # after buffering and cloning.
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+rebuild_series_chains repair_design
 if {[llength [info procs place_repair_buffers]]} {
   place_repair_buffers
 }
@@ -25,6 +27,7 @@ write_db $build/repair_design.odb
 
 # timing repair
 repair_timing -setup -setup_margin 0 -repair_tns 100
+rebuild_series_chains repair_timing
 if {[llength [info procs place_repair_buffers]]} {
   place_repair_buffers
 }
@@ -35,5 +38,6 @@ check_placement -verbose
 estimate_parasitics -placement
 check_constraints
 report_setup place
+check_series_chains place
 
 write_db $build/place.odb

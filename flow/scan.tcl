@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -225,6 +226,7 @@ load_wire_rc
 estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+rebuild_series_chains repair_design
 detailed_placement
 check_placement -verbose
 restore_test_ports $cases
@@ -232,5 +234,6 @@ restore_test_ports $cases
 estimate_parasitics -placement
 check_constraints
 report_stage scan
+check_series_chains scan
 
 write_db $build/scan.odb

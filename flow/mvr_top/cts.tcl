@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint scan
 source [file join [file dirname [info script]] back_end.tcl]
 read_constraints $::env(SDC_FUNC)
@@ -887,6 +888,7 @@ refresh_port_budgets
 
 # setup at the slow corner, functional mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+rebuild_series_chains repair_timing
 legalize
 
 # hold at the fast corner, in both modes
@@ -895,6 +897,7 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 estimate_parasitics -placement
 refresh_port_budgets
 repair_top_hold cts
+rebuild_series_chains repair_hold
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} { incr added }
@@ -909,5 +912,6 @@ check_constraints
 report_macro_clocks cts
 report_clock_groups cts
 report_stage cts
+check_series_chains cts
 
 write_db $build/cts.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint cts
 source [file join [file dirname [info script]] back_end.tcl]
 read_clocked_constraints $::env(SDC_FUNC)
@@ -96,6 +97,7 @@ refresh_port_budgets
 set cases [release_test_ports]
 repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 200
 restore_test_ports $cases
+rebuild_series_chains repair_design
 # Leaf wires of the tree grow when repair and legalization move registers after it: a gated leaf of
 # u_dist.tri_clk reached 269 ps of slew at SS and 51 clock pins missed sign-off's 60 ps at TT
 # (top_signoff_2). The tree's wires are repeated again here.
@@ -104,7 +106,9 @@ legalize
 estimate_parasitics -placement
 refresh_port_budgets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+rebuild_series_chains repair_timing
 repair_top_hold global_route
+rebuild_series_chains repair_hold
 legalize
 check_placement -verbose
 
@@ -138,6 +142,7 @@ report_stage global_route_initial
 set cases [release_test_ports]
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
+rebuild_series_chains routed_repair_design
 legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_design.rpt
@@ -150,6 +155,7 @@ set cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 unset_dont_use $cells
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+rebuild_series_chains routed_repair_hold
 legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_hold.rpt
@@ -187,5 +193,6 @@ source [file join [file dirname [info script]] channel_report.tcl]
 source [file join [file dirname [info script]] tile_gaps.tcl]
 block_narrow_gaps mvr_tile M6
 block_tile_cuts mvr_tile V6 1.0
+check_series_chains global_route
 
 write_db $build/global_route.odb

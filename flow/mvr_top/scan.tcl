@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/chains.tcl
 load_checkpoint place
 source [file join [file dirname [info script]] back_end.tcl]
 set block [ord::get_db_block]
@@ -379,6 +380,7 @@ load_wire_rc
 estimate_parasitics -placement
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+rebuild_series_chains repair_design
 legalize
 check_placement -verbose
 restore_test_ports $cases
@@ -386,5 +388,6 @@ restore_test_ports $cases
 estimate_parasitics -placement
 check_constraints
 report_stage scan
+check_series_chains scan
 
 write_db $build/scan.odb
