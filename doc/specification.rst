@@ -1095,7 +1095,28 @@ The flow stops with an error on any of these:
 * a name in the constraints that matches nothing (a "not found" warning while the SDC is read);
 * a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another;
 * a supply pin on no supply net, or a supply shape or cell that the grid does not reach
-  (``check_power_grid`` on every supply net).
+  (``check_power_grid`` on every supply net);
+* a series chain of repair buffers in the database that ``place``, ``scan``, ``cts`` or ``global_route``
+  would write (``check_series_chains``, below).
+
+Series chains of repair buffers. Electrical repair walks a net from its far end and puts a buffer down
+wherever the load behind it reaches the slew or capacitance limit. On a net whose loads stand in a tight row,
+such as the 32 write mask pins of a primitive slice's SRAM at 0.144 um pitch, each buffer then drives a few
+pins and the next buffer, and timing repair's rebuffering does the same; the net becomes a series chain, and
+on top_route_10 a write mask bit passed 26 such buffers within about 8 um and missed setup at SS by 69.6 ps.
+``flow/chains.tcl`` defines a run as a sequence of repair buffers (``BUF*`` cells named ``wire``,
+``load_slew``, ``fanout``, ``max_cap``, ``max_length``, ``rebuffer`` or ``split`` and a number), each driving
+the next within 20 um (centre to centre, Manhattan) on a signal net; hold buffers end a run. A run is a series
+chain when it holds at least four buffers, at least three of them drive a load outside the run, and it is
+longer than a balanced tree needs for the loads reached from its first buffer (ceil(log2(loads)) + 1). After
+every repair of those four stages ``rebuild_series_chains`` removes each chain's buffers and puts their loads
+on a tree of ``BUFx4f_ASAP7_75t_L`` cells built by recursive bisection of the load locations, at most eight
+loads and 16 fF per buffer, each buffer at the centre of its loads; repair and legalization then treat the
+tree's buffers like any others. ``check_series_chains`` fails the stage before it writes its database when a
+chain is left. On top_route_10's place database (run top_chains_1) the check finds 19 chains of up to 26
+buffers, and the rebuild removes their 210 buffers and puts 264 loads on 118 tree buffers in 1 s.
+``scripts/check_selftest.sh`` builds a chain of eight such buffers on the placed tile, expects the check to
+fail on it, and expects the rebuild to leave none.
 
 ``make flat-timing`` times the top and every copy of the tile as one design from both levels' final
 netlists and parasitics (see Flat timing under Top implementation). The static drop of each level against
