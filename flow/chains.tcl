@@ -168,8 +168,10 @@ proc chains::build_tree {net terms} {
     if {!$found} { lassign [[$term getInst] getLocation] x y }
     lappend loads [list $term $x $y [pin_cap $term]]
   }
+  # The first level is always built, so that the net's driver, which can stand far from the loads, drives
+  # buffer inputs near them, as the chain's first buffer did, and never the loads' own pins.
   set count 0
-  while {[llength $loads] > $group_loads || [total_cap $loads] > $group_cap} {
+  while {$count == 0 || [llength $loads] > $group_loads || [total_cap $loads] > $group_cap} {
     set inputs {}
     foreach group [split_loads $loads] {
       set index [free_index]
@@ -195,7 +197,7 @@ proc chains::build_tree {net terms} {
       incr count
     }
     # a level that cannot be split further (one load over the capacitance) ends the tree
-    if {[llength $inputs] == [llength $loads]} break
+    if {[llength $inputs] == [llength $loads] && [llength $loads] > 1} break
     set loads $inputs
   }
   return $count
