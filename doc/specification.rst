@@ -1111,12 +1111,13 @@ chain when it holds at least four buffers, at least three of them drive a load o
 longer than a balanced tree needs for the loads reached from its first buffer (ceil(log2(loads)) + 1). After
 every repair of those four stages ``rebuild_series_chains`` removes each chain's buffers and puts their loads
 on a tree of ``BUFx4f_ASAP7_75t_L`` cells built by recursive bisection of the load locations, at most eight
-loads and 16 fF per buffer, each buffer at the centre of its loads; repair and legalization then treat the
-tree's buffers like any others. ``check_series_chains`` fails the stage before it writes its database when a
-chain is left. On top_route_10's place database (run top_chains_1) the check finds 19 chains of up to 26
-buffers, and the rebuild removes their 210 buffers and puts 264 loads on 118 tree buffers in 1 s.
-``scripts/check_selftest.sh`` builds a chain of eight such buffers on the placed tile, expects the check to
-fail on it, and expects the rebuild to leave none.
+loads and 16 fF per buffer, each buffer at the centre of its loads. The first level is always built, so that
+the net's driver, which can stand far off, drives buffer inputs near the loads as the chain's first buffer
+did, never the loads' own pins; repair and legalization then treat the tree's buffers like any others.
+``check_series_chains`` fails the stage before it writes its database when a chain is left. On top_route_10's
+place database (run top_chains_1) the check finds 19 chains of up to 26 buffers, and the rebuild removes their
+210 buffers and puts 264 loads on 118 tree buffers in 1 s. ``scripts/check_selftest.sh`` builds a chain of
+eight such buffers on the placed tile, expects the check to fail on it, and expects the rebuild to leave none.
 
 ``make flat-timing`` times the top and every copy of the tile as one design from both levels' final
 netlists and parasitics (see Flat timing under Top implementation). The static drop of each level against
