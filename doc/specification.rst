@@ -1116,8 +1116,8 @@ the net's driver, which can stand far off, drives buffer inputs near the loads a
 did, never the loads' own pins; repair and legalization then treat the tree's buffers like any others.
 ``check_series_chains`` fails the stage before it writes its database when a chain is left. On top_route_10's
 place database (run top_chains_1) the check finds 19 chains of up to 26 buffers, and the rebuild removes their
-210 buffers and puts 264 loads on 118 tree buffers in 1 s. ``scripts/check_selftest.sh`` builds a chain of
-eight such buffers on the placed tile, expects the check to fail on it, and expects the rebuild to leave none.
+210 buffers and puts 264 loads on 125 tree buffers in 1 s. The check fails on that database and on
+top_route_10's final database (18 chains), and passes on tile_route_12's.
 
 ``make flat-timing`` times the top and every copy of the tile as one design from both levels' final
 netlists and parasitics (see Flat timing under Top implementation). The static drop of each level against
