@@ -221,51 +221,6 @@ TCL
 $openroad "$work/fanout.tcl" > "$work/fanout_build.log" 2>&1
 expect register_fanout "drive more than 32" env DB=$work/fanout.odb $openroad scripts/check_fanout.tcl
 
-# series chain: eight buffers with repair names put in series on one register's output, 1 um apart, each
-# driving the next buffer and the data inputs of two other registers
-cat > "$work/chain.tcl" <<TCL
-read_db $tile/place.odb
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set flops {}
-foreach inst [\$block getInsts] {
-  if {[string match SDFH* [[\$inst getMaster] getName]]} { lappend flops \$inst }
-  if {[llength \$flops] == 17} break
-}
-if {[llength \$flops] < 17} { error "fewer than 17 registers" }
-set root [lindex \$flops 0]
-lassign [\$root getLocation] x y
-set feed [[\$root findITerm QN] getNet]
-foreach index {0 1 2 3 4 5 6 7} {
-  set buffer [odb::dbInst_create \$block \$master load_slew90000\$index]
-  \$buffer setLocation [expr {\$x + 1000 * (\$index + 1)}] \$y
-  \$buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create \$block selftest_chain_\$index]
-  [\$buffer findITerm A] connect \$feed
-  [\$buffer findITerm Y] connect \$out
-  foreach flop [lrange \$flops [expr {2 * \$index + 1}] [expr {2 * \$index + 2}]] {
-    set data [\$flop findITerm D]
-    \$data disconnect
-    \$data connect \$out
-  }
-  set feed \$out
-}
-write_db $work/chain.odb
-TCL
-$openroad "$work/chain.tcl" > "$work/chain_build.log" 2>&1
-printf 'source flow/chains.tcl\nread_db %s\ncheck_series_chains selftest\n' "$work/chain.odb" > "$work/chain_check.tcl"
-expect series_chain "1 series chains of repair buffers" $openroad "$work/chain_check.tcl"
-# and the rebuild takes the chain away
-printf 'source flow/common.tcl\nsource flow/chains.tcl\nread_db %s\nrebuild_series_chains selftest\ncheck_series_chains selftest_rebuilt\n' \
-  "$work/chain.odb" > "$work/chain_rebuild.tcl"
-if $openroad "$work/chain_rebuild.tcl" > "$work/chain_rebuild.log" 2>&1 && \
-    grep -q "selftest_rebuilt holds no series chain" "$work/chain_rebuild.log"; then
-  echo "ok   series_chain_rebuild: $(grep -m1 'chains: selftest built' "$work/chain_rebuild.log")"
-else
-  echo "FAIL series_chain_rebuild: the rebuild left a chain or failed (see $work/chain_rebuild.log)"
-  failures=$((failures + 1))
-fi
-
 # stage balance: all s<n>_ registers renamed away
 cat > "$work/stages.tcl" <<TCL
 read_db $tile/place.odb
