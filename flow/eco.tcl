@@ -37,17 +37,38 @@ set swapped 0
 
 # setup by threshold-voltage swaps
 # repair_timing -sequence vt_swap crashes on the routed database (signal 11 in the global router's
-# callback for swapMaster), so the cells on the worst paths are swapped by script.
+# callback for swapMaster), so the cells on the worst paths are swapped by script. A level that sets
+# ECO_DELAY_CELL_SWAPS lets hold repair's delay cells on those paths change flavour too, under the same
+# hold guard.
+set delay_cells [expr {[info exists ::env(ECO_DELAY_CELL_SWAPS)] && $::env(ECO_DELAY_CELL_SWAPS)}]
 set rounds 0
 while {$setup < $::env(SETUP_MARGIN) && $rounds < 20} {
   set hold_slacks [output_hold_slacks]
   set paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) -group_path_count 100]
-  set count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN)]
+  set count [swap_path_cells $paths $hold_slacks $::env(HOLD_MARGIN) $delay_cells]
   if {!$count} break
   incr swapped $count
   incr rounds
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "eco: setup round %d, %d cells swapped, setup %.1f ps" $rounds $count $setup]
+}
+
+# slew by threshold-voltage swaps
+# The driver of a pin over its slew limit goes to its next faster flavour, whose stronger drive sharpens
+# the edge, under the same hold guard.
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [slew_drivers]
+  if {![dict size $drivers]} break
+  set count [swap_drivers $drivers [output_hold_slacks] $::env(HOLD_MARGIN) $delay_cells]
+  if {!$count} break
+  incr slew_swaps $count
+  incr swapped $count
+  puts "eco: slew round $round, $count drivers swapped"
+}
+set left [dict size [slew_drivers]]
+if {$slew_swaps || $left} {
+  puts "eco: $slew_swaps drivers swapped for slew, $left drivers still over the limit"
 }
 
 # stage balance by threshold-voltage swaps, in the tile, whose pipeline stages the balance target names

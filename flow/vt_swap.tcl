@@ -31,7 +31,9 @@ proc check_footprints {before} {
 
 # the next flavour of a cell in the given order that repair may use, or nothing
 # A lib cell's dont_use property does not show set_dont_use, so the list comes from the resizer's report.
-proc next_flavour {cell flavours} {
+# The flow keeps the kit's delay cells (HB*) from repair's choices outside hold repair; with delay_cells
+# set, a delay cell that hold repair placed may still change flavour.
+proc next_flavour {cell flavours {delay_cells 0}} {
   if {![info exists ::dont_use_cells]} {
     tee -quiet -variable report report_dont_use
     set ::dont_use_cells {}
@@ -44,7 +46,7 @@ proc next_flavour {cell flavours} {
   }
   foreach next [lrange $flavours [lsearch $flavours $flavour]+1 end] {
     set lib_cell [lindex [get_lib_cells -quiet */$base$next] 0]
-    if {$lib_cell ne "" && ![dict exists $::dont_use_cells $base$next]} {
+    if {$lib_cell ne "" && (![dict exists $::dont_use_cells $base$next] || ($delay_cells && [string match HB* $base]))} {
       return $lib_cell
     }
   }
@@ -85,17 +87,43 @@ proc path_drivers {paths} {
 # Every cell that drives a point of the given paths goes to its next faster flavour, unless that output
 # has less hold slack than the margin. The paths' pins are collected first, because a swap makes every
 # path found before it stale. Returns the number of cells swapped.
-proc swap_path_cells {paths hold_slacks margin} {
-  set drivers [path_drivers $paths]
+proc swap_path_cells {paths hold_slacks margin {delay_cells 0}} {
+  return [swap_drivers [path_drivers $paths] $hold_slacks $margin $delay_cells]
+}
+
+# the given drivers (output pin name to cell) to their next faster flavour, under the same hold guard
+proc swap_drivers {drivers hold_slacks margin {delay_cells 0}} {
   set swapped 0
   dict for {name cell} $drivers {
     if {[dict exists $hold_slacks $name] && [dict get $hold_slacks $name] < $margin} continue
-    set faster [next_flavour $cell {R L SL}]
+    set faster [next_flavour $cell {R L SL} $delay_cells]
     if {$faster eq ""} continue
     replace_cell $cell $faster
     incr swapped
   }
   return $swapped
+}
+
+# drivers of the pins over their maximum slew, by output pin name
+proc slew_drivers {} {
+  tee -quiet -variable report [list report_check_types -max_slew -violators -max_count 10000]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: slew over the limit at $name, which is no cell pin, so no swap can mend it"
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {$cell ne ""} { dict set drivers [get_full_name $driver] $cell }
+    }
+  }
+  return $drivers
 }
 
 # drivers on hold paths below the target, with the test inputs free and in functional mode

@@ -51,6 +51,14 @@ PORT_HOLD_MARGIN := 50
 export PORT_HOLD_MARGIN
 $(BUILD_DIR)/global_route.stamp: private STAMP_SETTINGS += $(REGISTER_HOLD_MARGIN) $(PORT_HOLD_MARGIN)
 
+# routed ECO: hold repair's delay cells on the worst setup paths may change flavour
+# On top_route_11 the setup swaps stopped at -2.4 ps, with every cell on the worst path at SLVT but the
+# RVT delay cell (HB4xp67, 170 ps at SS) that drives view 2's write data pin, which the flow keeps from
+# repair's choices. The swap keeps the ECO's hold guard of HOLD_MARGIN at the cell's output.
+ECO_DELAY_CELL_SWAPS := 1
+export ECO_DELAY_CELL_SWAPS
+$(BUILD_DIR)/eco.stamp: private STAMP_SETTINGS += $(ECO_DELAY_CELL_SWAPS)
+
 # detailed route: the router's markers held at about 285 from its sixth to its ninth iteration on the top
 # (top_route_1), so it stopped after its twentieth; with the tile's edge band open they were still falling
 # in the last iterations (130, 98 and 12 in the eighteenth to twentieth of top_route_3), so it may run
