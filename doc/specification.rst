@@ -1461,8 +1461,14 @@ is routed again. Cells on the worst path to each endpoint with less than ``SETUP
 swapped first. The stage then raises every pipeline stage that lags the fastest by more than 55 ps, timed as
 ``scripts/check_stages.tcl`` times them, by swapping the cells on its worst paths. A swap goes to the next
 flavour that is not ``dont_use`` (RVT to LVT unless ``REPAIR_SLVT`` is set), and a cell whose output has
-less than ``HOLD_MARGIN`` of hold slack with the test inputs free is left alone. The stage stops with an
-error if a cell changed its size, place, orientation or connections, or if the swaps left hold negative and
+less than ``HOLD_MARGIN`` of hold slack with the test inputs free is left alone. The flow keeps the
+kit's delay cells (HB*) from repair's choices outside hold repair, so a delay cell on a setup path keeps
+its flavour, unless the level sets ``ECO_DELAY_CELL_SWAPS``, as the top does: on top_route_11 the swaps
+stopped at -2.4 ps with every cell of the worst path at SLVT but an RVT HB4xp67 of 170 ps in front of an
+SRAM's write data pin, and with the setting the same database reached +18.2 ps, hold unchanged at
++3.4 ps (run top_route_12). After the setup rounds, the driver of every pin over its maximum slew goes
+to its next faster flavour under the same hold guard, in up to three rounds (one BUFx2 at 335.5 ps on
+top_route_11). The stage stops with an error if a cell changed its size, place, orientation or connections, or if the swaps left hold negative and
 worse than before. On tile_route_7's database it swapped 324 cells from RVT to LVT, which gives setup
 of +10.0 ps at SS, hold of +6.4 ps at FF and a stage spread of 48.0 ps (run tile_eco_5). The resizer's own swap
 (``repair_timing -sequence vt_swap``) crashes on a routed database in the global router's callback, so the
