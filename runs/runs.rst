@@ -247,6 +247,19 @@ flat_timing_30  flat STA    -59.6    -394        +29.2    --                 -- 
 flat_timing_31  flat STA    +214.6   0.0         +1.1     --                 --      --
 flat_timing_32  flat STA    +3507.8  0.0         +33.5    --                 --      --
 flat_timing_33  flat STA    +4119.2  0.0         +5.9     --                 --      --
+top_chains_1    chain check --       --          --       --                 --      --
+top_place_23    placement   +2.4     0.0         not run  not recorded       --      126,011
+top_place_24    placement   +2.4     0.0         not run  not recorded       --      126,012
+top_scan_11     scan        +0.1     0.0         +15.5    --                 --      125,420
+top_cts_30      clock tree  -15.7    -83         +12.5    --                 --      128,374
+top_groute_33   route (GR)  -36.8    -230        +10.3    0 (GRT)            --      128,757
+top_route_11    final       -2.4     -3.9        +3.4     0 (GRT)            1       128,757
+top_route_12    final       +18.2    0.0         +3.4     0 (GRT)            1       128,757
+scan_shift_15   scan flush  --       --          --       --                 --      --
+flat_timing_34  flat STA    +28.2    0.0         +29.2    --                 --      --
+flat_timing_35  flat STA    +225.0   0.0         +3.4     --                 --      --
+flat_timing_36  flat STA    +3477.6  0.0         +33.5    --                 --      --
+flat_timing_37  flat STA    +4086.4  0.0         +9.9     --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -350,6 +363,14 @@ top_signoff_12 is sign-off's gate-level check on it and top_signoff_13 its slack
 checks, at 6 jobs, with sign-off's figures (setup at SS, hold at FF). scan_shift_14 is the flush of its
 chains, and flat_timing_30 to flat_timing_33 (func SS, func FF, shift SS, shift FF) its flat timing with
 tile_route_12.
+top_chains_1 is the series chain check and rebuild on a copy of top_route_10's place database, with the
+rebuild's placement estimate. top_place_23 is the first start of the next pass, stopped at the tree
+stage, and top_place_24 to top_route_11 that pass at 12 threads (scan stage top_scan_11), with each
+stage's own figures and the final stage's for top_route_11. top_route_12 is the ECO and final stage of
+the next flow on top_route_11's routed database, at 2 threads, with the final stage's figures; its DRC
+figure is the router's count on the same wires. scan_shift_15 is the flush of its chains, and
+flat_timing_34 to flat_timing_37 (func SS, func FF, shift SS, shift FF) its flat timing with
+tile_route_12.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -359,6 +380,10 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_route_12` (top_chains_1, top_place_23, top_place_24 to top_route_11, top_route_12,
+  scan_shift_15, flat_timing_34 to flat_timing_37): series chains of repair buffers rebuilt as trees
+  after every repair, the top built again with them, the routed ECO's delay cell and slew swaps, the
+  project's checks, the chains' flush and flat timing on the result.
 * :doc:`top_route_10` (top_place_22 to top_route_10, top_signoff_12, top_signoff_13, scan_shift_14,
   flat_timing_30 to flat_timing_33): the top built again from the committed files on tile_route_12's
   views, its setup miss behind a series chain of repair buffers, sign-off's gate-level, slack, clock and
