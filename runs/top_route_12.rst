@@ -161,3 +161,22 @@ shift FF   +4086.4 ps                   +9.9 ps
 
 The worst func SS paths across a tile's edge run from ``u_tile_v1_s1/tri_out_record[18]`` to view 1's
 second primitive slice's write data pins (+28.2 ps); no write mask path is among them.
+
+top_signoff_14 is sign-off's whole run on top_route_12 (``signoff run signoff/mvr_top.toml -j 11 --record``,
+started at 19:02). Its routing check was still running at 21:20, about 1 h 40 min into that check, when
+this record was written, so the run has no verdict, no ``report.json`` and no rows in ``runs/signoff.csv``,
+and the levels and goals checks had not reported either. The checks that had finished::
+
+    PASS  lock, size, structure, design, equiv, bench (11 of 11), coverage, gatesim (14 of 14), rtl,
+          mutants, power, placement, crossings, parasitics, electrical (13 of 13), corners, lvs (7 of 7),
+          grid, drc (3 of 3), exceptions, clocks (16 of 16), constrained, sdc, ir (2 of 2), macros
+    FAIL  slack        36 of 37 items passed
+        fail pending/*: nothing fails under the pending row mvr_top:slack: remove the row
+    N/A   antenna, frozen, rebuilt
+
+Every setup and hold item of the slack check passes; its one failing item is the pending row that this
+result made stale, and the row is removed. The IR drop check's logs give 1.20% on VDD and 1.36% on VSS
+(limit 1.5%). The routing check's intermediate reports for its region 13 (x 41.4 to 83.3 um) list 38,
+29, 7 and 15 markers in four parts (M2 and M3 corner spacing, end-of-line keep-out and spacing, metal
+spacing and minimum width), many of them at x 82.6 um; what the check makes of them is not known.
+

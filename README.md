@@ -7,46 +7,29 @@ streams each view's survivors from SRAM to rasterizer setup through four view po
 at 1.0 GHz as a control top, `mvr_top`, that places one hardened tile, `mvr_tile`, sixteen times (four
 primitive slots for each of four views), with 17 SRAM macros.
 
-![The placed top (run top_place_12): 16 tiles in quads, the SRAM row in the south band, the notch at the northeast](runs/top_place_12.png)
+![The routed top (run top_route_12): 16 tiles in quads, the SRAM row in the south band, the notch at the northeast](runs/top_route_12.png)
 
 ![The routed tile (run tile_route_12)](runs/tile_route_12.png)
 
 The design is **not signed off**. The tile is: built from the committed files on an empty build folder
 (tile_route_12), it passes every check of its whole sign-off run (tile_signoff_9, `SIGNOFF PASS`), on a
-route with no marker, with setup met by 10.5 ps at SS and hold by 3.6 ps at FF. The top's passes up to
-top_route_9 were built on the views of the tile's previous build (tile_route_11, `SIGNOFF PASS` at
-tile_signoff_7 with +12.0 and +4.3 ps), which differs from tile_route_12 from the tree stage's repairs
-on. The top's last whole sign-off run is
-top_signoff_9, on top_route_8: 24 checks pass, among them slack (setup +8.4 ps at SS and hold +0.2 ps at
-FF in both modes, estimates on the SRAMs' typical-only view), DRC, IR drop, power and the gate-level runs. Routing and LVS are open on the router's
-28 markers at tiles' VSS strap ends on eight outcode nets, where LVS finds one short, VSS to three of
-them. Clocks are open on 17 clock pins over 60 ps at TT (worst 74.4 ps, register copies on one leaf
-buffer) and port skew of 52.3 ps at SS and 50.8 ps at FF on one register each, and electrical on slew over
-320 ps at 4 pins at SS and 1 at TT and FF. The levels check failed because that build folder held no run
-of the tile's own on the tile's GDS; with the tile's whole run made again beside it (tile_signoff_8,
-`SIGNOFF PASS`) the check passes (top_signoff_10). Flat
-timing on top_route_8 (flat_timing_23 to flat_timing_26) meets setup and misses hold at FF by 6.8 ps on
-one input path, from mesh_valid (estimates on the SRAMs' typical-only view).
+route with no marker, with setup met by 10.5 ps at SS and hold by 3.6 ps at FF.
 
-The next pass (top_cts_28 to top_groute_31) holds M6 and M7 off the tiles' strap ends in the global route's
-view, so that no M6 guide comes within 0.1 um of a strap end (25 nets on top_groute_28), puts at most one
-cluster's pins on a register copy's own leaf buffer, and aims the electrical repair after the route 30%
-under the slew limit. Its global route has no overflow, and its detailed route ends with no router
-marker (top_route_9), with setup +4.3 ps at SS and hold +4.0 ps at FF on the flow's own timing after the
-ECO stage's swaps (estimates on the SRAMs' typical-only view). Sign-off's LVS passes on it (top_signoff_11), its 17 chains flush (scan_shift_13), and
-flat timing meets setup and misses hold at FF by 1.6 ps on 2 endpoints (flat_timing_28, an estimate on
-the SRAMs' typical-only view). Its whole sign-off run was not made before its build folder was lost.
+The top's current layout is top_route_12, built from the committed files on tile_route_12's views:
+placement to detailed route at 12 threads (top_place_24 to top_route_11), then the routed ECO and the
+final stage (top_route_12). Its global route has no overflow, and its detailed route left one router
+marker, an M3 spacing between a signal wire and the SRAM `u_view0.u_vslice_1.u_ram`. On the flow's own
+timing it meets setup by 18.2 ps at SS and hold by 3.4 ps at FF, with no pin over the slew limit
+(estimates on the SRAMs' typical-only view). Flat timing passes in both modes at SS and FF
+(flat_timing_34 to flat_timing_37: func SS setup +28.2 ps, func FF hold +3.4 ps), its 17 chains flush
+(scan_shift_15), and the project's checks pass on its final database. Sign-off's whole run on it
+(top_signoff_14) passed 25 checks, among them every setup and hold item of slack, clocks, electrical,
+DRC, LVS, IR drop and power, and the slack check's only failing item was the pending row that the result
+made stale, since removed; its routing, levels and goals checks had not finished when this was written,
+so the top has no sign-off verdict. The open items stand in `signoff/pending` with their figures.
 
-Built again from the committed files, on an empty build folder and tile_route_12's views, the same
-synthesized netlist and flow give top_route_10: no overflow, no router marker, hold +5.8 ps at FF, but
-setup -69.6 ps at SS (estimates on the SRAMs' typical-only view), at a primitive slice's write mask
-behind a chain of 26 buffers in series that repair built on a fanout net. Sign-off's slack check agrees
-(top_signoff_13, -69.6 ps on 32 endpoints). Its clock and electrical checks pass there, with clock pin
-slew at most 38.1 ps, port skew at most 49.8 ps (FF) and slew at most 316.4 ps (SS), so those two pending
-rows are gone. The gate-level runs pass on top_route_10's final netlist (top_signoff_12), its 17 chains
-flush (scan_shift_14), and flat timing misses setup at SS by 59.6 ps on the same write mask paths and
-meets hold in every run (flat_timing_30 to flat_timing_33, estimates on the SRAMs' typical-only view). The open items stand in `signoff/pending` with
-their figures.
+No script or patch of an ECO or metal change outside the flow was written for an earlier layout, so none
+is kept in the tree.
 
 ## RTL freeze
 
@@ -84,26 +67,26 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | -69.6 ps est. on 32 endpoints on the top built from the committed files (top_signoff_13, on top_route_10); +8.4 ps est. at the last whole sign-off run (top_signoff_9, on top_route_8); -29.9 ps est. on 7 endpoints at top_signoff_5; +9.9 ps est. flat on top_route_8; -59.6 ps est. flat on top_route_10 | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_23, flat_timing_30 |
-| hold at FF | met | +3.6 ps at sign-off | +5.7 ps est. in both modes on top_route_10 (top_signoff_13); met at the last whole sign-off run, +0.2 ps est. in both modes (top_signoff_9); -20.4 ps est. on 16 endpoints at top_signoff_5; flat +1.1 ps est. on top_route_10 and -6.8 ps est. on one input path from mesh_valid on top_route_8 (before the flat script kept both pieces of the edge nets: -37.2 ps est. on top_route_5, -23.4 ps est. on top_route_7) | tile_signoff_9, top_signoff_13, top_signoff_9, top_signoff_5, flat_timing_31, flat_timing_24, flat_timing_11, flat_timing_19 |
+| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +18.2 ps est. on the flow's own timing; every setup item passes at sign-off; +28.2 ps est. flat | top_route_12, top_signoff_14, flat_timing_34 |
+| hold at FF | met | +3.6 ps at sign-off | +3.4 ps est. on the flow's own timing; every hold item passes at sign-off; flat +3.4 ps est. | top_route_12, top_signoff_14, flat_timing_35 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_12, scripts/check_stages.tcl |
-| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_10 |
-| SLVT share | at most 32% of cells | 0% of 25,151 | 3.4% of 92,236 on the final database, after the ECO stage's swaps | tile_route_12, top_route_10 |
+| register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_12 |
+| SLVT share | at most 32% of cells | 0% of 25,151 | 3.5% of 91,701 on the final database, after the ECO stage's swaps | tile_route_12, top_route_12 |
 | tile utilization and aspect | 60%, 1:1 to 1:2 | 60.0% at the floorplan, 62.6% routed; 69.984 x 88.02 um, 1.26 | | tile_route_12 |
-| static IR drop | 0.5% tile, 1.5% top | 0.319% at sign-off | 1.198% on VDD and 1.358% on VSS at sign-off | tile_signoff_9, top_signoff_9 |
-| channels between tiles | at most 12 um | | 10.0 um | top_place_9 |
-| global route overflow | none | 0 | 642 (7 in channels and edge strips) under top_route_2; 368 under top_route_5 and 296 under top_route_6, none in channels and edge strips; 0 under top_route_7 to top_route_10 | tile_route_12, top_groute_19, top_groute_24, top_groute_26, top_groute_27, top_groute_28, top_groute_31, top_groute_32 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 0 router markers on top_route_10 and top_route_9, neither yet judged by sign-off's routing check; 28 router markers at tiles' VSS strap ends on eight outcode nets (top_route_8), which sign-off's routing check finds as 36 items, where LVS finds 1 short and DRC no judged marker (top_signoff_9); 15 such markers on top_route_7, with 1 LVS short (top_signoff_7); 12 on four nets at tiles' edges (top_route_6); 4 on one net at u_tile_v1_s1's west edge (top_route_5), where sign-off's LVS finds 1 short, and DRC 21 judged markers of V7.AUX.1 in the top's grid (510 of 2,550 windows); on top_route_2, 226 router markers and 7 LVS shorts at the tiles' outcode pins | tile_route_12, tile_signoff_9, top_route_10, top_route_9, top_route_8, top_signoff_9, top_route_7, top_signoff_7, top_route_6, top_route_5, top_signoff_5, top_signoff_2 |
+| static IR drop | 0.5% tile, 1.5% top | 0.319% at sign-off | 1.20% on VDD and 1.36% on VSS at sign-off | tile_signoff_9, top_signoff_14 |
+| channels between tiles | at most 12 um | | 10.1 um on the final database | top_route_12 |
+| global route overflow | none | 0 | 0 | tile_route_12, top_groute_33 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 1 router marker, an M3 spacing between a signal wire and `u_view0.u_vslice_1.u_ram`; sign-off's DRC and LVS pass; its routing check had not finished | tile_route_12, tile_signoff_9, top_route_12, top_signoff_14 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_9, top_groute_16 (signoff, size) |
-| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL and every gate-level run on the synthesized netlist (top_func_2); every gate-level run on the final netlists of top_route_10 (top_signoff_12) and top_route_8 (top_signoff_9) | signoff, bench, gatesim (top_func_2, top_signoff_12, top_signoff_9) |
+| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL, and every gate-level run on the synthesized and on the final netlist | signoff, bench, gatesim (top_signoff_14) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
-| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_14, scripts/scan_shift.sh |
-| power at TT | | 6.16 mW with the workload's activity | 191.2 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate (289.4 mW at top_signoff_5) | tile_signoff_9, top_signoff_9, top_signoff_5 |
+| scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_15, scripts/scan_shift.sh |
+| power at TT | | 6.16 mW with the workload's activity | passes at sign-off with the workload's activity, an estimate (tiles and SRAMs from their Liberty); the figure was not recorded, since the run had not finished | tile_signoff_9, top_signoff_14 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The open items, with their figures, are listed in `signoff/pending`.
