@@ -165,7 +165,7 @@ second primitive slice's write data pins (+28.2 ps); no write mask path is among
 top_signoff_14 is sign-off's whole run on top_route_12 (``signoff run signoff/mvr_top.toml -j 11 --record``,
 started at 19:02). Its routing check was still running at 21:20, about 1 h 40 min into that check, when
 this record was written, so the run has no verdict, no ``report.json`` and no rows in ``runs/signoff.csv``,
-and the levels and goals checks had not reported either. The checks that had finished::
+and the levels, goals and faults checks had not reported either. The checks that had finished::
 
     PASS  lock, size, structure, design, equiv, bench (11 of 11), coverage, gatesim (14 of 14), rtl,
           mutants, power, placement, crossings, parasitics, electrical (13 of 13), corners, lvs (7 of 7),

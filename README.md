@@ -25,8 +25,9 @@ timing it meets setup by 18.2 ps at SS and hold by 3.4 ps at FF, with no pin ove
 (scan_shift_15), and the project's checks pass on its final database. Sign-off's whole run on it
 (top_signoff_14) passed 25 checks, among them every setup and hold item of slack, clocks, electrical,
 DRC, LVS, IR drop and power, and the slack check's only failing item was the pending row that the result
-made stale, since removed; its routing, levels and goals checks had not finished when this was written,
-so the top has no sign-off verdict. The open items stand in `signoff/pending` with their figures.
+made stale, since removed; its routing, levels, goals and faults checks had not finished when this was
+written, so the top has no sign-off verdict. The open items stand in `signoff/pending` with their
+figures.
 
 No script or patch of an ECO or metal change outside the flow was written for an earlier layout, so none
 is kept in the tree.
