@@ -162,21 +162,27 @@ shift FF   +4086.4 ps                   +9.9 ps
 The worst func SS paths across a tile's edge run from ``u_tile_v1_s1/tri_out_record[18]`` to view 1's
 second primitive slice's write data pins (+28.2 ps); no write mask path is among them.
 
-top_signoff_14 is sign-off's whole run on top_route_12 (``signoff run signoff/mvr_top.toml -j 11 --record``,
-started at 19:02). Its routing check was still running at 21:20, about 1 h 40 min into that check, when
-this record was written, so the run has no verdict, no ``report.json`` and no rows in ``runs/signoff.csv``,
-and the levels, goals and faults checks had not reported either. The checks that had finished::
+top_signoff_14 is sign-off's whole run on top_route_12 (``signoff run signoff/mvr_top.toml -j 11
+--record``, 2 h 27 min, the routing check 8,273 s of it). Its verdict is ``SIGNOFF FAIL``::
 
     PASS  lock, size, structure, design, equiv, bench (11 of 11), coverage, gatesim (14 of 14), rtl,
           mutants, power, placement, crossings, parasitics, electrical (13 of 13), corners, lvs (7 of 7),
-          grid, drc (3 of 3), exceptions, clocks (16 of 16), constrained, sdc, ir (2 of 2), macros
+          grid, drc (3 of 3), exceptions, clocks (16 of 16), constrained, sdc, ir (2 of 2), macros, goals
     FAIL  slack        36 of 37 items passed
         fail pending/*: nothing fails under the pending row mvr_top:slack: remove the row
-    N/A   antenna, frozen, rebuilt
+    OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: _01584_ and inst:u_view0.u_vslice_1.u_ram
+          at 89.757 25.672 um
+    FAIL  levels       0 of 1 items passed
+        fail mvr_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: power_mw=190.46 period_ns=1 setup_slack_ns=0.018168 hold_slack_ns=0.003433
 
-Every setup and hold item of the slack check passes; its one failing item is the pending row that this
-result made stale, and the row is removed. The IR drop check's logs give 1.20% on VDD and 1.36% on VSS
-(limit 1.5%). The routing check's intermediate reports for its region 13 (x 41.4 to 83.3 um) list 38,
-29, 7 and 15 markers in four parts (M2 and M3 corner spacing, end-of-line keep-out and spacing, metal
-spacing and minimum width), many of them at x 82.6 um; what the check makes of them is not known.
-
+Every setup and hold item of the slack check passes: setup +18.2 ps at SS and hold +3.4 ps at FF
+(estimates on the SRAMs' typical-only view). Its one failing item is the pending row that this result
+made stale; the row is removed, and the check was not run again after that. Routing is open on one
+item, the router's own marker of top_route_12, an M3 spacing between ``_01584_`` and the SRAM
+``u_view0.u_vslice_1.u_ram``; no short and no open. IR drop is 1.20% on VDD and 1.36% on VSS (limit
+1.5%), and power 190.5 mW at TT with the workload's activity, 154.8 mW of it in the tiles and SRAMs
+from their Liberty (an estimate). The levels check fails as it did on top_signoff_9: this build folder
+holds tile_signoff_9's run, made before the tile's GDS was written again by this pass's ``make tile``,
+and no tile run was made beside it in this session.

@@ -23,11 +23,12 @@ timing it meets setup by 18.2 ps at SS and hold by 3.4 ps at FF, with no pin ove
 (estimates on the SRAMs' typical-only view). Flat timing passes in both modes at SS and FF
 (flat_timing_34 to flat_timing_37: func SS setup +28.2 ps, func FF hold +3.4 ps), its 17 chains flush
 (scan_shift_15), and the project's checks pass on its final database. Sign-off's whole run on it
-(top_signoff_14) passed 25 checks, among them every setup and hold item of slack, clocks, electrical,
-DRC, LVS, IR drop and power, and the slack check's only failing item was the pending row that the result
-made stale, since removed; its routing, levels, goals and faults checks had not finished when this was
-written, so the top has no sign-off verdict. The open items stand in `signoff/pending` with their
-figures.
+(top_signoff_14) ends in `SIGNOFF FAIL`: 26 checks pass, among them every setup and hold item of slack
+(+18.2 ps at SS, +3.4 ps at FF, estimates on the SRAMs' typical-only view), clocks, electrical, DRC, LVS,
+IR drop and power. Routing is open on the router's one marker, an M3 spacing at the SRAM
+`u_view0.u_vslice_1.u_ram`. Slack failed only on its pending row, which the result made stale and which
+is removed, and levels failed because the build folder held no tile run on the tile's GDS as this pass
+wrote it again. The open items stand in `signoff/pending` with their figures.
 
 No script or patch of an ECO or metal change outside the flow was written for an earlier layout, so none
 is kept in the tree.
@@ -68,8 +69,8 @@ run or check that made it; the run records are in `runs/`.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +18.2 ps est. on the flow's own timing; every setup item passes at sign-off; +28.2 ps est. flat | top_route_12, top_signoff_14, flat_timing_34 |
-| hold at FF | met | +3.6 ps at sign-off | +3.4 ps est. on the flow's own timing; every hold item passes at sign-off; flat +3.4 ps est. | top_route_12, top_signoff_14, flat_timing_35 |
+| core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +18.2 ps est. on the flow's own timing; +18.2 ps est. at sign-off; +28.2 ps est. flat | top_route_12, top_signoff_14, flat_timing_34 |
+| hold at FF | met | +3.6 ps at sign-off | +3.4 ps est. on the flow's own timing; +3.4 ps est. at sign-off; flat +3.4 ps est. | top_route_12, top_signoff_14, flat_timing_35 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
 | throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
@@ -80,14 +81,14 @@ run or check that made it; the run records are in `runs/`.
 | static IR drop | 0.5% tile, 1.5% top | 0.319% at sign-off | 1.20% on VDD and 1.36% on VSS at sign-off | tile_signoff_9, top_signoff_14 |
 | channels between tiles | at most 12 um | | 10.1 um on the final database | top_route_12 |
 | global route overflow | none | 0 | 0 | tile_route_12, top_groute_33 |
-| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 1 router marker, an M3 spacing between a signal wire and `u_view0.u_vslice_1.u_ram`; sign-off's DRC and LVS pass; its routing check had not finished | tile_route_12, tile_signoff_9, top_route_12, top_signoff_14 |
+| detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 1 router marker, an M3 spacing between a signal wire and `u_view0.u_vslice_1.u_ram`; sign-off's DRC and LVS pass, and its routing check finds that marker alone, no short and no open | tile_route_12, tile_signoff_9, top_route_12, top_signoff_14 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_9, top_groute_16 (signoff, size) |
 | testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL, and every gate-level run on the synthesized and on the final netlist | signoff, bench, gatesim (top_signoff_14) |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
 | scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_15, scripts/scan_shift.sh |
-| power at TT | | 6.16 mW with the workload's activity | passes at sign-off with the workload's activity, an estimate (tiles and SRAMs from their Liberty); the figure was not recorded, since the run had not finished | tile_signoff_9, top_signoff_14 |
+| power at TT | | 6.16 mW with the workload's activity | 190.5 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate | tile_signoff_9, top_signoff_14 |
 | input, output and ring port budgets | 450 ps, 400 ps, 5 ns | in the SDC | in the SDC | signoff, early runs |
 
 The open items, with their figures, are listed in `signoff/pending`.
