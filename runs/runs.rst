@@ -261,6 +261,8 @@ flat_timing_35  flat STA    +225.0   0.0         +3.4     --                 -- 
 flat_timing_36  flat STA    +3477.6  0.0         +33.5    --                 --      --
 flat_timing_37  flat STA    +4086.4  0.0         +9.9     --                 --      --
 top_signoff_14  sign-off    +18.2    0.0         +3.4     --                 0       --
+tile_signoff_10 sign-off    --       --          --       --                 --      --
+top_signoff_15  sign-off    --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -372,7 +374,8 @@ the next flow on top_route_11's routed database, at 2 threads, with the final st
 figure is the router's count on the same wires. scan_shift_15 is the flush of its chains, and
 flat_timing_34 to flat_timing_37 (func SS, func FF, shift SS, shift FF) its flat timing with
 tile_route_12. top_signoff_14 is its whole sign-off run at 11 jobs, with sign-off's figures (setup at SS,
-hold at FF, DRC: judged markers).
+hold at FF, DRC: judged markers). tile_signoff_10 is the tile's whole run again on the tile's GDS as
+that pass wrote it, and top_signoff_15 the top's levels check alone after it.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -383,9 +386,9 @@ router's count from the routed database.
 Records:
 
 * :doc:`top_route_12` (top_chains_1, top_place_23, top_place_24 to top_route_11, top_route_12, scan_shift_15,
-  flat_timing_34 to flat_timing_37, top_signoff_14): series chains of repair buffers rebuilt as trees after
-  every repair, the top built again with them, the routed ECO's delay cell and slew swaps, the project's
-  checks, the chains' flush, flat timing and sign-off's whole run on it.
+  flat_timing_34 to flat_timing_37, top_signoff_14, tile_signoff_10, top_signoff_15): series chains of repair
+  buffers rebuilt as trees after every repair, the top built again with them, the routed ECO's delay cell and
+  slew swaps, the project's checks, the chains' flush, flat timing and sign-off's whole run on it.
 * :doc:`top_route_10` (top_place_22 to top_route_10, top_signoff_12, top_signoff_13, scan_shift_14,
   flat_timing_30 to flat_timing_33): the top built again from the committed files on tile_route_12's
   views, its setup miss behind a series chain of repair buffers, sign-off's gate-level, slack, clock and

@@ -184,5 +184,7 @@ item, the router's own marker of top_route_12, an M3 spacing between ``_01584_``
 ``u_view0.u_vslice_1.u_ram``; no short and no open. IR drop is 1.20% on VDD and 1.36% on VSS (limit
 1.5%), and power 190.5 mW at TT with the workload's activity, 154.8 mW of it in the tiles and SRAMs
 from their Liberty (an estimate). The levels check fails as it did on top_signoff_9: this build folder
-holds tile_signoff_9's run, made before the tile's GDS was written again by this pass's ``make tile``,
-and no tile run was made beside it in this session.
+held tile_signoff_9's run, made before the tile's GDS was written again by this pass's ``make tile``.
+tile_signoff_10 is the tile's whole run made again beside it on that GDS (``signoff run
+signoff/mvr_tile.toml -j 12``, 9 min, ``SIGNOFF PASS mvr_tile: 27 passed``), and top_signoff_15 the
+top's levels check alone after it (``--only levels``): ``PASS levels 1 of 1 items passed``.

@@ -28,7 +28,8 @@ timing it meets setup by 18.2 ps at SS and hold by 3.4 ps at FF, with no pin ove
 IR drop and power. Routing is open on the router's one marker, an M3 spacing at the SRAM
 `u_view0.u_vslice_1.u_ram`. Slack failed only on its pending row, which the result made stale and which
 is removed, and levels failed because the build folder held no tile run on the tile's GDS as this pass
-wrote it again. The open items stand in `signoff/pending` with their figures.
+wrote it again; with the tile's whole run made again on it (tile_signoff_10, `SIGNOFF PASS`) the levels
+check passes (top_signoff_15). The open items stand in `signoff/pending` with their figures.
 
 No script or patch of an ECO or metal change outside the flow was written for an earlier layout, so none
 is kept in the tree.
