@@ -2463,8 +2463,10 @@ Runs
        vertex count read two meshlets after one inside every view and then after one outside every view, and
        meshlets with triangles and no vertices. Then one-beat meshlets whose rectangle meets each bound of
        each view exactly or misses it by one step, under three sets of windows: random bounds, the same with
-       every mantissa bit inverted, and bounds in the lowest binade with one subnormal. Last, constants large
-       enough to overflow the transform and a window with a NaN bound.
+       every mantissa bit inverted, and bounds in the lowest binade with one subnormal. Then constants large
+       enough to overflow the transform and a window with a NaN bound. Last, one-beat meshlets whose
+       rectangles have infinite bounds, passing and failing, against a committed foveated set of windows and
+       then, after a core reset, against the full NDC window.
    * - ``shapes``
      - One-vertex, 61-, 62- and 63-vertex meshlets and 31- and 32-beat meshlets back to back, meshlets with
        triangles and no vertices, 24 one-beat meshlets back to back with and without triangles, and the
@@ -2523,15 +2525,15 @@ must be ignored, and reads that may be dropped only while the reset can be in ef
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``signoff run signoff/mvr_top.toml`` with ``--only bench``, ``--only coverage``
-and ``--only mutants`` and ``SLOTS`` = 4. The bench there has every run above except ``straddle_flush``. The
-seven runs passed in 22.9 s of simulation together, and ``workload`` gave a meshlet interval of 32 cycles.
+The figures below come from ``signoff run signoff/mvr_top.toml --only lock,design,bench,coverage,mutants``
+with ``SLOTS`` = 4 (run top_func_3). The bench there has every run above except ``straddle_flush``. The
+seven runs passed in 14.8 s of simulation together, and ``workload`` gave a meshlet interval of 32 cycles.
 
 ================================  ===============  ==========
 figure                            result           bar
 ================================  ===============  ==========
-line coverage                     1323 of 1323     90%
-branch coverage                   474 of 478       90%
+line coverage                     1352 of 1352     90%
+branch coverage                   477 of 481       90%
 mutants, all modules              27 of 30         26 of 30
 mutants, control logic            20 of 20         14 of 20
 ================================  ===============  ==========

@@ -661,7 +661,44 @@ def culling():
     run.wait_admit()
     run.poll()
     run.wait_done()
+
+    # header rectangles with infinite bounds, against committed windows and then against the full NDC window that
+    # a core reset puts in use until the next commit
+    run.write_constants(foveated())
+    run.commit_next()
+    infinite_rectangles(run, poll=True)
+    run.core_reset()
+    infinite_rectangles(run, poll=False)
     return run
+
+
+def infinite_rectangles(run, poll):
+    """One-beat meshlets whose rectangles have infinite bounds, each eye's bounds passing or failing the window."""
+    inside = (bits(-0.2), bits(-0.2), bits(0.2), bits(0.2))
+    rectangles = [
+        (MINUS_INFINITY, MINUS_INFINITY, INFINITY, INFINITY),
+        (MINUS_INFINITY, bits(-0.2), bits(0.2), bits(0.2)),
+        (bits(-0.2), MINUS_INFINITY, bits(0.2), bits(0.2)),
+        (bits(-0.2), bits(-0.2), INFINITY, bits(0.2)),
+        (bits(-0.2), bits(-0.2), bits(0.2), INFINITY),
+        (INFINITY, bits(-0.2), INFINITY, bits(0.2)),
+        (bits(-0.2), INFINITY, bits(0.2), INFINITY),
+        (MINUS_INFINITY, bits(-0.2), MINUS_INFINITY, bits(0.2)),
+        (bits(-0.2), MINUS_INFINITY, bits(0.2), MINUS_INFINITY),
+        (MINUS_INFINITY, INFINITY, INFINITY, MINUS_INFINITY),
+    ]
+    for index, rectangle in enumerate(rectangles):
+        for eye in range(2):
+            eyes = [inside, inside]
+            eyes[eye] = rectangle
+            eyes[1 - eye] = rectangles[(index + 3) % len(rectangles)] if index % 2 else inside
+            run.add(meshlet(run.rng, 2, 3, rectangle=tuple(eyes)))
+    run.add(meshlet(run.rng, 0, 0))
+    run.allow()
+    if poll:
+        run.wait_admit()
+        run.poll()
+    run.wait_done()
 
 
 def value(word):

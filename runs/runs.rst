@@ -263,6 +263,13 @@ flat_timing_37  flat STA    +4086.4  0.0         +9.9     --                 -- 
 top_signoff_14  sign-off    +18.2    0.0         +3.4     --                 0       --
 tile_signoff_10 sign-off    --       --          --       --                 --      --
 top_signoff_15  sign-off    --       --          --       --                 --      --
+top_mutant_1    function    --       --          --       --                 --      --
+top_mutant_2    function    --       --          --       --                 --      --
+top_mutant_3    function    --       --          --       --                 --      --
+top_mutant_4    function    --       --          --       --                 --      --
+top_func_3      function    --       --          --       --                 --      --
+top_gatesim_1   gate sim    --       --          --       --                 --      --
+slots3_3        function    --       --          --       --                 --      --
 ==============  ==========  =======  ==========  =======  =================  ======  ========
 
 From tile_cts_1 on, clocks are propagated, hold is the worst of SS and FF, and the figures of tile_route_1,
@@ -376,6 +383,10 @@ flat_timing_34 to flat_timing_37 (func SS, func FF, shift SS, shift FF) its flat
 tile_route_12. top_signoff_14 is its whole sign-off run at 11 jobs, with sign-off's figures (setup at SS,
 hold at FF, DRC: judged markers). tile_signoff_10 is the tile's whole run again on the tile's GDS as
 that pass wrote it, and top_signoff_15 the top's levels check alone after it.
+top_mutant_1 to top_mutant_4 are the top's bench on copies of the RTL with one fault each in the
+header test's NaN checks, and top_func_3, top_gatesim_1 and slots3_3 the bench, coverage, mutants,
+gate-level runs on the synthesized netlist and three-slot simulation with the culling case that ends in
+infinite rectangle bounds. These runs have no layout, so their rows carry no timing or area.
 
 The tile_eco runs are of the ECO stage alone, on a copy of tile_route_7's routed database extracted again
 with via resistance. Their figures are the flow's own with those parasitics, and tile_eco_1 gives the
@@ -385,6 +396,9 @@ router's count from the routed database.
 
 Records:
 
+* :doc:`top_func_3` (top_mutant_1 to top_mutant_4, top_func_3, top_gatesim_1, slots3_3): header rectangles
+  with infinite bounds against committed windows and against the full NDC window after a core reset, the
+  fault in the full window's NaN check that they catch, and the top's function checks with them.
 * :doc:`top_route_12` (top_chains_1, top_place_23, top_place_24 to top_route_11, top_route_12, scan_shift_15,
   flat_timing_34 to flat_timing_37, top_signoff_14, tile_signoff_10, top_signoff_15): series chains of repair
   buffers rebuilt as trees after every repair, the top built again with them, the routed ECO's delay cell and

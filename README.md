@@ -73,7 +73,7 @@ run or check that made it; the run records are in `runs/`.
 | core_clk at SS | 1.0 GHz | +10.5 ps at sign-off | +18.2 ps est. on the flow's own timing; +18.2 ps est. at sign-off; +28.2 ps est. flat | top_route_12, top_signoff_14, flat_timing_34 |
 | hold at FF | met | +3.6 ps at sign-off | +3.4 ps est. on the flow's own timing; +3.4 ps est. at sign-off; flat +3.4 ps est. | top_route_12, top_signoff_14, flat_timing_35 |
 | throughput | one full meshlet per 32 cycles | | 32.00 cycles | top bench, run workload |
-| throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_2) |
+| throughput with 3 slots | 43 cycles | | 43.00 cycles, and every run of the three-slot simulation passes, `straddle_flush` included | scripts/sim_slots3.sh (slots3_3) |
 | tile latency | at most 10 cycles, fixed | 8 | | tile bench |
 | stage balance | every stage within 60 ps of the slowest | 52.4 ps on the final database | | tile_route_12, scripts/check_stages.tcl |
 | register fanout | at most 32 loads | 17 | 10 on the final database | tile_route_12, top_route_12 |
@@ -84,9 +84,9 @@ run or check that made it; the run records are in `runs/`.
 | global route overflow | none | 0 | 0 | tile_route_12, top_groute_33 |
 | detailed route | no DRC | 0 router markers; sign-off routing, DRC and LVS pass | 1 router marker, an M3 spacing between a signal wire and `u_view0.u_vslice_1.u_ram`; sign-off's DRC and LVS pass, and its routing check finds that marker alone, no short and no open | tile_route_12, tile_signoff_9, top_route_12, top_signoff_14 |
 | synthesized cells | 1.5 x 50,000 tile, 1.5 x 30,000 top | 23,227 | 39,735 logic cells | tile_signoff_9, top_groute_16 (signoff, size) |
-| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL, and every gate-level run on the synthesized and on the final netlist | signoff, bench, gatesim (top_signoff_14) |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants |
+| testbench | every run passes | 9 of 9 runs | 11 of 11 runs on the RTL; every gate-level run on the synthesized netlist; on the final netlist every gate-level run of top_signoff_14, whose `culling` case had no infinite rectangle bounds; the present `culling` case has not run on the final netlist | signoff, bench (top_func_3), gatesim (top_gatesim_1, top_signoff_14) |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.2% | signoff, coverage (top_func_3 for the top) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff, mutants (top_func_3 for the top) |
 | four-state reset simulation | no control output unknown | passes | passes | scripts/reset_xcheck.sh |
 | scan shift | every chain flushes | 4 chains flush on the final netlist | 17 chains flush on the final netlists | tile_route_12, scan_shift_15, scripts/scan_shift.sh |
 | power at TT | | 6.16 mW with the workload's activity | 190.5 mW with the workload's activity, 154.8 mW of it in the tiles and SRAMs from their Liberty, an estimate | tile_signoff_9, top_signoff_14 |
